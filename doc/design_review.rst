@@ -1,0 +1,176 @@
+Askeaton-DMR design review
+==========================
+
+The rows below are faults found by working concrete cases through the plan
+of the engine, step by step, before design work began. Each fault is fixed in
+:doc:`plan` or :doc:`interface`, and the last column names the testbench run
+or the flow check that covers it. The testbench runs are described under
+Verification in :doc:`plan`. The flow checks (synthesis, floorplan, routed and
+flat timing, scan shift simulation and sign-off) run once the flow reaches
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 34 16
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Under sustained 4K traffic, while the parser waits for one lane's bank
+       credits, the other lanes' segments arrive at one word a cycle and each
+       prefetch takes the bank port about twice a segment. The writer falls
+       behind by about 6 words a line at 3 bits and about 100 with 12-bit
+       codes. Bank credits do not count these words and the bank port has no
+       ready. Words are lost and a lane decodes a shifted stream.
+     - serious
+     - A buffer credit per partition (``cr_buf``) and a writer buffer of 8
+       beats, which covers the credit loop. The prefetch wins the port only
+       while the bank holds an unread word of its segment, because an empty
+       bank after reset would otherwise lock the writer out.
+     - ``dense``, with its assertion that the writer buffer never overflows
+   * - 2
+     - A rule that picks the lane count whose cell count is nearest the
+       29,000-cell estimate chooses 3 lanes if four lanes come out at 32,000
+       and three at 30,000. Column class 3 then has no lane, its bank fills
+       after 5.7 lines, the parser stalls on it, and all lanes underflow
+       from about line 6. Even with the columns remapped, three lanes need
+       1,280 cycles a line against the 960 required.
+     - serious
+     - ``LANES`` is 4. The cell count at the first synthesis is compared with
+       the estimate, and the planned size is corrected if it is off. Lower
+       values are defined for a derivative that is not signed off.
+     - first synthesis of the partition with its cell count recorded, and
+       ``line_cycles`` of ``workload``
+   * - 3
+     - The sustained run's figure cannot fail. With back-to-back lines of 960
+       beats the first and last output beats of a line are always 959 cycles
+       apart, and a bench that preloads the map starts about 6 lines ahead, so
+       a stopped map path still passes five lines.
+     - serious
+     - The pixels start as soon as the first record is in the banks, the run
+       lasts at least 16 lines, ``line_cycles`` is measured at the bank
+       writes over the last 8 lines, and any underflow fails the run.
+     - ``workload``, and a parser slowed to half rate, which must fail it
+   * - 4
+     - A map reset in the middle of a record makes the parser take the next
+       header as segment data and send wrong lengths to all lanes, or send a
+       line again to lanes that already hold it. Lanes that find lines only by
+       counting 960 codes never recover. A core reset alone, a frame start in
+       mid-line, a segment of 959 or 961 codes and a wrong line index do the
+       same.
+     - serious
+     - Line sequencing. The top level counts pixel lines, a record ends at
+       ``map_tlast`` and a bad or cut record goes no further, the writer tags
+       each segment with its header's line index, and a lane starts each line
+       at the matching segment or takes the whole line as an underflow.
+     - ``reset_map``, ``reset_core`` and ``faults``
+   * - 5
+     - A ring write to a plane while ``core_rst_n`` is low raises a request
+       that nothing acknowledges. The write then lands in freshly reset tables
+       in the first cycles after the reset, or is lost without a status.
+       The ring then accepts a transfer while the logic behind it is in
+       reset.
+     - serious
+     - The core reset is synchronized into ``ring_clk``. While it is asserted
+       the node issues no access and answers not done, and either reset
+       clears the handshake.
+     - ``reset_core`` and ``ring``
+   * - 6
+     - Registering all partition ports puts ``scan_en``, ``test_mode`` and
+       ``rst_n`` through scan flip-flops. In shift the registered ``scan_en``
+       becomes chain data two clocks later. All 16 partition chains break,
+       the clock gates lose their test hold, and case analysis no longer
+       reaches the partitions.
+     - serious
+     - These three ports are buffered straight through the band. ``rst_n`` is
+       synchronized again inside the partition, asserted asynchronously and
+       held released by ``test_mode``.
+     - scan shift simulation through all chains, and sign-off in ``shift`` at
+       both corners
+   * - 7
+     - The two FIFO macros turned by 90 degrees are 137 x 1,406 um, longer
+       than the band's north half (1,230 um). They would run beside the B and
+       G partitions, leave no room for the map logic, and put those
+       partitions' boundary registers about 170 um from their pins.
+     - serious
+     - The pair lies unturned (MX) in a strip about 230 um tall along the north
+       edge. The die becomes about 2,340 x 2,720 um (6.4 mm2 of the 7 mm2
+       allowed).
+     - trial floorplan of the top level, and the floorplan check (macro
+       orientation, pin sides, boundary register distance)
+   * - 8
+     - With shift-mode budgets taken at the pin and a 0 ns minimum, the port
+       register's hold check stays active in shift. Each pixel input then
+       needs at least 1.05 times the insertion delay of its path (2.4 to
+       5.2 ns at the slow corner), while its functional setup allows 1.6 ns.
+     - serious
+     - The shift-mode port budgets count from the mean clock arrival, as the
+       functional pixel and map budgets do.
+     - sign-off in ``shift`` at both corners, and the hold buffer share
+   * - 9
+     - The SRAM read margin was taken as 0.7 ns from the Liberty tables'
+       smallest slew and load. At 0.1 ns slew and 5 fF, with the scan
+       flip-flop's setup, it is 0.46 ns (1P) and 0.34 ns (2P). The macros
+       also need 1.0 ns of input hold on data at the slow corner.
+     - minor
+     - Corrected figures. Read data is captured in a register row at the
+       macro's pins, and the macro clocks are scheduled early (see row 16).
+     - routed timing of each macro read path at the slow corner
+   * - 10
+     - A table rewritten during line 1,000 shows a seam for one frame. Taking
+       effect at the next frame start instead needs a second copy of each
+       table, and the ring has no flow control to hold writes back.
+     - minor
+     - Writes take effect at once. ``FRAME_COUNT`` and the blanking bit of
+       ``STATUS`` let the host write tables in vertical blanking (about
+       0.2 ms of the 0.67 ms blank).
+     - ``ring``
+   * - 11
+     - A cut record or one of the wrong length cannot be withdrawn, because
+       its segments are forwarded before ``map_tlast`` arrives (the FIFO holds
+       256 words of a record of about 723).
+     - serious
+     - An abort beat (``wr_abort``) ends the open segment as cut. The lane
+       underflows at its end and never reads into the next segment, and the
+       complete segments stay valid.
+     - ``faults``
+   * - 12
+     - After a missing line, a lane can restart at bank words that were freed
+       at prefetch and have since been overwritten.
+     - serious
+     - A segment's bank credits are returned only when it is retired, after
+       its line has passed, not at prefetch.
+     - ``faults``, missing record with full banks
+   * - 13
+     - After a core reset in mid-frame, the map lines arrive ahead of the
+       pixel lines they belong to.
+     - serious
+     - Frame alignment. Records are dropped up to line index 0 and held until
+       the next frame start, and the pixels pass uncorrected meanwhile.
+     - ``reset_core``
+   * - 14
+     - After a map reset the parser cannot tell a header from words in the
+       middle of a record.
+     - serious
+     - ``map_tuser`` marks the first word of each header. After any reset,
+       words are discarded until ``map_tuser``.
+     - ``reset_map``
+   * - 15
+     - Short segments overflow the segment list. With 1-bit codes a segment
+       is 15 words, and 17 or 18 segments fit in a bank of 256 words against a
+       list of 8.
+     - serious
+     - Each segment is charged at least 32 bank credits, which bounds a bank
+       to 8 segments, the depth of the list.
+     - ``codes``
+   * - 16
+     - Clocking the SRAMs 0.5 ns early uses most of the 0.6 ns skew allowed
+       across the core domain over both levels, and leaves the local trees no
+       room.
+     - serious
+     - The advance is limited to about 0.2 ns. The rest of the macros' input
+       hold is met with delay in the data and address paths.
+     - flat timing across both levels and its skew report

@@ -1,0 +1,455 @@
+Askeaton-DMR interface
+======================
+
+This page gives every port and register of the two levels, ``dmr_top`` and
+``dmr_plane``, with the formats that cross them and the outcome wherever two
+requests meet on one resource. It is written so that a testbench can be built
+from it. The design's structure, sizes and budgets are in :doc:`plan`.
+
+Conventions
+-----------
+
+Every port is active high unless its name ends in ``_n``. Bit 0 is the least
+significant bit. A cycle is one period of the clock named for the port, and
+"sampled" means taken at that clock's rising edge. Times are at the pins of the
+level concerned.
+
+Each clock domain leaves reset on the second rising edge of its clock after its
+reset input rises (a two-stage synchronizer). An input sampled at the third
+rising edge after the reset input rises is the first one that the domain acts
+on. Every output of a domain is low while that domain is in reset, apart from
+``cfg_rdata`` and ``px_out_gray``, which are also zero.
+
+``dmr_top`` ports
+-----------------
+
+Pixel interface (west edge, ``core_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================  =====  =========================================================
+port                      dir    function
+========================  =====  =========================================================
+``pix_in_data[159:0]``    in     four pixels, ``pix_in_data[40*i + 10*p +: 10]`` is pixel
+                                 i (column 4n+i) of plane p (0 W, 1 R, 2 G, 3 B)
+``pix_in_valid``          in     the beat carries pixels
+``pix_in_hsync``          in     a line starts at the next valid beat
+``pix_in_vsync``          in     a frame starts at the next valid beat
+``pix_out_data[191:0]``   out    corrected pixels, ``pix_out_data[48*i + 12*p +: 12]``
+``pix_out_valid``         out    ``pix_in_valid`` delayed by the latency
+``pix_out_hsync``         out    ``pix_in_hsync`` delayed by the latency
+``pix_out_vsync``         out    ``pix_in_vsync`` delayed by the latency
+``pix_underflow``         out    sticky underflow flag (register ``STATUS`` bit 0)
+========================  =====  =========================================================
+
+The latency is exactly 13 cycles: the values sampled at rising edge k appear on
+``pix_out_*`` after rising edge k+13. It does not depend on the map, the tables
+or the register traffic, and pixels are never stalled.
+
+A line starts at the first valid beat after a cycle in which ``pix_in_hsync`` or
+``pix_in_vsync`` was high. It is the first line of a frame (line 0) if
+``pix_in_vsync`` was high in any cycle since the previous line start; otherwise
+its index is one more than the previous line's. A line has 960 valid beats
+(3,840 pixels). Sync pulses may be of any width and may fall in any cycle,
+including a valid beat, which then belongs to the line that it ends. A frame
+start in the middle of a line ends that line.
+
+Map stream (north edge, ``map_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =========================================================
+port                   dir    function
+=====================  =====  =========================================================
+``map_clk``            in     125 MHz, asynchronous to ``core_clk``
+``map_rst_n``          in     map domain reset, asserted asynchronously
+``map_tdata[63:0]``    in     AXI4-Stream data
+``map_tvalid``         in     AXI4-Stream valid
+``map_tlast``          in     last word of a record
+``map_tuser``          in     first word of a record (the header's first word)
+``map_tready``         out    the map FIFO accepts a word
+=====================  =====  =========================================================
+
+A word is transferred in a cycle with ``map_tvalid`` and ``map_tready`` both
+high. ``map_tready`` is low while either the map domain or the core domain is
+in reset, and while the FIFO holds 256 words.
+
+Ring (south edge, ``ring_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  =====  =======================================================
+port                     dir    function
+=======================  =====  =======================================================
+``ring_clk``             in     20 MHz, asynchronous to ``core_clk``
+``ring_rst_n``           in     ring domain reset
+``ring_in_data[7:0]``    in     byte from the previous node
+``ring_in_frame``        in     the byte belongs to a frame
+``ring_out_data[7:0]``   out    byte to the next node
+``ring_out_frame``       out    the byte belongs to a frame
+=======================  =====  =======================================================
+
+Core clock, resets and test (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =========================================================
+port                   dir    function
+=====================  =====  =========================================================
+``core_clk``           in     155 MHz core clock, root of the H-tree
+``core_rst_n``         in     core domain reset, asserted asynchronously
+``test_mode``          in     1 in scan test: reset synchronizers and clock gates held
+``scan_en``            in     1 while shifting
+``scan_in[19:0]``      in     chain inputs
+``scan_out[19:0]``     out    chain outputs
+=====================  =====  =========================================================
+
+Chains 0 to 15 are the partitions' (W on 3:0, R on 7:4, G on 11:8, B on 15:12),
+chains 16 and 17 the top's ``core_clk`` flip-flops, chain 18 its ``map_clk``
+flip-flops and chain 19 its ``ring_clk`` flip-flops. In the RTL the chains are
+not stitched and ``scan_out`` is low. With ``test_mode`` low, ``scan_en`` and
+``scan_in`` have no effect.
+
+``dmr_plane`` ports
+-------------------
+
+Every port is on ``core_clk`` and every data port is registered inside the
+partition, within about 100 um of its pin, on both sides of the boundary.
+
+==========================  =====  ====================================================
+port                        dir    function
+==========================  =====  ====================================================
+``core_clk``                in     clock, at the partition's centre
+``rst_n``                   in     core reset from the top, synchronized again inside
+``test_mode``               in     as at the top, buffered straight through the band
+``scan_en``                 in     as at the top, buffered straight through the band
+``scan_in[3:0]``            in     chain inputs
+``scan_out[3:0]``           out    chain outputs
+``px_in_gray[39:0]``        in     gray of pixel i at ``[10*i +: 10]``
+``px_in_valid``             in     the beat carries pixels
+``px_in_sol``               in     first valid beat of a line
+``px_in_sof``               in     first valid beat of a frame (with ``px_in_sol``)
+``px_out_gray[47:0]``       out    corrected gray of pixel i at ``[12*i +: 12]``
+``wr_valid``                in     a writer beat
+``wr_abort``                in     with ``wr_valid``: the beat cuts the open segment
+``wr_lane[1:0]``            in     lane (bank) of the beat
+``wr_last``                 in     with ``wr_valid``: last word of the segment
+``wr_line[11:0]``           in     line index of the segment
+``wr_data[63:0]``           in     map word
+``cr_free[3:0]``            out    one bank credit returned for lane k
+``cr_buf``                  out    one writer buffer credit returned
+``cfg_req``                 in     register access
+``cfg_write``               in     with ``cfg_req``: 1 write, 0 read
+``cfg_addr[9:0]``           in     register address
+``cfg_wdata[15:0]``         in     write data
+``cfg_rdata[15:0]``         out    read data, valid with ``cfg_ack``
+``cfg_ack``                 out    access done
+``st_underflow``            out    one-cycle pulse when any lane underflows
+==========================  =====  ====================================================
+
+Pixels enter at ``px_in_*`` and leave at ``px_out_gray`` exactly 9 cycles
+later. The top adds two register stages on each side (pin and boundary), which
+gives the 13 cycles at the top's pins. ``px_in_sol`` and ``px_in_sof`` are
+decoded by the top from the syncs as described above.
+
+A register access is a one-cycle ``cfg_req``. ``cfg_ack`` is high for one cycle
+exactly 3 cycles later, with ``cfg_rdata`` valid in that cycle. The top never
+issues a new ``cfg_req`` before the previous ``cfg_ack``.
+
+Map record
+----------
+
+The map holds one record for each pixel line of each frame. A record is a
+sequence of 64-bit words, the first marked by ``map_tuser`` and the last by
+``map_tlast``:
+
+==============  ===========================================================
+word            contents
+==============  ===========================================================
+0               bits 11:0 line index; bits 63:12 reserved, ignored
+1               byte j (bits 8j+7:8j) length of segment j, j = 0 to 7
+2               byte j length of segment 8+j, j = 0 to 7
+3 onwards       segments 0 to 15 in order, each a whole number of words
+==============  ===========================================================
+
+Segment s holds the codes of plane s / 4 (0 W, 1 R, 2 G, 3 B) and lane s mod 4,
+that is the 960 subpixels of the line in columns 4n + (s mod 4), n = 0 to 959,
+in order of n. Its length is given in words and must lie between 15 and 180
+(960 codes of 1 to 12 bits). The record is 3 plus the sum of the 16 lengths
+words long.
+
+Codes are packed from bit 63 of a segment's first word downwards, each code
+most significant bit first, running on into bit 63 of the next word. The bits
+after the 960th code up to the end of the segment are padding and are ignored.
+
+Canonical code
+~~~~~~~~~~~~~~
+
+Each plane has its own canonical prefix code of 16 symbols and at most 12 bits,
+held in its code registers. Let w be the next 12 bits of the stream, most
+significant first. The code length is the smallest L from 1 to 12 with
+``w < CODE_LIMIT[L]``, or 12 if there is none. The symbol is
+``CODE_SYM[(w[11:12-L] + CODE_OFFSET[L]) mod 16]``. Where fewer than 12 bits of
+the segment remain, w is padded with zeros. A code whose length runs past the
+end of the segment is not a code: the segment ends there.
+
+For a code with ``count[L]`` codes of length L, listed in order of the symbol
+table, ``first[1] = 0``, ``first[L+1] = (first[L] + count[L]) * 2`` and the
+registers hold ``CODE_LIMIT[L] = (first[L] + count[L]) * 2**(12-L)``,
+``CODE_OFFSET[L] = (index of the first code of length L) - first[L]`` mod 16,
+and the symbols in code order in ``CODE_SYM``.
+
+Record checks
+~~~~~~~~~~~~~
+
+The line-header parser forwards each segment to its partition as it arrives,
+so a fault found late cannot withdraw what has gone before. The rules are:
+
+* A segment is complete when its last word has been forwarded. A complete
+  segment stays valid whatever happens to the rest of its record.
+* A header with a length outside 15 to 180 is bad, and nothing of the record
+  is forwarded.
+* A record that ends (``map_tlast``) before its header's length, or in which a
+  word with ``map_tuser`` arrives before that length, is cut. The open
+  segment is ended with an abort beat and the record's later segments are not
+  sent.
+* A record longer than its header's length keeps all 16 segments. Its extra
+  words are discarded.
+* After any fault, after either reset, and after every ``map_tlast``, words are
+  discarded until the next word with ``map_tuser``, which starts a record.
+
+Writer and credits
+------------------
+
+The parser sends each segment to ``wr_*`` of its partition, one word per beat,
+with ``wr_lane`` and ``wr_line`` set from the record and ``wr_last`` on the
+segment's last word. A beat with ``wr_abort`` carries no word: it ends the open
+segment of ``wr_lane`` as a cut segment.
+
+Two credits pace the parser:
+
+* Buffer credits. The parser holds 8 credits for each partition, one for each
+  slot of the partition's writer buffer. Every beat (word or abort) takes one,
+  and ``cr_buf`` returns one as each beat leaves the buffer.
+* Bank credits. The parser holds 256 credits for each lane of each partition,
+  one for each word of the lane's bank. Before a segment's first word it
+  waits until the lane has ``max(length, 32)`` credits and takes them all.
+  When a segment is cut, the parser gives back at once the credits of the
+  words it did not send, down to ``max(sent, 32)``. The partition returns
+  ``max(written, 32)`` credits through ``cr_free[k]``, one a cycle, when it
+  retires or drops the segment.
+
+The minimum charge of 32 words bounds the number of segments in a bank to 8,
+which is the depth of each lane's segment list. A credit returned and a credit
+taken in the same cycle both count.
+
+Partition behaviour
+-------------------
+
+Banks and lanes
+~~~~~~~~~~~~~~~
+
+Bank k (256 x 64, single port) is a circular buffer of lane k's segments. The
+writer writes each word at the lane's write pointer. It records each segment in
+the lane's segment list (8 entries) with its line index, start address and
+written length, at its first word, and marks it complete at ``wr_last`` or cut
+at ``wr_abort``.
+
+Lane k reads its bank from the start of a segment, decodes one code a cycle and
+puts each symbol into its symbol FIFO together with the segment's line index
+and a flag on the segment's first code. After a segment's 960th code it goes on
+at the start of the next segment in the list, so no cycle is lost at a line
+end. It stops at the end of a cut or short segment, and waits at a word that
+has not been written yet.
+
+When the bank's port is wanted by the writer and by lane k's prefetch in one
+cycle, the prefetch takes it if the lane's prefetch buffer is below its
+watermark and the bank holds an unread word of the segment being decoded.
+Otherwise the writer takes it. The loser waits; no word is lost in either case.
+
+Line start
+~~~~~~~~~~
+
+At a line start with line index L each lane takes its first symbol from its
+FIFO. The line is corrected in that lane if the FIFO's first symbol is the
+first code of a segment with index L. Otherwise the lane's pixels pass
+uncorrected for the whole line, and an underflow is counted.
+
+Then, in the following cycles, the lane retires older segments: every segment
+ahead of the one in use, or, for a line that is not corrected, every segment at
+the head of the list whose index is less than L. At a frame start (L = 0) every
+segment at the head whose index is not 0 is retired. Retired segments free
+their bank words (through ``cr_free``).
+
+Underflow
+~~~~~~~~~
+
+A lane underflows when it has no symbol for a valid beat of a corrected line,
+when a line has more than 960 beats, or at a line start as above. The lane's
+pixels then pass uncorrected for the rest of the line, ``st_underflow`` pulses
+once, the lane drops its buffered codes and restarts at the segment after the
+line's own segment (or at the head of the list if the line had none). A line
+that underflows in mid-line keeps the pixels already corrected.
+
+An uncorrected pixel is the gray extended to 12 bits, ``4 * gray``. While
+``px_in_valid`` is low, ``px_out_gray`` carries the uncorrected input.
+
+Frame alignment
+~~~~~~~~~~~~~~~
+
+After a core reset the partition passes every pixel uncorrected until the first
+frame start, without counting an underflow, and accepts no segment until one
+with line index 0 arrives (earlier segments are dropped and their credits
+returned). The same happens when a frame starts and no segment with index 0 is
+in the list: the lane drops segments until index 0 arrives, holds that segment,
+and passes its pixels uncorrected, counting one underflow a line, until the
+next frame start. No segment is retired in this state before the frame start.
+A segment dropped in this way never enters the bank.
+
+Pixel correction
+----------------
+
+For each subpixel with gray g (10 bits) and symbol c (4 bits) of a corrected
+line, with ``a`` the band anchors, ``r`` the reciprocals, ``T`` the offset table
+and ``S`` the slopes of its plane:
+
+==============================  ==================================================
+case                            offset ``o`` (signed, 12 bits)
+==============================  ==================================================
+g < a[0]                        ``T[0][c]``
+g >= a[3]                       ``T[3][c]``
+otherwise, j = 2 if g >= a[2],  ``T[j][c] + floor((T[j+1][c] - T[j][c]) * f / 256)``
+else 1 if g >= a[1], else 0     with ``f = min(255, floor((g - a[j]) * r[j] / 256))``
+==============================  ==================================================
+
+The corrected gray is
+``y = clamp(floor((g * 2**14 + o * S[g[9:5]] + 2**11) / 2**12), 0, 4095)``.
+With ``o`` in units of 1/16 of an output step and ``S`` in units of 1/256, this
+is ``4g + (o/16)(S/256)`` rounded half up. With every table at zero (the reset
+value) every pixel comes out as ``4g``.
+
+Registers
+---------
+
+The ring reaches one 16-bit register address space. Bits 12:10 select the
+target and bits 9:0 the register; bits 15:13 must be 0.
+
+==========  ==========================================
+bits 12:10  target
+==========  ==========================================
+0 to 3      plane W, R, G, B (``cfg_addr`` = bits 9:0)
+4           top registers
+5 to 7      none: reads return 0, writes are ignored
+==========  ==========================================
+
+Every register resets to the value given on a core reset. Unlisted addresses
+read 0 and ignore writes. Reserved bits read 0.
+
+Plane registers
+~~~~~~~~~~~~~~~
+
+===============  ===================  ====  ===============================================
+address          name                 bits  function
+===============  ===================  ====  ===============================================
+0x000 + 16b + c  ``OFFSET[b][c]``     12    offset of code c in band b, signed, read back
+                                            sign-extended to 16 bits
+0x040 + b        ``ANCHOR[b]``        10    gray of band anchor b, b = 0 to 3
+0x044 + j        ``RECIP[j]``         16    reciprocal of band j's width, ``2**16 / (a[j+1]-a[j])``, j = 0 to 2
+0x060 + s        ``SLOPE[s]``         12    reciprocal slope of gray segment s (g[9:5]), unsigned
+0x080 + L - 1    ``CODE_LIMIT[L]``    13    code length limit, L = 1 to 12
+0x090 + L - 1    ``CODE_OFFSET[L]``   4     symbol index offset, L = 1 to 12
+0x0A0 + i        ``CODE_SYM[i]``      4     symbol of code index i, i = 0 to 15
+===============  ===================  ====  ===============================================
+
+All plane registers reset to 0.
+
+Top registers
+~~~~~~~~~~~~~
+
+=======  ===================  ====  ======  ================================================
+address  name                 bits  reset   function
+=======  ===================  ====  ======  ================================================
+0x000    ``STATUS``           2     0       bit 0 underflow (sticky), bit 1 vertical blanking;
+                                            any write clears bit 0
+0x001    ``UNDERFLOW_PLANE``  4     0       bit p: plane p underflowed (sticky); cleared with
+                                            ``STATUS`` bit 0
+0x002    ``FRAME_COUNT``      16    0       frame starts since reset, wraps
+0x003    ``LINE``             12    0       index of the current pixel line
+0x004    ``ACTIVE_LINES``     12    2160    lines in a frame, read and write
+0x005    ``ID``               16    0xD3A1  constant
+=======  ===================  ====  ======  ================================================
+
+Vertical blanking is 1 after reset, and from the 960th beat of line
+``ACTIVE_LINES`` - 1 up to the next frame start.
+
+Ring frames
+-----------
+
+A frame is a run of bytes with ``ring_in_frame`` high, after at least one byte
+with it low. Every byte, whatever it holds, leaves on ``ring_out_*`` exactly 8
+``ring_clk`` cycles after it arrives. A frame whose first byte equals the node
+address (parameter ``RING_NODE``, 0x20 unless set otherwise) is addressed to
+the engine:
+
+====  ============  =========================================================
+byte  in            out
+====  ============  =========================================================
+0     node address  unchanged
+1     command       unchanged; bit 0 is 1 for a write, 0 for a read
+2     address 15:8  unchanged
+3     address 7:0   unchanged
+4     data 15:8     read: read data 15:8; write: unchanged
+5     data 7:0      read: read data 7:0; write: unchanged
+6     any           status: 0x01 done, 0x02 not done
+====  ============  =========================================================
+
+Bytes after the seventh are forwarded unchanged, and so are frames to other
+nodes. A read is issued when byte 3 has arrived and a write when byte 5 has.
+The access crosses into ``core_clk`` by a request and acknowledge handshake and
+is done well before the bytes that carry its answer leave. A frame shorter than
+7 bytes is forwarded unchanged, and a write is issued only if byte 5 arrives.
+
+While the core domain is in reset, as seen through a synchronizer in the ring
+domain, the node issues no access and answers not done with read data 0. A
+ring reset clears the node, its delay line and the handshake on both sides; an
+access in flight then still completes in the core domain, and its answer is
+dropped. A core reset clears the core side of the handshake.
+
+A register write takes effect at once. A pixel beat uses each table entry as it
+stands when the beat reads it, so a write during active video splits the line
+at an unspecified beat. Every beat that enters after the write's status byte
+has left uses the new value, and every beat that entered before the write's
+byte 5 arrived uses the old one. The ``STATUS`` blanking bit and
+``FRAME_COUNT`` let the host write tables in vertical blanking instead.
+
+Requests that meet
+------------------
+
+================================================  =============================================
+requests                                          outcome
+================================================  =============================================
+writer and prefetch on one bank in one cycle      prefetch first if below its watermark and an
+                                                  unread word exists, else writer; no loss
+ring write and a pixel read of the same entry     the pixel uses the old value in that cycle,
+                                                  the new one afterwards
+credit return and credit take in one cycle        both count
+retire and new segment on one list in one cycle   both take effect; the list never holds more
+                                                  than 8 segments
+underflow in several lanes in one cycle           one ``st_underflow`` pulse
+``STATUS`` write and new underflow in one cycle   the flag stays set
+pixel line start and retire in progress           the line start is judged on the symbol FIFO
+                                                  alone; retiring goes on behind it
+================================================  =============================================
+
+Reset of one domain
+-------------------
+
+==============  ============================================================================
+reset           effect
+==============  ============================================================================
+``core_rst_n``  clears the core domain of the top and all partitions (tables, banks'
+                pointers, segment lists, credits, counters and the sticky flags), empties the
+                map FIFO on both sides, and holds ``map_tready`` low. The ring node answers
+                not done meanwhile. After it the partitions wait for a frame start and a line
+                0 segment as in Frame alignment.
+``map_rst_n``   clears the map side and empties the FIFO on both sides. The parser ends the
+                open segment with an abort and discards words up to the next ``map_tuser``.
+                Segments already complete, the banks and the pixels are not affected.
+``ring_rst_n``  clears the ring node. Core registers keep their values.
+==============  ============================================================================

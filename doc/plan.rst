@@ -1,0 +1,522 @@
+Askeaton-DMR plan
+=================
+
+Askeaton-DMR is the demura correction engine of a 4K WRGB OLED timing
+controller. It takes four pixels a cycle on a 155 MHz core clock, finds the
+compressed correction code of each subpixel in a map that streams in from
+DRAM, turns the code into a gray-level offset and returns the corrected
+pixels after a fixed 13 cycles. Pixels are never stalled. The block is built in
+IHP SG13G2 and signed off at the slow corner (1.08 V, 125 C), with hold also
+checked at the fast corner.
+
+The engine is built as two sign-off levels. The partition ``dmr_plane``
+corrects one subpixel plane and is placed four times. The top level ``dmr_top``
+holds the logic common to the planes in a band along the west edge, the map
+FIFO in a strip along the north edge, and the clock H-tree. The ports,
+registers and formats are specified in :doc:`interface`. This page gives the
+structure, the sizes and the budgets, and shows where each comes from.
+
+Levels, clocks and modes
+------------------------
+
+=================  ==========================================================
+name               what it is
+=================  ==========================================================
+``dmr_top``        top level: band, map FIFO and parser, ring node, H-tree,
+                   partitions ``u_plane_w``, ``u_plane_r``, ``u_plane_g`` and
+                   ``u_plane_b``
+``dmr_plane``      partition for one plane: four banks, bank writer and
+                   arbiter, decoder lanes, offset recovery, gamma-domain
+                   correction and plane registers
+``core_clk``       155 MHz (6.45 ns), both levels, the only clock in a
+                   partition
+``map_clk``        125 MHz (8.0 ns), asynchronous, top level only (write side
+                   of the map FIFO)
+``ring_clk``       20 MHz (50 ns), asynchronous, top level only (ring node)
+``func``           functional mode, all three clocks
+``shift``          scan shift, every clock at 40 MHz (25 ns), ``scan_en`` and
+                   ``test_mode`` at 1
+=================  ==========================================================
+
+Each clock has its own reset pin, asserted asynchronously and released by a
+two-stage synchronizer in its own domain. The clock-domain crossings are the
+map FIFO (Gray-coded pointers) and the request and acknowledge handshake of the
+ring node.
+
+The sizing parameter ``LANES`` is 4. A partition needs one lane for each
+of the four column classes because a line of 3,840 pixels must pass in 960
+cycles.
+The values 2 and 3 are defined for a derivative, in which lane j serves the
+column classes j, j + ``LANES`` and so on, the record still carries four
+segments a plane, and a beat may arrive at most once every 4 / ``LANES``
+cycles (rounded up). That derivative is not signed off. If the cell count at
+the first synthesis differs from the estimate below, the planned size is
+corrected and the lane count stays at 4.
+
+Data flow
+---------
+
+Pixels
+~~~~~~
+
+An input beat carries four pixels of W, R, G and B at 10 bits. The top level
+registers the beat at the pins, splits it by plane and sends 40 bits to each
+partition. Each partition returns four corrected subpixels of 12 bits, and the
+top level merges them into the 192-bit output. Valid and the syncs travel
+beside the data in the top level, which makes the latency a constant.
+
+Map
+~~~
+
+The map holds one canonical prefix code for each subpixel (16 symbols, at most
+12 bits, at most 3 bits a subpixel on average). It arrives as a 64-bit
+AXI4-Stream on ``map_clk`` and crosses into ``core_clk`` through a 256-word
+FIFO of two 256x32 two-port SRAMs. Each pixel line has one record, which is a
+header with the line index and 16 segment lengths followed by the 16 segments
+(4 planes by 4 lanes). The line-header parser sends each segment to the writer
+of its partition as it arrives, paced by bank credits and writer buffer
+credits. The record format, the canonical code, the record checks and the
+credit rules are given in :doc:`interface`.
+
+Line sequencing
+~~~~~~~~~~~~~~~
+
+The top level counts pixel lines from the syncs and tells the partitions at
+each line start and frame start. The writer records each segment in its lane's
+segment list with the line index that its header gave. At a line start each
+lane checks that the first symbol in its FIFO belongs to a segment of that
+line, and older segments are retired and their bank words returned as credits.
+Matching lines this way, rather than by counting codes, means that a lost or
+damaged record costs only its own line.
+
+Partition
+~~~~~~~~~
+
+Bank k (256 x 64, single port) is a circular buffer of the codes of lane k.
+The writer and the prefetch of lane k share the bank's port, and the prefetch
+wins while its buffer is below the watermark and the bank holds an unread word
+of its segment. The lane aligns the bit stream and decodes one code a cycle
+into its symbol FIFO, and it runs from one segment into the next without losing
+a cycle. The pixel pipeline takes one symbol from each lane on each valid
+beat.
+
+Offset recovery and gamma-domain correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each plane has an offset table of 4 gray bands by 16 codes. The pixel's gray
+selects the two band anchors around it, and the offset is interpolated
+between their two entries, with the reciprocal of each band's width held in a
+register so that no divider is needed. A 32-entry table of reciprocal slopes,
+indexed by the top five bits of the gray, then scales the offset into the gray
+domain. The result is added to the gray extended to 12 bits, rounded and
+clamped. The arithmetic is given exactly in :doc:`interface`.
+
+Ring node
+~~~~~~~~~
+
+The configuration ring carries bytes and a frame marker on ``ring_clk``.
+Frames addressed to the engine read or write the plane registers and the top
+registers, and all bytes are forwarded after a fixed delay. A write takes
+effect at once. To change a table without a visible seam, you write it in
+vertical blanking, which the ``STATUS`` and ``FRAME_COUNT`` registers let you
+find.
+
+Special cases
+~~~~~~~~~~~~~
+
+When a lane has no symbol for a beat, or its FIFO does not start with the
+line's own segment, its pixels pass uncorrected for the rest of the line, the
+sticky underflow flag is set and the lane restarts at the next line's segment.
+After a core reset the partition passes pixels uncorrected until it is
+aligned to a frame, and so does a lane after a frame start with no line 0
+segment in its bank.
+A cut record is ended by an abort beat, so that a lane never decodes into the
+next segment. :doc:`interface` gives
+the exact outcome of each case, of a reset of each domain alone, of a table
+write during active video, and of each pair of requests that can meet on one
+resource.
+
+Sizes and rates
+---------------
+
+Line time
+~~~~~~~~~
+
+A line of 3,840 pixels at four pixels a cycle takes 960 cycles, which is
+6.19 us at 155 MHz. At 4K60 with 2,250 lines a frame including blanking, a
+line lasts 7.41 us. The engine uses 84% of the line time and 16% is spare.
+The decoder lanes have no such spare. Each lane must decode 960 codes in the
+960 cycles of a line when lines come back to back, which is why it decodes one
+code a cycle and skips a segment's padding without a lost cycle.
+
+Map link
+~~~~~~~~
+
+At 3 bits a subpixel a segment of 960 codes is 2,880 bits, which is 45 words.
+A record is 16 segments and the 3 header words, 723 words. In the 6.19 us of
+a back-to-back line the 125 MHz link carries 774 words, which puts its load at
+about 93%. The FIFO's read side and the parser forward one word a core
+cycle, 960 a line, and have room to spare.
+
+Banks
+~~~~~
+
+Each bank holds 256 words. At 3 bits a subpixel a lane's segment is 45 words,
+so a bank holds about 5.7 lines of its lane. This depth lets the map run ahead
+of the pixels by several lines and rides out gaps in the link.
+
+The bank's single port serves the writer and the prefetch. With 12-bit codes a
+segment is 180 words. The lane then needs a word every 5.3 cycles and the
+writer writes as many. The port is busy 360 of the 960 cycles of a line.
+At 3 bits it is busy 90 cycles a line.
+
+Segment list
+~~~~~~~~~~~~
+
+Each lane keeps a list of the segments in its bank, 8 entries deep. With 1-bit
+codes a segment is only 15 words, and 17 or 18 segments could sit in a bank at
+once. The parser therefore charges each segment at least 32 bank credits
+(see Writer and credits in :doc:`interface`), which bounds a bank to
+256 / 32 = 8 segments, the depth of the list.
+
+Writer buffer and credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The writer's input buffer has 8 slots, and the parser holds one buffer credit
+for each. A beat passes four registers on its way in (the parser's output,
+the band's boundary register, the partition's port register and the buffer
+slot). The credit that ``cr_buf`` returns passes three on its way back (the
+partition's port register, the band's boundary register and the parser's
+credit counter). When the writer drains the buffer at once, a credit is back
+7 cycles after it was taken. Seven credits keep one beat a cycle moving, and
+the eighth is spare. A pipeline stage added anywhere in this loop uses up the
+spare credit.
+
+Latency
+~~~~~~~
+
+The specification allows 14 cycles from pixel in to pixel out. The design
+takes 13:
+
+==============================================  ======
+step                                            cycles
+==============================================  ======
+pin register to band boundary register          1
+band boundary register to partition port        1
+partition, input port register to output        9
+partition output to band boundary register      1
+band boundary register to pin register          1
+total                                           13
+==============================================  ======
+
+Inside the partition, the cycles between the port registers carry the symbol
+and the band selection, the interpolation, the slope scaling and the rounding
+and clamp, with one cycle for each of the two multiplies.
+
+Memories
+--------
+
+==================  ====================================  =====  ==================  =====================
+memory              kit macro                             count  size (um)           placed in
+==================  ====================================  =====  ==================  =====================
+map FIFO, 256 x 64  ``RM_IHPSG13_2P_256x32_c2_bm_bist``   2      702.83 x 136.97     north strip
+code bank, 256x64   ``RM_IHPSG13_1P_256x64_c2_bm_bist``   16     784.48 x 118.78     partition, 4 each
+==================  ====================================  =====  ==================  =====================
+
+Each macro is reached through its wrapper (``sram_2p_256x32`` or
+``sram_sp_256x64``), which ties off the BIST port, ties the bit mask high and
+selects the long read delay.
+
+Read margin
+~~~~~~~~~~~
+
+At the slow corner, with 0.1 ns clock slew and a 5 fF load, the read data
+leaves a macro 5.20 ns (single port) or 5.31 ns (two-port) after its clock.
+With balanced clocks the margin is the period less the derated access time, the
+setup uncertainty and the setup of the scan flip-flop:
+
+==========  ==========  ===========  ===========  =====  ======  ==================
+macro       clock to    with 5%      uncertainty  setup  margin  margin with 0.2 ns
+            data (ns)   derate (ns)  (ns)         (ns)   (ns)    clock advance (ns)
+==========  ==========  ===========  ===========  =====  ======  ==================
+1P bank     5.20        5.46         0.19         0.34   0.46    0.66
+2P FIFO     5.31        5.58         0.19         0.34   0.34    0.54
+==========  ==========  ===========  ===========  =====  ======  ==================
+
+Read data is therefore captured in a register row placed at the macro's pins,
+with no logic in front of it.
+
+Clock advance and input hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro's clock is scheduled about 0.2 ns ahead of the registers around it.
+The advance is not larger because the skew across the core domain, over both
+levels, must stay within 0.6 ns. The tap spread uses 0.1 ns of it and the
+local trees below the taps about 0.3 ns, which leaves 0.2 ns. An advance of
+0.5 ns would leave no room for the local trees.
+
+The macros need 1.0 ns of hold on data and 0.85 ns on the address at the slow
+corner. The 0.2 ns advance and a clock-to-output of about 0.4 ns meet only
+part of it. The rest is met with delay in the data and address paths, about
+0.45 ns on each data bit and 0.3 ns on each address bit, one delay cell each.
+That is 72 cells a bank, or 288 cells (about 4,700 um2) in a partition, under
+1% of its cell area. These paths have setup slack to spare, because the
+macro's setup on data is negative. The bit mask is tied off and the enables
+meet their hold of about 0.4 ns without delay.
+
+Floorplan
+---------
+
+Areas
+~~~~~
+
+Both levels are planned at 62% utilization, counted as standard-cell area
+over the core area less the macros and their halos. The area of a cell is
+taken as 18 um2 on average. That is what a mix of one scan flip-flop
+(69 um2) in seven cells with small gates of about 9.5 um2 gives. Halos are
+taken as 10 um on the sides of a macro that face the core. Both figures are
+assumptions, and the outline is derived again from measured areas at RTL
+freeze, which has not been declared yet.
+
+==============================  ====================================  ==============
+item                            arithmetic                            area (um2)
+==============================  ====================================  ==============
+partition cells                 29,000 x 18                           522,000
+partition rows at 62%           522,000 / 0.62                        842,000
+banks                           4 x 784.48 x 118.78                   372,700
+bank halos                      4 x 10 x (784.48 + 2 x 118.78 + 20)   41,700
+partition total                                                       1,256,400
+partition outline               2,100 x 600                           1,260,000
+top level cells                 17,000 x 18                           306,000
+band rows at 62%                306,000 / 0.62                        494,000
+==============================  ====================================  ==============
+
+The partition is 2,100 x 600 um (1.26 mm2, 3.5 to 1). It leaves almost
+nothing over the estimate, and the cell count at the first synthesis decides
+whether it holds. The band runs the height of the four partitions and their
+channels, 2,490 um, and 494,000 um2 makes it 198 um wide, rounded to 200 um.
+The north strip is about 230 um tall, which is the FIFO macro's 137 um, its
+halo and about 80 um of logic rows on its pin side. Its height is set by the
+macros rather than by its logic, and the strip has room for part of the band's
+logic if the top level grows.
+
+The die is then 200 + 20 + 2,100 + 20 = 2,340 um wide and
+4 x 600 + 4 x 20 + 230 = 2,710 um tall, rounded to 2,720 um. That is 6.4 mm2,
+within the 7 mm2 allowed.
+
+Placement
+~~~~~~~~~
+
+Four partitions are stacked east of the band, W at the south, then R, G and B,
+with 20 um channels between the partitions and between the band and the
+partitions. The signal ports of a partition are all on its west edge, facing
+the band.
+
+Band
+    The pixel pins are grouped by plane at the height of their partition, and
+    the pixel port registers form a column along the west edge. Each
+    partition's boundary registers sit in the band's east rows, level with the
+    partition's pins. The ring node, the reset synchronizers and the entry of
+    ``core_clk`` are at the south end.
+
+North strip
+    The map pins are on the north edge. The two FIFO macros lie side by side,
+    mirrored (MX) so that their pins face north into a row of write-side and
+    read-side logic. The parser and the credit counters are at the strip's
+    west end, where the writer data turns south down the band. The macros are
+    not turned by 90 degrees, because a turned pair (137 x 1,406 um) would be
+    longer than the band's north half and would put the G and B boundary
+    registers about 170 um from their partition pins.
+
+Partition
+    The four banks lie in the east 1,610 um, two along the north edge (R0) and
+    two along the south edge (MX), so that their pins face the middle strip.
+    Each lane sits in that strip beside its bank's pins. The west 470 um holds
+    the port registers, the plane registers and the pixel pipeline. The writer
+    data runs east from the ports to the banks and the symbols run west from
+    the lanes to the pixel pipeline.
+
+Pins
+~~~~
+
+A partition has 234 signal ports on its 600 um west edge, about 2.6 um
+apart, or one on every sixth Metal3 track. ``core_clk`` enters on Metal5 at the
+partition's centre, which is the tap of the H-tree.
+
+The top level has 359 pixel pins on the west edge. Each plane's 88 data pins
+(40 in and 48 out) are spread over the 600 um beside its partition, about
+6.8 um apart, so that each group runs straight east to its boundary registers.
+The 70 map pins are on the north edge above the FIFO's logic row, and the
+clock, reset, ring and scan pins (64) are on the south edge.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+A partition routes signals on Metal1 to Metal5 and carries its supply grid on
+Metal5 and TopMetal1, with its supply pins on TopMetal1 and a gap in the
+TopMetal1 straps above the clock pin. Metal5 straps cross the Metal4 supply
+pins of the banks. The top level routes signals up to TopMetal1. Its grid and
+the clock trunks are on TopMetal2, which runs horizontally, and the vertical
+runs of the trunk use TopMetal1 in the channel between the band and the
+partitions.
+
+The top level's TopMetal2 straps are the block's supply pins and are fed at
+both ends on the die edge. The static limit of 2.5% a rail is split between
+the levels, because a cell in a partition sees the drop in the top level's
+grid down to the partition's supply pins plus the drop in the partition's
+grid. The top level takes 1.0%, because its TopMetal2 straps are thick and fed
+at both ends. The partition takes 1.5%, because its current passes down
+through Metal5 to the rows.
+
+Partition port budgets
+----------------------
+
+Every data port of a partition is registered on both sides of the boundary,
+within about 100 um of its pin. A crossing is therefore one register in the
+band's east rows and one inside the partition. The band's side of it needs about
+1.4 ns at the slow corner: 0.5 ns of clock to output, 0.3 ns for about 250 um
+of boundary wire with one buffer, and up to 0.6 ns of skew between the band's
+tree and the partition's, OCV included. The outside is given 4.5 ns (70% of
+the period), which leaves the partition 6.45 - 4.5 - 0.19 = 1.76 ns for its
+own 100 um and the setup or clock to output of its register. The minimum input
+delay is the band's fast clock to output (0.2 ns) less the tap spread (0.1 ns).
+
+These are the figures in the partition's constraints, all taken from the mean
+clock arrival of the partition's registers:
+
+=====================================================  ======  ========  =========  ========
+ports                                                  mode    max (ns)  min (ns)   inside
+=====================================================  ======  ========  =========  ========
+``px_in_*``, ``wr_*``, ``cfg_req``, ``cfg_write``,     func    4.5 in    0.1 in     1.76 ns
+``cfg_addr``, ``cfg_wdata``
+``px_out_gray``, ``cr_free``, ``cr_buf``,              func    4.5 out   -0.1 out   1.76 ns
+``cfg_rdata``, ``cfg_ack``, ``st_underflow``
+``scan_in``, ``scan_en``, ``test_mode``                func    2.58 in   0.1 in     3.68 ns
+``scan_out``                                           func    2.58 out  -0.1 out   3.68 ns
+every port above                                       shift   10.0      as above   14.81 ns
+=====================================================  ======  ========  =========  ========
+
+``rst_n`` has no port budget. Its assertion is bounded to 6.0 ns from the pin
+to the reset pins inside, and it has no hold check, because the partition's
+synchronizer sets the release edge.
+
+The scan and test ports are timed in ``func`` at 40% of the period, the share
+that the shift mode gives them, so that closing the functional mode also
+closes shift. ``rst_n``, ``test_mode`` and ``scan_en`` are buffered straight
+through the band without a register, so that case analysis and the scan
+enable reach the partitions in the same cycle as the top level. ``rst_n`` is
+synchronized again inside the partition.
+
+The top level's pin budgets are given in :doc:`integration`. The pixel pins
+are the tightest. Their 4.2 ns leaves 6.45 - 4.2 - 0.19 = 2.06 ns inside the
+block, and the early derate on about 3.3 ns of tree takes another 0.17 ns from
+the capturing register. That leaves about 1.9 ns for the pin's wire and the
+register, which is why the pixel port registers sit in a column at the pins.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south edge at the foot of the channel between the
+band and the partitions. A scripted H-tree of placed buffers runs up the
+channel to a root at mid-height, splits to the midpoints of the W-R and G-B
+pairs, and then to each partition's row. TopMetal2 leaves run east from there
+to the tap at each partition's centre. The four partition branches have the
+same wire length and buffer count. The band is a fifth branch, from the root to
+a tap at the band's centre, matched in delay. Below each tap the level's own
+tree is built by the tree builder. ``map_clk`` and ``ring_clk`` have ordinary
+trees in the top level.
+
+The path from the pin to a partition tap is about 1,240 um to the root,
+620 um to a pair, 310 um to a row and 1,060 um east, 3,230 um in all. With a
+buffer every 400 um or so, that is about 1.6 to 2.0 ns at the slow corner.
+A partition's tree of about 4,000 registers adds 1.3 to 1.5 ns, which
+brings the insertion delay to about 3 to 3.5 ns.
+
+==================================  ======================  ===================
+target                              limit                   expected
+==================================  ======================  ===================
+tap arrival spread, five taps       100 ps, each corner     matched branches
+insertion delay, pin to register    5.1 ns at slow corner   3 to 3.5 ns
+skew across the core domain         0.6 ns, both levels     0.2 advance, 0.1
+                                                            spread, 0.3 local
+hold buffers                        under 2% of cell area   about 1% for SRAM
+                                    in each level           input hold
+==================================  ======================  ===================
+
+Scan
+----
+
+All flip-flops are scan flip-flops, and no chain mixes clocks. There are
+20 chains:
+
+=========  =================================  ===========
+chains     flip-flops                         clock
+=========  =================================  ===========
+0 to 3     partition W                        ``core_clk``
+4 to 7     partition R                        ``core_clk``
+8 to 11    partition G                        ``core_clk``
+12 to 15   partition B                        ``core_clk``
+16, 17     top level                          ``core_clk``
+18         top level                          ``map_clk``
+19         top level                          ``ring_clk``
+=========  =================================  ===========
+
+In ``shift`` mode ``test_mode`` holds the reset synchronizers released and
+the clock gates open, and no chain ends on the first stage of a synchronizer.
+The clocks of the plane registers are gated by their write enable through the
+clock gate wrapper, whose test enable is ``test_mode``. Port budgets in shift
+count from the mean clock arrival in both levels, so that hold on the pixel
+inputs costs no more in shift than in the functional mode.
+
+Verification
+------------
+
+The top-level testbench is built from :doc:`interface` and checks each
+output pixel and register read against it. The partition is tested where it
+stands, inside the top level. The bench has these runs:
+
+==============  =================================================================
+run             what it does
+==============  =================================================================
+``workload``    sustained 4K traffic at 3 bits a subpixel, described below
+``dense``       one plane at 6 bits a subpixel, then 12-bit codes throughout,
+                with an assertion that the writer buffer never overflows
+``reset_core``  core reset alone in mid-record and mid-frame, ring accesses
+                during it and in its first cycle after, then frame alignment
+``reset_map``   map reset alone in mid-record and an access in the first cycle
+                after it
+``faults``      frame start in mid-line, short and long segments, bad header
+                lengths, cut records, records longer than their header, wrong
+                line indices and a missing record with full banks
+``ring``        reads and writes of all registers, a ring reset in mid-frame
+                with an access in its first cycle after, and table writes in
+                vertical blanking and in active video
+``underflow``   a starved map, an underflow in mid-line, a line of more than
+                960 beats, and the clearing of the sticky flag
+``codes``       code tables with lengths from 1 to 12 bits, including 1-bit
+                codes with 15-word segments
+==============  =================================================================
+
+The ``workload`` run starts the pixels as soon as the first record is in the
+banks and drives at least 16 lines of 3,840 pixels back to back with the map
+at 3 bits a subpixel on average. Any underflow fails it. It prints two
+figures, as ``FIGURE line_cycles N`` and ``FIGURE latency_cycles N``:
+
+==================  ==================================================  =====
+figure              meaning                                             limit
+==================  ==================================================  =====
+``line_cycles``     mean core cycles between the last words of          960
+                    successive records written into the banks, over
+                    the last 8 lines
+``latency_cycles``  pixel in to pixel out                               14
+==================  ==================================================  =====
+
+The expected values are at most 960 and exactly 13. A run with the parser's
+rate halved must fail ``workload``.
+
+The later checks are a scan shift simulation through all chains of both
+levels, a short four-state simulation in which no control output is unknown
+after reset, flat timing across both levels on extracted parasitics with its
+skew and tap arrival reports, and the floorplan check that holds the placed
+design to the outline, keep-outs, pin sides, macro orientation, chains and
+routing layers.

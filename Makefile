@@ -1,0 +1,31 @@
+# Askeaton-DMR build
+
+.DEFAULT_GOAL := all
+
+include flow/flow.mk
+
+.PHONY: all bench function early ci-flow model clean-build
+
+# Place both levels, draw them and hold them to the floorplan
+all: flow-plane flow-top layout-images floorplan-check
+
+# What CI runs of the flow
+ci-flow: flow-plane flow-top layout-images
+
+# Regenerate the bench cases from the reference model
+model:
+	python3 model/gen_cases.py
+
+# Top-level bench in the simulator, every run
+bench:
+	bash tb/run_bench.sh
+
+# Sign-off groups that need only the sources
+function:
+	signoff run signoff/dmr_top.toml --only lock,design,bench --out $(BUILD)/signoff_function/dmr_top
+	signoff run signoff/dmr_plane.toml --only lock,design --out $(BUILD)/signoff_function/dmr_plane
+
+# Constraints and taps of both placed levels
+early: $(PLANE)/3_place.odb $(TOP)/3_place.odb
+	signoff run signoff/dmr_plane.toml --early $(PLANE)/3_place.def --out $(BUILD)/signoff_early/dmr_plane
+	signoff run signoff/dmr_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff_early/dmr_top

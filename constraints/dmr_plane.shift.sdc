@@ -1,0 +1,4 @@
+# Plane partition, scan shift mode
+
+set sdc_mode shift
+source [file join [file dirname [info script]] dmr_plane.sdc]

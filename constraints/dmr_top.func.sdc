@@ -1,0 +1,4 @@
+# Top level, functional mode
+
+set sdc_mode func
+source [file join [file dirname [info script]] dmr_top.sdc]

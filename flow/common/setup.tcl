@@ -1,0 +1,80 @@
+# Common setup
+
+# Settings
+source flow/common/settings.tcl
+
+# Kit
+set kit_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+set memory_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
+if {[info exists ::env(FLOW_BUILD)]} {
+    set build_root $::env(FLOW_BUILD)
+} else {
+    set build_root build
+}
+set build_dir [file join $build_root $design]
+
+# Corners by role; the memories are characterized at -55 C for the fast one
+if {![info exists corner]} {
+    set corner slow
+}
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set memory_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+# Find a kit memory's view, in the kit's flow first and the memory library second
+proc memory_view {cell kind} {
+    global kit_dir memory_dir corner memory_corners
+    if {$kind eq "lef"} {
+        set name $cell.lef
+    } else {
+        set name ${cell}_[dict get $memory_corners $corner].lib
+    }
+    foreach folder [list $kit_dir $memory_dir] {
+        set path [file join $folder $kind $name]
+        if {[file exists $path]} {
+            return $path
+        }
+    }
+    error "no $kind view of $cell at the $corner corner"
+}
+
+# Physical views
+read_lef [file join $kit_dir lef sg13g2_tech.lef]
+read_lef [file join $kit_dir lef sg13g2_stdcell.lef]
+foreach cell $memory_cells {
+    read_lef [memory_view $cell lef]
+}
+foreach block $blocks {
+    read_lef [file join $build_root $block views $block.lef]
+}
+
+# Timing views
+# A picture needs the physical views alone.
+if {![info exists physical_only]} {
+    read_liberty [file join $kit_dir lib sg13g2_stdcell_[dict get $cell_corners $corner].lib]
+    foreach cell $memory_cells {
+        read_liberty [memory_view $cell lib]
+    }
+    foreach block $blocks {
+        read_liberty [file join $build_root $block views ${block}_$corner.lib]
+    }
+}
+
+# Supplies
+set supply_power {^VDD$ ^VDD!$ ^VDDARRAY!$}
+set supply_ground {^VSS$ ^VSS!$}
+
+# Save a stage as a database and as DEF
+proc save_stage {name} {
+    global build_dir
+    write_db [file join $build_dir $name.odb]
+    write_def [file join $build_dir $name.def]
+    puts "saved $build_dir/$name"
+}
+
+# Load a stage and its timing setup
+proc load_stage {name} {
+    global build_dir sdc_file
+    read_db [file join $build_dir $name.odb]
+    read_sdc $sdc_file
+    source flow/common/rc.tcl
+}

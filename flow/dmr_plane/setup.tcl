@@ -1,0 +1,32 @@
+# Plane partition setup
+
+set design dmr_plane
+set sdc_file constraints/dmr_plane.sdc
+set memory_cells {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set blocks {}
+
+# Outline
+# The height is sized for the synthesized cell area at 62% of the rows, and
+# with a 19.92 um channel makes a pitch of 240 rows at the top level. The
+# core keeps one row clear at the north and south edges, and 0.96 um at the
+# sides, so that rows and tracks start on the cells' grid.
+set plane_width 2100.0
+set plane_height 887.28
+set die_area [list 0 0 $plane_width $plane_height]
+set core_area [list 0.96 3.78 [expr {$plane_width - 0.96}] [expr {$plane_height - 3.78}]]
+
+# Layers
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set max_clock_layer Metal5
+set pin_layer Metal3
+set clock_pin_layer Metal5
+
+# Boundary
+# Ports whose registers sit at their pins
+set boundary_pattern {^(px_|wr_|cr_|cfg_|st_)}
+
+# Scan
+set scan_chains {core_clk {0 1 2 3}}
+
+source flow/common/setup.tcl

@@ -1,0 +1,104 @@
+# Top level floorplan
+
+source flow/dmr_top/setup.tcl
+read_verilog [file join $build_dir 1_synth.v]
+link_design $design
+read_sdc $sdc_file
+
+# Outline and rows
+initialize_floorplan -die_area $die_area -core_area $core_area -site $row_site
+source flow/common/tracks.tcl
+
+# Find the instances of a master, sorted by name
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+# Partitions
+# One partition per plane, W to B from south to north, each told by the
+# plane letter that ends its instance name.
+set planes [instances_of dmr_plane]
+if {[llength $planes] != 4} {
+    error "floorplan: expected 4 partitions, found [llength $planes]"
+}
+set plane_y {}
+foreach plane $planes {
+    set letter [string index $plane end]
+    set index [lsearch -exact $plane_order $letter]
+    if {$index < 0} {
+        error "floorplan: $plane names no plane"
+    }
+    set y [expr {$plane_y0 + $index * $plane_pitch}]
+    dict set plane_y $letter $y
+    place_macro -macro_name $plane -location [list $plane_x $y] -orientation R0
+    puts "floorplan: $plane at $plane_x $y"
+}
+
+# Map FIFO
+# The two memories lie side by side in the strip above the B partition,
+# mirrored (MX) so that their pins face north into the row of map logic.
+set fifos [instances_of [lindex $memory_cells 0]]
+if {[llength $fifos] != 2} {
+    error "floorplan: expected 2 FIFO memories, found [llength $fifos]"
+}
+set fifo_width [ord::dbu_to_microns [[[ord::get_db] findMaster [lindex $memory_cells 0]] getWidth]]
+set x $fifo_x
+foreach fifo $fifos {
+    place_macro -macro_name $fifo -location [list $x $fifo_y] -orientation MX
+    puts "floorplan: $fifo at $x $fifo_y MX"
+    set x [expr {ceil(($x + $fifo_width + $fifo_gap) / 0.48) * 0.48}]
+}
+set fifo_x1 [expr {$x - $fifo_gap}]
+
+# Keep-outs
+# Cut the rows around every partition and memory. With a 10 um halo the
+# channels between partitions hold no rows and stay free for routes and the
+# clock trunk.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Core clock pin
+# The clock enters at the foot of the channel between the band and the
+# partitions, where the H-tree trunk starts.
+set clock_x [expr {$plane_x - 10.0}]
+place_pin -pin_name core_clk -layer $clock_pin_layer -location [list $clock_x 0.0] -pin_size {2.0 4.0} -force_to_die_boundary
+
+# West pins
+# Pixel pins are grouped by plane at the height of their partition, with
+# valid, the syncs and the underflow flag at mid-height.
+foreach letter $plane_order plane_index {0 1 2 3} {
+    set names {}
+    for {set pixel 0} {$pixel < 4} {incr pixel} {
+        for {set bit 0} {$bit < 10} {incr bit} {
+            lappend names "pix_in_data\[[expr {40 * $pixel + 10 * $plane_index + $bit}]\]"
+        }
+        for {set bit 0} {$bit < 12} {incr bit} {
+            lappend names "pix_out_data\[[expr {48 * $pixel + 12 * $plane_index + $bit}]\]"
+        }
+    }
+    set y [dict get $plane_y $letter]
+    set_io_pin_constraint -pin_names [get_ports $names] -region left:[expr {$y + 20}]-[expr {$y + $plane_height - 20}]
+}
+set middle [dict get $plane_y g]
+set_io_pin_constraint -pin_names [get_ports {pix_in_valid pix_in_hsync pix_in_vsync pix_out_valid pix_out_hsync pix_out_vsync pix_underflow}] \
+    -region left:[expr {$middle - $channel - 20}]-[expr {$middle + 20}]
+
+# North pins
+set_io_pin_constraint -pin_names [get_ports {map_*}] -region top:$fifo_x-$fifo_x1
+
+# South pins
+lassign $core_area core_x0
+set_io_pin_constraint -pin_names [get_ports {core_rst_n ring_* scan_* test_mode}] -region bottom:[expr {$core_x0 + 10}]-[expr {$plane_x - 30}]
+
+place_pins -hor_layers $pin_layer_across -ver_layers $pin_layer_upright -exclude right:* -min_distance 2 -min_distance_in_tracks
+
+# Scan flops
+source flow/common/scan.tcl
+swap_scan_flops scan_en
+
+save_stage 2_floorplan

@@ -1,0 +1,62 @@
+# Top level setup
+
+set design dmr_top
+set sdc_file constraints/dmr_top.sdc
+set memory_cells {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set blocks {dmr_plane}
+
+# Layers
+# Signals stop at TopMetal1. The clock may use TopMetal2, which it needs to
+# come down to each partition's tap through the gap in its straps.
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set max_clock_layer TopMetal2
+set pin_layer_across Metal3
+set pin_layer_upright Metal2
+set clock_pin_layer TopMetal1
+
+# Boundary
+# Pins whose registers sit at them: the pixel ports, and the partitions'
+# data pins
+set boundary_pattern {^(pix_|px_|wr_|cr_|cfg_|st_)}
+
+# Scan
+set scan_chains {core_clk {16 17} map_clk {18} ring_clk {19}}
+
+source flow/common/setup.tcl
+
+# Partitions
+# They stack from south to north in plane order, east of the band (its
+# width counts from the die edge) and a channel of about 20 um. Their pitch
+# is a whole number of rows, so that each origin is on the rows and on the
+# partition pins' 0.42 um tracks.
+set plane_order {w r g b}
+set band_width 200.0
+set plane_master [[ord::get_db] findMaster dmr_plane]
+set plane_width [ord::dbu_to_microns [$plane_master getWidth]]
+set plane_height [ord::dbu_to_microns [$plane_master getHeight]]
+set row_height 3.78
+set channel 19.92
+set plane_x [expr {ceil(($band_width + $channel) / 0.48) * 0.48}]
+set plane_y0 18.9
+set plane_pitch [expr {ceil(($plane_height + $channel) / $row_height - 1e-6) * $row_height}]
+
+# Map FIFO strip
+# The strip above the B partition holds the two memories 40 um apart, a row
+# of map logic about 100 um deep along the north edge, which the memories'
+# pins face, and the parser at its west end.
+set fifo_master [[ord::get_db] findMaster [lindex $memory_cells 0]]
+set fifo_height [ord::dbu_to_microns [$fifo_master getHeight]]
+set fifo_x 430.08
+set fifo_gap 40.0
+set strip_y [expr {$plane_y0 + 3 * $plane_pitch + $plane_height + $channel}]
+set fifo_y [expr {ceil(($strip_y - 7.56) / $row_height) * $row_height + 7.56}]
+set strip_top [expr {$fifo_y + $fifo_height + 100.0}]
+
+# Outline
+# The core keeps two rows clear at the south and north edges and 9.6 um at
+# the sides, so that rows and tracks start on the cells' grid.
+set die_width [expr {$plane_x + $plane_width + 19.68}]
+set die_height [expr {ceil(($strip_top + 7.56) / $row_height) * $row_height + 7.56}]
+set die_area [list 0 0 $die_width $die_height]
+set core_area [list 9.6 7.56 [expr {$die_width - 9.6}] [expr {$die_height - 7.56}]]

@@ -1,0 +1,138 @@
+# Layout flow of both levels
+
+include tools/tools.mk
+
+KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+MEMORY_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BUILD ?= build
+STAMPS = $(BUILD)/stamps
+PLANE = $(BUILD)/dmr_plane
+TOP = $(BUILD)/dmr_top
+export FLOW_BUILD = $(BUILD)
+
+# Sources
+RTL_COMMON ?= $(sort $(wildcard rtl/common/*.sv))
+RTL_PLANE ?= $(sort $(wildcard rtl/plane/*.sv))
+RTL_TOP ?= $(sort $(wildcard rtl/top/*.sv))
+FLOW_SETUP = flow/common/setup.tcl flow/common/settings.tcl flow/common/rc.tcl
+FLOW_FLOORPLAN = $(FLOW_SETUP) flow/common/tracks.tcl flow/common/scan.tcl
+FLOW_PLACE = $(FLOW_SETUP) flow/common/place.tcl flow/common/pin_registers.tcl flow/common/scan.tcl
+FLOW_GROUTE = $(FLOW_SETUP) flow/common/global_route.tcl
+
+# A stage is redone when the content of one of its inputs changes: each
+# input has a checksum file that is rewritten only when the sum differs.
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+.PHONY: synth-plane floorplan-plane pdn-plane place-plane groute-plane abstract-plane
+.PHONY: synth-top floorplan-top pdn-top place-top groute-top
+.PHONY: layout-images floorplan-check flow-plane flow-top
+
+# Plane partition
+PLANE_MEMORY_LIB = $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+$(PLANE)/1_synth.v: $(call stamp,$(RTL_COMMON) $(RTL_PLANE) constraints/dmr_plane.sdc tools/synth.tcl)
+	@mkdir -p $(PLANE)
+	$(call synthesize,dmr_plane,$@,constraints/dmr_plane.sdc,$(RTL_COMMON) $(RTL_PLANE),$(PLANE_MEMORY_LIB))
+	@grep -m1 'FLOW-040' $(PLANE)/synth.log
+
+$(PLANE)/2_floorplan.odb: $(call stamp,$(PLANE)/1_synth.v constraints/dmr_plane.sdc $(FLOW_FLOORPLAN) flow/dmr_plane/setup.tcl flow/dmr_plane/floorplan.tcl)
+	$(call layout,flow/dmr_plane/floorplan.tcl,$(PLANE)/2_floorplan.log)
+
+$(PLANE)/2_pdn.odb: $(call stamp,$(PLANE)/2_floorplan.odb flow/dmr_plane/pdn.tcl)
+	$(call layout,flow/dmr_plane/pdn.tcl,$(PLANE)/2_pdn.log)
+
+$(PLANE)/3_place.odb: $(call stamp,$(PLANE)/2_pdn.odb constraints/dmr_plane.sdc $(FLOW_PLACE) flow/dmr_plane/place.tcl)
+	$(call layout,flow/dmr_plane/place.tcl,$(PLANE)/3_place.log)
+	@grep '^place:\|^worst slack\|^tns' $(PLANE)/3_place.log
+
+$(PLANE)/3_groute.odb: $(call stamp,$(PLANE)/3_place.odb constraints/dmr_plane.sdc $(FLOW_GROUTE) flow/dmr_plane/groute.tcl)
+	$(call layout,flow/dmr_plane/groute.tcl,$(PLANE)/3_groute.log)
+	@grep -A9 'GRT-0096' $(PLANE)/3_groute.log | grep '^Total' | sed 's/^/groute: /'
+	@grep '^groute:' $(PLANE)/3_groute.log
+
+# The partition's abstract for the top level: LEF, and one timing view a
+# corner, each written by a run of its own
+PLANE_VIEW_DIR = $(PLANE)/views
+PLANE_VIEWS = $(PLANE_VIEW_DIR)/dmr_plane.lef $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_typ.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib
+
+$(PLANE_VIEW_DIR)/dmr_plane.lef: $(call stamp,$(PLANE)/3_place.odb $(FLOW_SETUP) constraints/dmr_plane.sdc flow/dmr_plane/abstract.tcl)
+	$(call layout,flow/dmr_plane/abstract.tcl,$(PLANE)/abstract_lef.log,FLOW_VIEW=lef)
+
+$(PLANE_VIEW_DIR)/dmr_plane_%.lib: $(call stamp,$(PLANE)/3_place.odb $(FLOW_SETUP) constraints/dmr_plane.sdc flow/dmr_plane/abstract.tcl)
+	$(call layout,flow/dmr_plane/abstract.tcl,$(PLANE)/abstract_$*.log,FLOW_VIEW=$*)
+
+synth-plane: $(PLANE)/1_synth.v
+floorplan-plane: $(PLANE)/2_floorplan.odb
+pdn-plane: $(PLANE)/2_pdn.odb
+place-plane: $(PLANE)/3_place.odb
+groute-plane: $(PLANE)/3_groute.odb
+abstract-plane: $(PLANE_VIEWS)
+flow-plane: groute-plane abstract-plane
+
+# Top level
+TOP_MEMORY_LIB = $(MEMORY_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# The partition is a black box here: its slow timing view stands for it,
+# and its RTL is not read.
+$(TOP)/1_synth.v: $(call stamp,$(RTL_COMMON) $(RTL_TOP) constraints/dmr_top.sdc tools/synth.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib)
+	@mkdir -p $(TOP)
+	$(call synthesize,dmr_top,$@,constraints/dmr_top.sdc,$(RTL_COMMON) $(RTL_TOP),$(TOP_MEMORY_LIB) $(PLANE_VIEW_DIR)/dmr_plane_slow.lib)
+	@grep -m1 'FLOW-040' $(TOP)/synth.log
+
+$(TOP)/2_floorplan.odb: $(call stamp,$(TOP)/1_synth.v $(PLANE_VIEW_DIR)/dmr_plane.lef constraints/dmr_top.sdc $(FLOW_FLOORPLAN) flow/dmr_top/setup.tcl flow/dmr_top/floorplan.tcl)
+	$(call layout,flow/dmr_top/floorplan.tcl,$(TOP)/2_floorplan.log)
+
+$(TOP)/2_pdn.odb: $(call stamp,$(TOP)/2_floorplan.odb flow/dmr_top/pdn.tcl)
+	$(call layout,flow/dmr_top/pdn.tcl,$(TOP)/2_pdn.log)
+
+$(TOP)/3_place.odb: $(call stamp,$(TOP)/2_pdn.odb constraints/dmr_top.sdc $(FLOW_PLACE) flow/dmr_top/place.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib)
+	$(call layout,flow/dmr_top/place.tcl,$(TOP)/3_place.log)
+	@grep '^place:\|^worst slack\|^tns' $(TOP)/3_place.log
+
+$(TOP)/3_groute.odb: $(call stamp,$(TOP)/3_place.odb constraints/dmr_top.sdc $(FLOW_GROUTE) flow/dmr_top/groute.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib)
+	$(call layout,flow/dmr_top/groute.tcl,$(TOP)/3_groute.log)
+	@grep -A11 'GRT-0096' $(TOP)/3_groute.log | grep '^Total' | sed 's/^/groute: /'
+	@grep '^groute:' $(TOP)/3_groute.log
+
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+pdn-top: $(TOP)/2_pdn.odb
+place-top: $(TOP)/3_place.odb
+groute-top: $(TOP)/3_groute.odb
+flow-top: groute-top
+
+# Pictures of the placed levels, drawn by OpenROAD from DEF
+layout-images: $(PLANE)/dmr_plane_place.png $(TOP)/dmr_top_place.png
+
+$(PLANE)/dmr_plane_place.png: $(PLANE)/3_place.odb flow/common/image.tcl
+	$(call picture,dmr_plane,$(PLANE)/3_place.def,$@)
+
+$(TOP)/dmr_top_place.png: $(TOP)/3_place.odb flow/common/image.tcl
+	$(call picture,dmr_top,$(TOP)/3_place.def,$@)
+
+picture = \
+	FLOW_LEVEL=$(1) FLOW_DEF=$(2) FLOW_IMAGE=$(3) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -gui -exit flow/common/image.tcl > $(3:.png=.log) 2>&1 \
+	|| { tail -20 $(3:.png=.log); exit 1; }
+
+# Floorplan and scan check of both placed levels
+# Both levels are checked before the target fails. A check passes only on
+# its closing line, so a crash fails too.
+floorplan-check: $(PLANE)/3_place.odb $(TOP)/3_place.odb scripts/check_floorplan.tcl
+	@status=0; \
+	$(call floorplan_check,dmr_plane,$(PLANE)) || status=1; \
+	$(call floorplan_check,dmr_top,$(TOP)) || status=1; \
+	exit $$status
+
+floorplan_check = \
+	FLOW_LEVEL=$(1) FLOW_DEF=$(2)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+		> $(2)/floorplan_check.log 2>&1; \
+	grep '^PASS\|^FAIL\|^OPEN\|^check:' $(2)/floorplan_check.log; \
+	grep -q '^check: all items passed' $(2)/floorplan_check.log

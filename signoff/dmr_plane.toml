@@ -1,0 +1,52 @@
+include = "signoff/dmr_plane.limits.toml"
+design = "designs/dmr_plane.json"
+
+[files]
+synth = "build/dmr_plane/1_synth.v"
+def = "build/dmr_plane/3_place.def"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dmr_plane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmr_plane.shift.sdc"]
+
+# Port budgets of the partition, derived in doc/plan.rst
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.1, 2.58]
+output_ns = [-0.1, 2.58]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.1, 2.58]
+driver = "sg13g2_buf_4"
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.1, 4.5]
+output_ns = [-0.1, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+output_ns = [-0.1, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"

@@ -32,7 +32,6 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
-against = "pin"
 
 [[timing.port]]
 name = "scan_*[18]"
@@ -41,7 +40,6 @@ input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
-against = "mean"
 
 [[timing.port]]
 name = "scan_*"
@@ -50,14 +48,12 @@ input_ns = [0.0, 2.58]
 output_ns = [0.0, 2.58]
 driver = "sg13g2_buf_4"
 load_ff = 20
-against = "mean"
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
 input_ns = [0.0, 2.58]
 driver = "sg13g2_buf_4"
-against = "mean"
 
 [[timing.port]]
 name = "core_*"

@@ -42,7 +42,9 @@ port                      dir    function
 ========================  =====  =========================================================
 
 The latency is exactly 13 cycles: the values sampled at rising edge k appear on
-``pix_out_*`` after rising edge k+13. It does not depend on the map, the tables
+``pix_out_*`` just after rising edge k+13. The path holds 14 register stages,
+the input pin registers included.
+It does not depend on the map, the tables
 or the register traffic, and pixels are never stalled.
 
 A line starts at the first valid beat after a cycle in which ``pix_in_hsync`` or
@@ -143,13 +145,15 @@ port                        dir    function
 ``st_underflow``            out    one-cycle pulse when any lane underflows
 ==========================  =====  ====================================================
 
-Pixels enter at ``px_in_*`` and leave at ``px_out_gray`` exactly 9 cycles
-later. The top adds two register stages on each side (pin and boundary), which
-gives the 13 cycles at the top's pins. ``px_in_sol`` and ``px_in_sof`` are
+The values sampled at ``px_in_*`` at rising edge k appear on ``px_out_gray``
+just after rising edge k+9, through 10 register stages. The top adds two
+register stages on each side (pin and boundary), which gives the 13 cycles at
+the top's pins. ``px_in_sol`` and ``px_in_sof`` are
 decoded by the top from the syncs as described above.
 
-A register access is a one-cycle ``cfg_req``. ``cfg_ack`` is high for one cycle
-exactly 3 cycles later, with ``cfg_rdata`` valid in that cycle. The top never
+A register access is a one-cycle ``cfg_req``. When ``cfg_req`` is sampled at
+rising edge k, ``cfg_ack`` is high for the one cycle after edge k+3, with
+``cfg_rdata`` valid in that cycle. The top never
 issues a new ``cfg_req`` before the previous ``cfg_ack``.
 
 Map record
@@ -259,9 +263,10 @@ end. It stops at the end of a cut or short segment, and waits at a word that
 has not been written yet.
 
 When the bank's port is wanted by the writer and by lane k's prefetch in one
-cycle, the prefetch takes it if the lane's prefetch buffer is below its
-watermark and the bank holds an unread word of the segment being decoded.
-Otherwise the writer takes it. The loser waits; no word is lost in either case.
+cycle, the prefetch takes it. The prefetch asks only while its buffer (four
+words of the segment being decoded and the first two words of the next) has
+room and the bank holds an unread word, so the writer is never locked out. The
+loser waits; no word is lost in either case.
 
 Line start
 ~~~~~~~~~~
@@ -274,8 +279,15 @@ uncorrected for the whole line, and an underflow is counted.
 Then, in the following cycles, the lane retires older segments: every segment
 ahead of the one in use, or, for a line that is not corrected, every segment at
 the head of the list whose index is less than L. At a frame start (L = 0) every
-segment at the head whose index is not 0 is retired. Retired segments free
-their bank words (through ``cr_free``).
+segment at the head whose index is not 0 is retired. When the 960th beat of a
+corrected line has used its code, the line's own segment is retired too, so
+that a long segment frees the bank in the blanking that follows its line.
+Retired segments free their bank words (through ``cr_free``). A segment that
+is still being written is retired only once it is complete or cut.
+
+An abort beat that finds no open segment counts as an empty segment that is
+dropped at once, so it returns 32 credits. The parser sends an abort only for a
+segment that it has charged.
 
 Underflow
 ~~~~~~~~~
@@ -328,7 +340,8 @@ Registers
 ---------
 
 The ring reaches one 16-bit register address space. Bits 12:10 select the
-target and bits 9:0 the register; bits 15:13 must be 0.
+target and bits 9:0 the register. An address with any of bits 15:13 set
+reaches no register: it reads 0, ignores writes and is answered done.
 
 ==========  ==========================================
 bits 12:10  target
@@ -424,8 +437,8 @@ Requests that meet
 ================================================  =============================================
 requests                                          outcome
 ================================================  =============================================
-writer and prefetch on one bank in one cycle      prefetch first if below its watermark and an
-                                                  unread word exists, else writer; no loss
+writer and prefetch on one bank in one cycle      prefetch first (it asks only for an unread
+                                                  word while its buffer has room); no loss
 ring write and a pixel read of the same entry     the pixel uses the old value in that cycle,
                                                   the new one afterwards
 credit return and credit take in one cycle        both count

@@ -196,16 +196,17 @@ Latency
 ~~~~~~~
 
 The specification allows 14 cycles from pixel in to pixel out. The design
-takes 13:
+takes 13, counted from the edge that samples a beat at the input pins to the
+edge that puts it on the output pins. The path holds 14 register stages:
 
 ==============================================  ======
-step                                            cycles
+step between register stages                    cycles
 ==============================================  ======
-pin register to band boundary register          1
-band boundary register to partition port        1
-partition, input port register to output        9
-partition output to band boundary register      1
-band boundary register to pin register          1
+input pin registers to band boundary registers  1
+band boundary registers to partition port       1
+partition, input port register to output port   9
+partition port to band boundary registers       1
+boundary registers to output pin registers      1
 total                                           13
 ==============================================  ======
 

@@ -59,3 +59,8 @@ driver = "sg13g2_buf_4"
 name = "core_*"
 modes = ["func"]
 driver = "sg13g2_buf_4"
+
+# The sustained run must fail when the parser runs at half its rate
+[[fault]]
+patch = "tests/faults/half_rate_parser.patch"
+fails = "bench"

@@ -72,7 +72,10 @@ port                   dir    function
 
 A word is transferred in a cycle with ``map_tvalid`` and ``map_tready`` both
 high. ``map_tready`` is low while either the map domain or the core domain is
-in reset, and while the FIFO holds 256 words.
+in reset, and while the FIFO's memories hold 256 words. Because the FIFO's
+core side must leave reset too, ``map_tready`` rises 4 or 5 ``map_clk`` edges
+after the later reset input rises. Up to 3 more words wait on the core side
+between the memories and the parser.
 
 Ring (south edge, ``ring_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,7 +219,11 @@ so a fault found late cannot withdraw what has gone before. The rules are:
 * A record longer than its header's length keeps all 16 segments. Its extra
   words are discarded.
 * After any fault, after either reset, and after every ``map_tlast``, words are
-  discarded until the next word with ``map_tuser``, which starts a record.
+  discarded until the next word with ``map_tuser``, which starts a record. A
+  word with ``map_tuser`` that cuts a record is the header of the next record.
+* The ``map_tlast`` word of a short record is still forwarded as a word of the
+  open segment, and the abort beat follows it. A record cut exactly at a
+  segment's end needs no abort.
 
 Writer and credits
 ------------------

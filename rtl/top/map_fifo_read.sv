@@ -89,12 +89,18 @@ module map_fifo_read (
     end
   end
 
-  // Queue the captured words for the parser
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Queue the captured words for the parser. The read side is cleared asynchronously, so the
+  // queue is emptied by the synchronized level instead, and the parser never sees a word vanish
+  // part way through a cycle.
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
       for (int i = 0; i < DEPTH; i++) begin
         queue[i] <= '0;
       end
+      queue_count <= '0;
+      queue_read  <= '0;
+      queue_write <= '0;
+    end else if (!stream_ready) begin
       queue_count <= '0;
       queue_read  <= '0;
       queue_write <= '0;

@@ -43,8 +43,7 @@ module map_parser (
   logic [3:0]       segment_following;
   logic             ready_now;
   logic             ready_following;
-  logic [7:0]       sent;
-  logic [7:0]       kept;
+  logic [7:0]       length_over;
   logic [7:0]       give_amount;
   logic             segment_end;
   logic             word_ready;
@@ -227,10 +226,10 @@ module map_parser (
     end
   end
 
-  // Give back the charge of the words a cut segment did not send
-  assign sent = length[0] - remaining;
-  assign kept = (sent < 8'd32) ? 8'd32 : sent;
-  assign give_amount = charge - kept;
+  // Give back the charge of the words a cut segment did not send, down to 32. With the charge at
+  // max(length, 32) this is min(remaining, length - 32), or nothing for a segment under 32 words.
+  assign length_over = length[0] - 8'd32;
+  assign give_amount = (length[0] < 8'd32) ? 8'd0 : (remaining < length_over) ? remaining : length_over;
 
   // Drive the writer beat
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin

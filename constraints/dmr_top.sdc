@@ -133,10 +133,13 @@ if {$sdc_mode eq "shift"} {
     set_input_delay {*}$map_outside -min 0.0 $map_scan_inputs
     set_output_delay {*}$map_outside -max 3.2 $map_scan_outputs
     set_output_delay {*}$map_outside -min 0.0 $map_scan_outputs
-    set_input_delay {*}$ring_outside -max 20.0 $ring_scan_inputs
-    set_input_delay {*}$ring_outside -min 0.0 $ring_scan_inputs
-    set_output_delay {*}$ring_outside -max 20.0 $ring_scan_outputs
-    set_output_delay {*}$ring_outside -min 0.0 $ring_scan_outputs
+    # The ring chain's pins count from the ring tree's mean arrival, as the
+    # other scan pins do, not from the pin like the ring's data
+    set ring_scan_outside [at_mean_arrival ring_clk]
+    set_input_delay {*}$ring_scan_outside -max 20.0 $ring_scan_inputs
+    set_input_delay {*}$ring_scan_outside -min 0.0 $ring_scan_inputs
+    set_output_delay {*}$ring_scan_outside -max 20.0 $ring_scan_outputs
+    set_output_delay {*}$ring_scan_outside -min 0.0 $ring_scan_outputs
 }
 
 # Resets

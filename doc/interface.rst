@@ -267,7 +267,9 @@ puts each symbol into its symbol FIFO together with the segment's line index
 and a flag on the segment's first code. After a segment's 960th code it goes on
 at the start of the next segment in the list, so no cycle is lost at a line
 end. It stops at the end of a cut or short segment, and waits at a word that
-has not been written yet.
+has not been written yet. A code is decoded only once its 12-bit window is in
+the lane, so a lane that waits on the writer may run dry a few codes before
+the last written word. The beat at which it does is not specified further.
 
 When the bank's port is wanted by the writer and by lane k's prefetch in one
 cycle, the prefetch takes it. The prefetch asks only while its buffer (four
@@ -402,8 +404,10 @@ Ring frames
 -----------
 
 A frame is a run of bytes with ``ring_in_frame`` high, after at least one byte
-with it low. Every byte, whatever it holds, leaves on ``ring_out_*`` exactly 8
-``ring_clk`` cycles after it arrives. A frame whose first byte equals the node
+with it low (after a ring reset, too). Every byte, whatever it holds, leaves on
+``ring_out_*`` exactly 8 ``ring_clk`` cycles after it arrives: a byte sampled
+at rising edge k is on ``ring_out_*`` just after rising edge k+7, so the next
+node samples it 8 edges after this one did. A frame whose first byte equals the node
 address (parameter ``RING_NODE``, 0x20 unless set otherwise) is addressed to
 the engine:
 
@@ -426,7 +430,9 @@ is done well before the bytes that carry its answer leave. A frame shorter than
 7 bytes is forwarded unchanged, and a write is issued only if byte 5 arrives.
 
 While the core domain is in reset, as seen through a synchronizer in the ring
-domain, the node issues no access and answers not done with read data 0. A
+domain, the node issues no access and answers not done with read data 0. An
+access decided within the synchronizer's delay of the core reset's release
+may be answered either way, and its effect always agrees with its answer. A
 ring reset clears the node, its delay line and the handshake on both sides; an
 access in flight then still completes in the core domain, and its answer is
 dropped. A core reset clears the core side of the handshake.

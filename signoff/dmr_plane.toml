@@ -50,3 +50,18 @@ output_ns = [-0.1, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 against = "mean"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset from the top is asserted asynchronously and released by the partition's own two-flop synchronizer"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"

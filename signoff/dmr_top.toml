@@ -64,3 +64,52 @@ driver = "sg13g2_buf_4"
 [[fault]]
 patch = "tests/faults/half_rate_parser.patch"
 fails = "bench"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_map.u_fifo_read.read_pointer_gray", "u_map.u_fifo_write.write_pointer_gray", "u_ring.u_handshake.request", "u_config_access.acknowledge"]
+reason = "Gray-coded pointers of the map FIFO, and the four-phase request and acknowledge of the ring node's register access"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "map_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released by a two-flop synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_map.u_core_side_rst.stage2"]
+modes = ["func"]
+reason = "a synchronized reset of one domain, brought into the other domain by a synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_access.response_data"]
+to = ["u_ring.u_handshake.answer_data"]
+reason = "read data held in the core domain from the acknowledge on; the ring side takes it after the acknowledge's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_handshake.request_write", "u_ring.u_handshake.request_wdata", "u_ring.u_handshake.request_address"]
+reason = "access held in the ring domain while the request crosses; the core side takes it after the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_map.u_side_array.entry"]
+to = ["u_map.u_fifo_read.flags_macro"]
+reason = "last and user bits of FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_plane_b.rst_n", "u_plane_g.rst_n", "u_plane_r.rst_n", "u_plane_w.rst_n"]
+modes = ["func"]
+reason = "the partitions synchronize the core reset themselves; their own sign-off checks that synchronizer"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties the top's own chain outputs low"

@@ -1,0 +1,316 @@
+// Pixel output checker
+
+typedef struct {
+  bit         valid;
+  bit         hsync;
+  bit         vsync;
+  bit [159:0] data;
+  int         line;
+  int         beat;
+  realtime    sampled;
+} pixel_entry;
+
+typedef struct {
+  int          plane;
+  bit          top;
+  int          address;
+  int          old_value;
+  plane_tables old_tables;
+} table_write;
+
+class pixel_checker;
+  virtual pixel_if vif;
+  bench_cases cases;
+  bench_state state;
+  register_shadow shadow;
+  pixel_entry pending[$];
+  table_write writes[int];
+  plane_tables old_tables[4];
+  realtime window_start[4];
+  realtime window_end[4];
+  bit seen_new[4];
+  bit switched[16];
+  bit underflow_allowed = 0;
+  bit underflow_required = 0;
+  int required_check = 0;
+  bit [3:0] planes_possible = 0;
+  bit [3:0] planes_required = 0;
+  longint beats_checked = 0;
+  longint pixels_corrected = 0;
+  longint pixels_uncorrected = 0;
+  longint first_input_cycle;
+  longint first_output_cycle;
+  bit flag_error_reported = 0;
+  int sideband_mismatches = 0;
+  int clamped = 0;
+  int lane_mismatches[string];
+  int lane_first_beat[string];
+  longint lane_first_cycle[string];
+
+  function new(virtual pixel_if port, bench_cases run_cases, bench_state shared, register_shadow registers);
+    pixel_entry blank;
+    vif = port;
+    cases = run_cases;
+    state = shared;
+    shadow = registers;
+    first_input_cycle = -1;
+    first_output_cycle = -1;
+    foreach (seen_new[p]) seen_new[p] = 1'b0;
+    foreach (switched[lane]) switched[lane] = 1'b0;
+    blank = idle_entry();
+    repeat (14) pending.push_back(blank);
+  endfunction
+
+  static function pixel_entry idle_entry();
+    pixel_entry entry;
+    entry.valid = 1'b0;
+    entry.hsync = 1'b0;
+    entry.vsync = 1'b0;
+    entry.data = '0;
+    entry.line = -1;
+    entry.beat = 0;
+    entry.sampled = 0;
+    return entry;
+  endfunction
+
+  // Forget everything that a core reset clears
+  function void core_reset();
+    foreach (pending[i]) pending[i] = idle_entry();
+    shadow.clear();
+    writes.delete();
+    foreach (old_tables[p]) old_tables[p] = null;
+    clear_underflow();
+  endfunction
+
+  function void clear_underflow();
+    underflow_allowed = 1'b0;
+    underflow_required = 1'b0;
+    required_check = 0;
+    planes_possible = '0;
+    planes_required = '0;
+    flag_error_reported = 1'b0;
+  endfunction
+
+  // Apply a ring write when its byte 5 has arrived
+  function void begin_write(int tag, int address, int value, realtime arrived);
+    table_write entry;
+    int target = (address >> 10) & 7;
+    if ((address >> 13) != 0)
+      return;
+    entry.plane = target;
+    entry.top = target == 4;
+    entry.address = address;
+    entry.old_value = shadow.read(address);
+    entry.old_tables = null;
+    if (target < 4) begin
+      entry.old_value = shadow.plane_values[target][address & 'h3FF];
+      entry.old_tables = shadow.tables[target].copy();
+      old_tables[target] = entry.old_tables;
+      window_start[target] = arrived;
+      window_end[target] = arrived + 1.0e9;
+      seen_new[target] = 1'b0;
+    end
+    shadow.write(address, value);
+    writes[tag] = entry;
+  endfunction
+
+  // Close the write's window, or take it back when the node answered not done
+  function void end_write(int tag, bit done, realtime left);
+    table_write entry;
+    if (!writes.exists(tag))
+      return;
+    entry = writes[tag];
+    writes.delete(tag);
+    if (entry.plane < 4) begin
+      if (done) begin
+        window_end[entry.plane] = left;
+      end else begin
+        shadow.tables[entry.plane] = entry.old_tables;
+        shadow.plane_values[entry.plane][entry.address & 'h3FF] = entry.old_value;
+        old_tables[entry.plane] = null;
+      end
+    end else if (entry.top && (entry.address & 'h3FF) == 4 && !done) begin
+      shadow.active_lines = entry.old_value;
+    end else if (entry.top && (entry.address & 'h3FF) == 0 && done) begin
+      clear_underflow();
+    end
+  endfunction
+
+  // Note the underflow that a line may or must raise as it starts
+  function void line_started(int index);
+    line_plan line = cases.lines[index];
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_outcome outcome = line.lanes[lane];
+      if (outcome.counted && outcome.low < line.beats) begin
+        underflow_allowed = 1'b1;
+        planes_possible[lane / 4] = 1'b1;
+      end
+      if (outcome.counted && outcome.high < line.beats) begin
+        underflow_required = 1'b1;
+        planes_required[lane / 4] = 1'b1;
+      end
+    end
+  endfunction
+
+  function void push(pixel_entry entry);
+    pending.push_back(entry);
+  endfunction
+
+  // Corrected values that a beat may show for one subpixel
+  function void corrected_values(int plane, int gray, int code, realtime sampled, output int first, output int second,
+                                 output bit either);
+    plane_tables now = shadow.tables[plane];
+    either = 1'b0;
+    if (old_tables[plane] != null && sampled < window_start[plane]) begin
+      first = old_tables[plane].correct(gray, code);
+      second = first;
+    end else if (old_tables[plane] != null && sampled <= window_end[plane]) begin
+      first = old_tables[plane].correct(gray, code);
+      second = now.correct(gray, code);
+      either = first != second;
+    end else begin
+      first = now.correct(gray, code);
+      second = first;
+    end
+  endfunction
+
+  // Compare the outputs after one rising edge
+  function void check(longint cycle);
+    pixel_entry entry = pending.pop_front();
+    bit in_reset = vif.rst_n !== 1'b1;
+
+    if (in_reset) begin
+      if (vif.out_valid !== 1'b0 || vif.out_hsync !== 1'b0 || vif.out_vsync !== 1'b0 || vif.out_data !== '0 ||
+          vif.underflow !== 1'b0)
+        state.error("pixel outputs not low during the core reset");
+      return;
+    end
+
+    // Syncs and valid are the inputs 13 cycles late
+    if (vif.out_valid !== entry.valid || vif.out_hsync !== entry.hsync || vif.out_vsync !== entry.vsync) begin
+      sideband_mismatches++;
+      state.error($sformatf("cycle %0d: pix_out valid/hsync/vsync %b%b%b, expected %b%b%b", cycle, vif.out_valid,
+                            vif.out_hsync, vif.out_vsync, entry.valid, entry.hsync, entry.vsync),
+                  (sideband_mismatches <= 4) ? 1 : 2);
+    end
+    if (first_output_cycle < 0 && vif.out_valid === 1'b1)
+      first_output_cycle = cycle;
+
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      for (int plane = 0; plane < 4; plane++) begin
+        int gray = entry.data[40 * pixel + 10 * plane +: 10];
+        int actual = vif.out_data[48 * pixel + 12 * plane +: 12];
+        int lane = 4 * plane + pixel;
+        if (!entry.valid || entry.line < 0) begin
+          if (actual !== 4 * gray)
+            state.error($sformatf("cycle %0d: pix_out_data pixel %0d plane %0d is %0d on a beat without a line, expected %0d",
+                                  cycle, pixel, plane, actual, 4 * gray));
+        end else begin
+          check_subpixel(cycle, entry, pixel, plane, lane, gray, actual);
+        end
+      end
+    end
+    if (entry.valid)
+      beats_checked++;
+
+    // Note line ends and the flag check that follows them
+    if (entry.valid && entry.line >= 0 &&
+        entry.beat == cases.lines[entry.line].first_beat + cases.lines[entry.line].beats - 1) begin
+      state.lines_checked++;
+      if (underflow_required)
+        required_check = 40;
+      $display("[%0t ns] pixels: line %0d of frame %0d checked (%0d of %0d), %0d beats so far", $realtime,
+               cases.lines[entry.line].index, cases.lines[entry.line].frame, entry.line + 1, cases.lines.size(),
+               beats_checked);
+    end
+    if (required_check > 0) begin
+      required_check--;
+      if (required_check == 0 && underflow_required && vif.underflow !== 1'b1)
+        state.error($sformatf("cycle %0d: pix_underflow low after a line that underflowed", cycle));
+    end
+    if (vif.underflow !== 1'b0 && !underflow_allowed && !flag_error_reported) begin
+      flag_error_reported = 1'b1;
+      state.error($sformatf("cycle %0d: pix_underflow is %b with no underflow possible", cycle, vif.underflow));
+    end
+  endfunction
+
+  function void check_subpixel(longint cycle, pixel_entry entry, int pixel, int plane, int lane, int gray, int actual);
+    line_plan line = cases.lines[entry.line];
+    lane_outcome outcome = line.lanes[lane];
+    int beat = entry.beat;
+    int plain = 4 * gray;
+    int first = -1;
+    int second = -1;
+    bit either = 1'b0;
+    bit matches_corrected;
+    bit matches_plain;
+    if (beat == 0) begin
+      switched[lane] = 1'b0;
+    end
+    if (outcome.block >= 0 && beat < outcome.high)
+      corrected_values(plane, gray, cases.symbol(outcome.block, beat), entry.sampled, first, second, either);
+    matches_corrected = actual == first || actual == second;
+    matches_plain = actual == plain;
+
+    if (beat < outcome.low) begin
+      if (!matches_corrected)
+        mismatch(cycle, entry, pixel, plane, actual, first, second, "corrected");
+    end else if (beat >= outcome.high) begin
+      if (!matches_plain)
+        mismatch(cycle, entry, pixel, plane, actual, plain, plain, "uncorrected");
+    end else if (switched[lane]) begin
+      if (!matches_plain)
+        mismatch(cycle, entry, pixel, plane, actual, plain, plain, "uncorrected after the lane's underflow");
+    end else if (!matches_corrected) begin
+      if (matches_plain) begin
+        switched[lane] = 1'b1;
+        if (outcome.counted) begin
+          underflow_required = 1'b1;
+          planes_required[plane] = 1'b1;
+        end
+      end else begin
+        mismatch(cycle, entry, pixel, plane, actual, first, plain, "corrected or uncorrected");
+      end
+    end
+
+    // Keep a table change in active video monotonic
+    if (either) begin
+      if (actual == second && actual != first)
+        seen_new[plane] = 1'b1;
+      else if (actual == first && actual != second && seen_new[plane])
+        state.error($sformatf("cycle %0d: line %0d beat %0d pixel %0d plane %0d went back to the old table value",
+                              cycle, line.index, beat, pixel, plane));
+    end
+    if (beat < outcome.high && outcome.block >= 0 && !switched[lane] && matches_corrected) begin
+      pixels_corrected++;
+      if (actual != plain && (actual == 0 || actual == 4095))
+        clamped++;
+    end
+    else
+      pixels_uncorrected++;
+  endfunction
+
+  function void mismatch(longint cycle, pixel_entry entry, int pixel, int plane, int actual, int first, int second,
+                         string what);
+    line_plan line = cases.lines[entry.line];
+    string alternative = (second != first) ? $sformatf(" or %0d", second) : "";
+    string key = $sformatf("frame %0d line %0d lane %0d", line.frame, line.index, 4 * plane + pixel);
+    if (!lane_mismatches.exists(key)) begin
+      lane_mismatches[key] = 0;
+      lane_first_beat[key] = entry.beat;
+      lane_first_cycle[key] = cycle;
+    end
+    lane_mismatches[key]++;
+    state.error($sformatf("cycle %0d: pix_out_data frame %0d line %0d beat %0d pixel %0d plane %0d (lane %0d) is %0d, expected %s %0d%s (gray %0d)",
+                          cycle, line.frame, line.index, entry.beat, pixel, plane, 4 * plane + pixel, actual, what,
+                          first, alternative, entry.data[40 * pixel + 10 * plane +: 10]), (lane_mismatches[key] <= 3) ? 1 : 2);
+  endfunction
+  // List the lanes that went wrong, with their first bad beat
+  function void summary();
+    $display("[%0t ns] pixels: %0d corrected subpixels clamped, %0d beats with wrong valid or syncs", $realtime,
+             clamped, sideband_mismatches);
+    foreach (lane_mismatches[key])
+      $display("BENCH ERROR summary: %s: %0d subpixels wrong from beat %0d (cycle %0d)", key, lane_mismatches[key],
+               lane_first_beat[key], lane_first_cycle[key]);
+  endfunction
+endclass

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Build the top-level testbench and run every case
+set -euo pipefail
+
+root="$(cd "$(dirname "$0")/.." && pwd)"
+cd "$root"
+build="${BENCH_BUILD:-build/bench/obj}"
+period="${PERIOD_NS:-6.45}"
+runs=(${RUNS:-workload dense reset_core reset_map faults underflow ring codes})
+kit=/opt/pdk/ihp-sg13g2/libs.ref
+
+# Collect the sources
+rtl=$(find rtl -name '*.sv' | sort)
+models=(
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+)
+bench=(tb/pixel_if.sv tb/map_if.sv tb/ring_if.sv tb/dmr_tb_pkg.sv tb/dmr_tb.sv)
+
+# Build once
+echo "building the testbench in $build"
+mkdir -p "$build"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --top-module dmr_tb -Itb -Mdir "$build" -o dmr_tb \
+  "${models[@]}" $rtl "${bench[@]}" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+
+# Run each case from the project's root; the simulator's own report lines start with "- "
+status=0
+for run in "${runs[@]}"; do
+  log="$build/$run.log"
+  start=$(date +%s.%N)
+  "$build/dmr_tb" "+test=$run" "+period_ns=$period" > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  result=$(grep -v '^- ' "$log" | tail -1)
+  printf '%-12s %6.2f s  %s\n' "$run" "$seconds" "$result"
+  grep -h '^FIGURE' "$log" || true
+  if [ "$result" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+    status=1
+  fi
+done
+exit $status

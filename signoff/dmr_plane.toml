@@ -8,6 +8,10 @@ def = "build/dmr_plane/3_place.def"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The map FIFO's memory is in the top level, which the partition's bench runs
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dmr_plane.func.sdc"]

@@ -4,7 +4,7 @@
 
 include flow/flow.mk
 
-.PHONY: all bench function early ci-flow model clean-build
+.PHONY: all bench function early ci-flow model four-state
 
 # Place both levels, draw them and hold them to the floorplan
 all: flow-plane flow-top layout-images floorplan-check
@@ -29,3 +29,7 @@ function:
 early: $(PLANE)/3_place.odb $(TOP)/3_place.odb
 	signoff run signoff/dmr_plane.toml --early $(PLANE)/3_place.def --out $(BUILD)/signoff_early/dmr_plane
 	signoff run signoff/dmr_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff_early/dmr_top
+
+# No control output is unknown after reset, in a four-state simulation
+four-state:
+	bash tools/four_state.sh $(BUILD)/four_state

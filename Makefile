@@ -33,3 +33,15 @@ early: $(PLANE)/3_place.odb $(TOP)/3_place.odb
 # No control output is unknown after reset, in a four-state simulation
 four-state:
 	bash tools/four_state.sh $(BUILD)/four_state
+
+# Netlists of the placed levels, with their scan chains stitched
+$(PLANE)/3_place.v: $(PLANE)/3_place.odb flow/common/netlist.tcl
+	$(call layout,flow/common/netlist.tcl,$(PLANE)/netlist.log,FLOW_LEVEL=dmr_plane FLOW_STAGE=3_place)
+
+$(TOP)/3_place.v: $(TOP)/3_place.odb flow/common/netlist.tcl
+	$(call layout,flow/common/netlist.tcl,$(TOP)/netlist.log,FLOW_LEVEL=dmr_top FLOW_STAGE=3_place)
+
+# Shift a pattern through every scan chain of both levels
+.PHONY: scan-shift
+scan-shift: $(PLANE)/3_place.v $(TOP)/3_place.v floorplan-check
+	BUILD=$(BUILD) bash tools/scan_shift.sh

@@ -92,7 +92,8 @@
       "+test=faults",
       "+test=underflow",
       "+test=ring",
-      "+test=codes"
+      "+test=codes",
+      "+test=credits"
     ]
   },
   "spec": "doc/interface.rst",

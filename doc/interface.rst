@@ -75,7 +75,8 @@ high. ``map_tready`` is low while either the map domain or the core domain is
 in reset, and while the FIFO's memories hold 256 words. Because the FIFO's
 core side must leave reset too, ``map_tready`` rises 4 or 5 ``map_clk`` edges
 after the later reset input rises. Up to 3 more words wait on the core side
-between the memories and the parser.
+between the memories and the parser, so when the parser waits on a credit the
+map port stops with 256 to 259 words accepted past the word that it waits at.
 
 Ring (south edge, ``ring_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,9 +305,14 @@ Underflow
 A lane underflows when it has no symbol for a valid beat of a corrected line,
 when a line has more than 960 beats, or at a line start as above. The lane's
 pixels then pass uncorrected for the rest of the line, ``st_underflow`` pulses
-once, the lane drops its buffered codes and restarts at the segment after the
-line's own segment (or at the head of the list if the line had none). A line
+once, the lane drops its buffered codes and restarts at the head of the list
+once the older segments are retired, or at the segment after the head if the
+head is the line's own. A wrongly labelled segment that is not at the head is
+therefore not skipped. A line
 that underflows in mid-line keeps the pixels already corrected.
+
+``pix_underflow`` rises no later than the first uncorrected beat of an
+underflowing line leaves the output pins.
 
 An uncorrected pixel is the gray extended to 12 bits, ``4 * gray``. While
 ``px_in_valid`` is low, ``px_out_gray`` carries the uncorrected input.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Generate the top-level testbench's cases"""
 
+import copy
 import os
 import random
 import sys
@@ -18,6 +19,9 @@ FLAG_BACK_TO_BACK = 2
 FLAG_CONTINUED = 4
 GRAY_RANDOM = 0
 GRAY_SPECIAL = 1
+
+# Record starts per map FIFO address over the runs made so far
+fifo_starts = [0] * m.FIFO_WORDS
 
 CODE_3BIT = [2, 2, 3, 3, 4, 4, 5, 5, 6, 7, 8, 9, 10, 11, 12, 12]
 CODE_6BIT = [4, 4, 4, 5, 5, 5, 5, 6, 6, 6, 6, 7, 7, 8, 9, 10]
@@ -45,6 +49,11 @@ class PlaneStream:
             return rng.choices(range(m.SYMBOLS), k=count)
         return m.symbols_with_bits(self.code, rng, 64 * self.words, self.weights, count)
 
+    def whole_words(self, rng, count):
+        """Codes that end exactly at a word boundary, so that the lane must stop on the word past the end."""
+        words = max(m.MIN_SEGMENT_WORDS, round(self.words * count / m.CODES_PER_SEGMENT))
+        return m.symbols_with_bits(self.code, rng, 64 * words, self.weights, count, slack=0)
+
 
 class Run:
     def __init__(self, name, seed):
@@ -58,6 +67,8 @@ class Run:
         self.blocks = []
         self.lanes = [m.LaneModel() for _ in range(m.SEGMENTS)]
         self.streams = None
+        self.resized = {}
+        self.spread = False
 
     # Register sets
 
@@ -82,14 +93,17 @@ class Run:
     # Records
 
     def record(self, line, gate=NO_GATE, header_line=None, bad_length=None, cut_at=None, cut_last=True,
-               codes=None, arrive=True, hold=False, pause_at=0, pause_until=NO_GATE, filler=0):
+               codes=None, arrive=True, hold=False, pause_at=0, pause_until=NO_GATE, filler=0, whole_words=False,
+               lane_words=None):
         """Build and queue one record; faults change what its header says or where it ends."""
         segments = []
         decoded = []
         for index in range(m.SEGMENTS):
             stream = self.streams[index // 4]
+            if lane_words is not None and lane_words[index] != stream.words:
+                stream = self._resized(stream, lane_words[index])
             count = m.CODES_PER_SEGMENT if codes is None else codes.get(index, m.CODES_PER_SEGMENT)
-            words, symbols = self._segment(stream, count)
+            words, symbols = self._segment(stream, count, whole_words)
             segments.append(words)
             decoded.append(symbols)
         lengths = [len(words) for words in segments]
@@ -104,20 +118,30 @@ class Run:
         # Follow the record with words that the parser must discard
         for index in range(filler):
             words.append(m.MapWord(self.rng.getrandbits(64), last=index % 2 == 1))
+        if self.spread and self.map_words and self.map_words[-1].last:
+            self.align_next(self._least_used_slot())
         start = len(self.map_words)
+        fifo_starts[start % m.FIFO_WORDS] += 1
         self.map_words.extend(words)
         record = {"start": start, "words": len(words) - filler, "sent": len(words), "gate": gate, "line": header,
                   "segments": segments, "decoded": decoded, "lengths": lengths,
                   "bad": bad_length is not None, "cut_at": cut_at, "hold": hold,
-                  "pause_at": pause_at, "pause_until": pause_until}
+                  "pause_at": pause_at, "pause_until": pause_until, "stall_at": 0}
         self.records.append(record)
         if arrive:
             self.deliver(record)
         return len(self.records) - 1
 
-    def _segment(self, stream, count):
+    def _resized(self, stream, words):
+        """The same code with symbol statistics for another segment length."""
+        key = (tuple(stream.code.lengths), words)
+        if key not in self.resized:
+            self.resized[key] = PlaneStream(stream.code.lengths, words)
+        return self.resized[key]
+
+    def _segment(self, stream, count, whole_words=False):
         for _ in range(50):
-            symbols = stream.symbols(self.rng, count)
+            symbols = stream.whole_words(self.rng, count) if whole_words else stream.symbols(self.rng, count)
             bits = stream.code.encode(symbols)
             size = max(m.MIN_SEGMENT_WORDS, (len(bits) + 63) // 64)
             for pad_bit in (0, 1):
@@ -126,6 +150,11 @@ class Run:
                 if decoded == symbols[:m.CODES_PER_SEGMENT]:
                     return words, decoded
         raise ValueError("no segment decodes to its own codes")
+
+    def _least_used_slot(self):
+        """The FIFO address that the fewest records have started at, nearest ahead of the next word."""
+        here = len(self.map_words)
+        return min(range(m.FIFO_WORDS), key=lambda slot: (fifo_starts[slot], (slot - here) % m.FIFO_WORDS))
 
     def align_next(self, slot):
         """Pad the last record with discarded words so that the next header lands in this map FIFO slot."""
@@ -136,6 +165,35 @@ class Run:
         for index in range(count):
             self.map_words.append(m.MapWord(self.rng.getrandbits(64)))
         record["sent"] += count
+
+    def mark_stalls(self, lines):
+        """Mark where the parser runs out of bank credits before each of the first lines.
+
+        The lines must leave the parser time to reach each stall, and each line frees its own record's
+        segments. A stall counts only where enough words follow it to fill the map FIFO.
+        """
+        credits = [m.BANK_WORDS] * m.SEGMENTS
+        steps = [(record, index) for record in self.records for index in range(m.SEGMENTS)]
+        position = 0
+        marked = 0
+        for line in range(lines):
+            while position < len(steps):
+                record, index = steps[position]
+                charge = max(record["lengths"][index], m.MIN_CHARGE)
+                if credits[index] < charge:
+                    break
+                credits[index] -= charge
+                position += 1
+            if position < len(steps):
+                record, index = steps[position]
+                waiting = record["start"] + m.segment_bounds(record["lengths"])[index][0]
+                if len(self.map_words) - waiting > m.FIFO_WORDS + 40 and record["stall_at"] == 0:
+                    record["stall_at"] = waiting - record["start"]
+                    marked += 1
+            for index in range(m.SEGMENTS):
+                credits[index] += max(self.records[line]["lengths"][index], m.MIN_CHARGE)
+        if marked == 0:
+            raise ValueError("the records fit the banks, so the parser never stalls")
 
     def deliver(self, record, first=0, last=None):
         """Hand a record's segments to the lanes as the parser would forward them."""
@@ -215,7 +273,7 @@ class Run:
         for record in self.records:
             records.append((record["start"] << 40) | (record["sent"] << 24) | (record["gate"] << 8)
                            | int(record["hold"]))
-            records.append((record["pause_at"] << 32) | (record["pause_until"] << 16))
+            records.append((record["pause_at"] << 32) | (record["pause_until"] << 16) | record["stall_at"])
         dump("records.hex", 64, records)
 
         lines = []
@@ -265,12 +323,26 @@ def standard_tables(rng):
     return [m.reference_tables(plane, rng) for plane in range(4)]
 
 
+def complemented(tables):
+    """Offsets and slopes with every bit inverted, anchors kept."""
+    result = copy.deepcopy(tables)
+    for plane in result:
+        plane.offsets = [[-value - 1 for value in row] for row in plane.offsets]
+        plane.slopes = [0xFFF - value for value in plane.slopes]
+    return result
+
+
+# Tables of the workload run, which the dense run inverts
+workload_tables = []
+
+
 # Runs
 
 def run_workload():
     run = Run("workload", 1)
     run.streams = [PlaneStream(CODE_3BIT, 45) for _ in range(4)]
     tables = standard_tables(run.rng)
+    workload_tables[:] = tables
     run.program(plane_registers(tables, run.streams))
     for line in range(18):
         run.record(line)
@@ -283,15 +355,20 @@ def run_dense():
     run = Run("dense", 2)
     run.streams = [PlaneStream(CODE_3BIT, 45), PlaneStream(CODE_6BIT, 90),
                    PlaneStream(CODE_3BIT, 45), PlaneStream(CODE_12BIT, 180)]
-    tables = standard_tables(run.rng)
+    # Invert the workload's offsets and slopes, so that every bit of every entry is 1 in one of the two runs
+    tables = complemented(workload_tables)
     run.program(plane_registers(tables, run.streams))
+
     # Two 180-word segments don't fit a 256-word bank, and a segment is retired only at the next line
     # start, so the 12-bit plane may underflow on every line after the first.
     blue = range(12, 16)
     for line in range(6):
         run.record(line)
+    run.mark_stalls(1)
+
+    # Hold line 0 back until the parser has filled the 12-bit lane's bank and the map port has stopped
     for line in range(6):
-        run.line(line, frame_start=line == 0, wait=1 if line == 0 else 0, gap=1500,
+        run.line(line, frame_start=line == 0, wait=1 if line == 0 else 0, gap=2500 if line == 0 else 1500,
                  flexible=blue if line > 0 else ())
     return run
 
@@ -315,12 +392,17 @@ def run_reset_core():
     run.line(4, gap=40)
     run.line(5, gap=40)
 
-    # Hold the new frame's records until the tables are back
+    # Start a frame with no line 0 segment listed, so that the line 1 record that follows must be dropped
+    start = run.line(0, frame_start=True, gap=40, frame=1)
+    index = run.record(1, gate=start)
+    run.line(1, wait=index + 1, frame=1)
+
+    # Hold the next frame's records until the tables are back
     first = len(run.records)
     for line in range(3):
         run.record(line, hold=line == 0)
     for line in range(3):
-        run.line(line, frame_start=line == 0, wait=first + line + 1, frame=1)
+        run.line(line, frame_start=line == 0, wait=first + line + 1, frame=2)
     return run
 
 
@@ -362,6 +444,10 @@ def run_faults():
     run.program(compact_registers(tables, run.streams))
     every = range(m.SEGMENTS)
 
+    # Start each record that follows a record end at the map FIFO address that the fewest records have used, so
+    # that the runs together carry record flags at as many addresses as they can
+    run.spread = True
+
     # Short and long segments in every lane, with words to discard after a record
     run.record(0)
     run.record(1, filler=3)
@@ -376,8 +462,7 @@ def run_faults():
     run.record(6, bad_length=(3, 14))
     run.record(7, filler=2)
 
-    # End the early record in map FIFO slot 182 and follow it with words that must not join its segment
-    run.align_next((182 - 399) % 256)
+    # Follow the early record with words that must not join its segment
     run.record(8, cut_at=400, filler=3)
     run.record(9)
     for line in range(4, 10):
@@ -405,23 +490,32 @@ def run_faults():
     for line in range(3, 7):
         run.line(line, wait=waits[line - 3], frame=1)
     cut_lanes = [13, 2, 15, 0, 7, 10, 4, 12, 3, 1, 11, 14]
-
-    # Put the next header in map FIFO slot 164 after words to discard, so that slot's flags carry a record start
-    run.align_next(164)
     for step, lane in enumerate(cut_lanes):
         index = run.record(7 + step, cut_at=3 + 45 * lane + 4 + 3 * (step % 5), cut_last=False)
         run.line(7 + step, wait=index + 1, frame=1)
     index = run.record(7 + len(cut_lanes), filler=2)
     run.line(7 + len(cut_lanes), wait=index + 1, frame=1)
 
-    # Frame with no line 0 record, then one with its records after words to discard
+    # Frame with no line 0 record, whose records for lines 0 to 2 arrive late after words to discard.
+    # The lanes hold them through line 2 and use them in the next frame.
     run.line(0, frame_start=True, wait=index + 1, frame=2)
     gate = run.line(1, wait=index + 1, frame=2)
-    run.align_next(91)
     first = run.record(0, gate=gate)
     run.record(1, gate=gate)
-    run.line(0, frame_start=True, wait=first + 1, frame=3)
-    run.line(1, wait=first + 2, frame=3)
+    run.record(2, gate=gate)
+    run.line(2, wait=first + 3, frame=2)
+    for line in range(3):
+        run.line(line, frame_start=line == 0, wait=first + line + 1, frame=3)
+
+    # Short segments whose last code ends a word, of a different length in each lane
+    index = run.record(3, codes={lane: 400 + 23 * lane for lane in every}, whole_words=True)
+    run.line(3, wait=index + 1, frame=3)
+
+    # Header of a later line than the pixels, which must not be retired while it waits at the head
+    first = run.record(4, header_line=6)
+    run.record(5)
+    for line in range(4, 6):
+        run.line(line, wait=first + line - 3, frame=3)
     return run
 
 
@@ -430,6 +524,7 @@ def run_underflow():
     run.streams = [PlaneStream(CODE_3BIT, 45) for _ in range(4)]
     tables = standard_tables(run.rng)
     run.program(compact_registers(tables, run.streams))
+    run.spread = True
     run.record(0)
     run.record(1)
     run.line(0, frame_start=True, wait=1)
@@ -473,6 +568,7 @@ def run_ring():
     run.streams = [PlaneStream(CODE_3BIT, 45) for _ in range(4)]
     tables = standard_tables(run.rng)
     run.program(plane_registers(tables, run.streams), {0x004: 3})
+    run.spread = True
 
     # Frame 0 on the first tables, its last line paused before its 960th beat
     for line in range(3):
@@ -499,17 +595,57 @@ def run_ring():
     return run
 
 
+def run_credits():
+    run = Run("credits", 9)
+    run.streams = [PlaneStream(CODE_3BIT, 45) for _ in range(4)]
+    tables = standard_tables(run.rng)
+    run.program(compact_registers(tables, run.streams))
+
+    # Give lane k a long segment in record k + 1, so that each lane in turn is the first to run out of bank
+    # credits while the pixels wait, and the map port stops each time. The short segments are charged 32 words
+    # but hold 31, so that a lane's list fills up with its bank's write pointer away from the head segment's start.
+    for line in range(20):
+        words = [31] * m.SEGMENTS
+        if 1 <= line <= m.SEGMENTS:
+            words[line - 1] = 170
+        run.record(line, lane_words=words)
+    # Records for the line after each power of two from 256, so that every bit of the line index is used
+    tall = {line: run.record(line) for line in (257, 513, 1025, 2049)}
+    run.mark_stalls(17)
+    for line in range(17):
+        run.line(line, frame_start=line == 0, wait=line + 1, gap=3000 if line == 0 else 1200)
+    for line in range(17, 20):
+        run.line(line, wait=line + 1)
+
+    # Reach them through lines of one beat
+    for line in range(20, 2050):
+        if line in tall:
+            run.line(line, wait=tall[line] + 1)
+        else:
+            run.line(line, beats=1, gap=2)
+
+    # Fill every lane's segment list while the pixels wait, with the write pointers short of the head segment's
+    # start, then restart the lanes at the head through a line that has no record
+    first = len(run.records)
+    for line in range(2051, 2060):
+        run.record(line, lane_words=[31] * m.SEGMENTS)
+    run.line(2050, wait=first + 1, gap=6000)
+    run.line(2051, wait=first + 1)
+    return run
+
+
 def run_codes():
     run = Run("codes", 8)
     run.streams = [PlaneStream(CODE_1BIT, 15, fixed_symbol=0) for _ in range(4)]
     tables = standard_tables(run.rng)
     run.program(plane_registers(tables, run.streams))
 
-    # One-bit codes with the map far ahead
+    # One-bit codes with the map far ahead, so that every bank is full before line 0
     for line in range(10):
         run.record(line)
+    run.mark_stalls(1)
     for line in range(10):
-        run.line(line, frame_start=line == 0, wait=line + 1,
+        run.line(line, frame_start=line == 0, wait=line + 1, gap=3500 if line == 0 else 16,
                  gray=GRAY_SPECIAL if line % 3 == 2 else GRAY_RANDOM)
 
     # Twelve-bit codes and clamping tables, written in blanking
@@ -527,9 +663,11 @@ def run_codes():
 def main():
     print("generating cases into tests/cases")
     runs = [run_workload(), run_dense(), run_reset_core(), run_reset_map(), run_faults(),
-            run_underflow(), run_ring(), run_codes()]
+            run_underflow(), run_ring(), run_codes(), run_credits()]
     for run in runs:
         run.write()
+    used = sum(1 for count in fifo_starts if count)
+    print(f"  records start at {used} of the {m.FIFO_WORDS} map FIFO addresses")
     write_vectors()
     print("done")
 

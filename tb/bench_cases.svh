@@ -28,6 +28,7 @@ class record_plan;
   bit hold;
   int pause_at;
   int pause_until;
+  int stall_at;
 endclass
 
 class bench_cases;
@@ -35,8 +36,8 @@ class bench_cases;
   bit [31:0] register_words[0:8191];
   bit [67:0] map_words[0:32767];
   bit [63:0] record_words[0:1023];
-  bit [63:0] line_words[0:8191];
-  bit [63:0] symbol_words[0:32767];
+  bit [63:0] line_words[0:65535];
+  bit [63:0] symbol_words[0:65535];
   int register_sets[$];
   line_plan lines[$];
   record_plan records[$];
@@ -69,6 +70,7 @@ class bench_cases;
       record.hold = first[0];
       record.pause_at = second[47:32];
       record.pause_until = second[31:16];
+      record.stall_at = second[15:0];
       records.push_back(record);
     end
 

@@ -12,6 +12,7 @@ module dmr_tb;
   string test;
   bench_cases cases;
   bench_env env;
+  logic test_mode;
   logic [19:0] scan_out;
 
   pixel_if pixels ();
@@ -43,7 +44,7 @@ module dmr_tb;
     .ring_out_frame (ring.out_frame),
     .core_clk       (pixels.clk),
     .core_rst_n     (pixels.rst_n),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (20'd0),
     .scan_out       (scan_out)
@@ -53,6 +54,7 @@ module dmr_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 6.45;
+    test_mode = 1'b1;
     pixels.clk = 1'b0;
     map.clk = 1'b0;
     ring.clk = 1'b0;
@@ -75,6 +77,14 @@ module dmr_tb;
     pixels.rst_n = 1'b0;
     map.rst_n = 1'b0;
     ring.rst_n = 1'b0;
+
+    // Power up in test mode, which holds every synchronized reset high, and leave it with the reset pins asserted.
+    // The simulator clears an asynchronous flip-flop only on an edge of its reset, so each internal reset net must
+    // fall once from whatever state it powered up in. The clocks start afterwards, so that the RTL's assertions see
+    // no cycle before reset.
+    #(4.0 * core_period);
+    test_mode = 1'b0;
+    #1;
     fork
       forever #(core_period / 2.0) pixels.clk = ~pixels.clk;
       #1.3 forever #(MAP_PERIOD / 2.0) map.clk = ~map.clk;
@@ -339,6 +349,9 @@ module dmr_tb;
       foreach (list[i])
         values.push_back(pattern(list[i], 0));
       env.write_all(list, values);
+
+      // Read twice, so that a read that disturbs a register shows
+      env.check_all(list);
       env.check_all(list);
       $display("[%0t ns] ring: plane %0d registers checked (%0d addresses)", $realtime, plane, list.size());
     end
@@ -423,6 +436,9 @@ module dmr_tb;
     int write_status;
     realtime release_time;
     $display("[%0t ns] ring: accesses across a core reset", $realtime);
+
+    // Leave a write as the last access before the reset, which must not be repeated when the reset ends
+    env.write_register(16'h0073, 16'h0321);
     fork
       env.core_reset(700);
     join_none
@@ -451,16 +467,25 @@ module dmr_tb;
       env.state.error($sformatf("write at the end of the core reset answered %02h", write_status));
     env.check_register(16'h0071, (write_status == 1) ? 16'h0789 : 0);
     env.check_register(16'h0070, 0);
+    env.check_register(16'h0073, 0);
     env.write_register(16'h0072, 16'h0ABC);
     env.check_register(16'h0072, 16'h0ABC);
-    check_reset_values();
+    check_reset_values(1'b1);
   endtask
 
   // Every register group of every plane and the top read their reset values
-  task automatic check_reset_values();
+  task automatic check_reset_values(bit every = 1'b0);
     int addresses[$];
     int offsets[$] = '{'h000, 'h011, 'h03F, 'h040, 'h043, 'h044, 'h046, 'h060, 'h07F, 'h080, 'h08B, 'h090, 'h09B, 'h0A0,
                        'h0AF};
+
+    // Read every plane register after a core reset, when nearly all of them held other values before it
+    if (every) begin
+      offsets.delete();
+      for (int offset = 0; offset < 'hB0; offset++)
+        if (register_shadow::plane_register(offset))
+          offsets.push_back(offset);
+    end
     for (int plane = 0; plane < 4; plane++)
       foreach (offsets[i])
         addresses.push_back((plane << 10) | offsets[i]);
@@ -503,6 +528,12 @@ module dmr_tb;
     env.check_register(16'h0065, 16'h0321);
   endtask
 
+  // Map far ahead, each lane in turn the first to run out of bank credits
+  task automatic run_credits();
+    common_start();
+    wait_all_lines();
+  endtask
+
   // Long and short codes, clamping and special grays
   task automatic run_codes();
     common_start();
@@ -541,8 +572,12 @@ module dmr_tb;
       "underflow": run_underflow();
       "ring": run_ring();
       "codes": run_codes();
+      "credits": run_credits();
       default: env.state.error({"unknown run ", test});
     endcase
+    if (env.mapper.stalls_seen != env.mapper.stalls_expected)
+      env.state.error($sformatf("map port stopped %0d times for bank credits, expected %0d", env.mapper.stalls_seen,
+                                env.mapper.stalls_expected));
     $display("[%0t ns] %0d lines, %0d beats checked (%0d subpixels corrected, %0d uncorrected)", $realtime,
              env.state.lines_checked, env.output_check.beats_checked, env.output_check.pixels_corrected,
              env.output_check.pixels_uncorrected);

@@ -7,6 +7,8 @@ class map_source;
   bench_state state;
   real half_period;
   int words_sent = 0;
+  int stalls_expected = 0;
+  int stalls_seen = 0;
 
   function new(virtual map_if port, virtual pixel_if core_port, bench_cases run_cases, bench_state shared,
                real period);
@@ -48,6 +50,9 @@ class map_source;
   // Send every record in order, keeping to its gates
   task run();
     int holds = 0;
+    fork
+      watch_stalls();
+    join_none
     idle();
     @(negedge vif.clk);
     foreach (cases.records[r]) begin
@@ -75,6 +80,39 @@ class map_source;
       idle();
     end
     idle();
+  endtask
+
+  // Check where the port stops each time the parser waits for bank credits.
+  // The FIFO's memories then hold the next 256 words and up to 3 more wait on the core side.
+  task watch_stalls();
+    int stopped = -1;
+    foreach (cases.records[r])
+      if (cases.records[r].stall_at != 0)
+        stalls_expected++;
+    foreach (cases.records[r]) begin
+      int waiting = cases.records[r].start + cases.records[r].stall_at;
+      int refused = 0;
+      int held;
+      if (cases.records[r].stall_at == 0)
+        continue;
+
+      // Wait for the port to move on from the previous stop, then for the next one
+      while (words_sent <= stopped)
+        @(negedge vif.clk);
+      while (refused < 200) begin
+        @(negedge vif.clk);
+        refused = (vif.tvalid === 1'b1 && vif.tready !== 1'b1) ? refused + 1 : 0;
+      end
+      stopped = words_sent;
+      held = words_sent - waiting;
+      stalls_seen++;
+      if (held < 256 || held > 259)
+        state.error($sformatf("map port stopped with %0d words behind the parser's wait in record %0d, expected 256 to 259",
+                              held, r));
+      else
+        $display("[%0t ns] map: port stopped with %0d words held behind record %0d word %0d", $realtime, held, r,
+                 cases.records[r].stall_at);
+    end
   endtask
 
   // Watch that no word is taken while a domain behind the port is in reset

@@ -31,6 +31,10 @@ class pixel_checker;
   bit seen_new[4];
   bit switched[16];
   bit underflow_allowed = 0;
+  int allow_line = -1;
+  int allow_beat = -1;
+  int require_lines[$];
+  int require_beats[$];
   bit underflow_required = 0;
   int required_check = 0;
   bit [3:0] planes_possible = 0;
@@ -41,6 +45,7 @@ class pixel_checker;
   longint first_input_cycle;
   longint first_output_cycle;
   bit flag_error_reported = 0;
+  int flag_checks = 0;
   int sideband_mismatches = 0;
   int clamped = 0;
   int lane_mismatches[string];
@@ -76,6 +81,8 @@ class pixel_checker;
   // Forget everything that a core reset clears
   function void core_reset();
     foreach (pending[i]) pending[i] = idle_entry();
+    require_lines.delete();
+    require_beats.delete();
     shadow.clear();
     writes.delete();
     foreach (old_tables[p]) old_tables[p] = null;
@@ -136,20 +143,37 @@ class pixel_checker;
     end
   endfunction
 
-  // Note the underflow that a line may or must raise as it starts
+  // Note the underflow that a line may or must raise, and the first beats at which it may and must
   function void line_started(int index);
     line_plan line = cases.lines[index];
+    int require_beat = -1;
+    allow_line = -1;
     for (int lane = 0; lane < 16; lane++) begin
       lane_outcome outcome = line.lanes[lane];
       if (outcome.counted && outcome.low < line.beats) begin
-        underflow_allowed = 1'b1;
         planes_possible[lane / 4] = 1'b1;
+        if (allow_line < 0 || outcome.low < allow_beat) begin
+          allow_line = index;
+          allow_beat = outcome.low;
+        end
       end
       if (outcome.counted && outcome.high < line.beats) begin
         underflow_required = 1'b1;
         planes_required[lane / 4] = 1'b1;
+        if (require_beat < 0 || outcome.high < require_beat)
+          require_beat = outcome.high;
       end
     end
+    if (require_beat >= 0 && line.first_beat == 0) begin
+      require_lines.push_back(index);
+      require_beats.push_back(require_beat);
+    end
+  endfunction
+
+  // Allow the flag once the first beat that may underflow is sampled
+  function void beat_sampled(int index, int beat);
+    if (index == allow_line && beat >= allow_beat)
+      underflow_allowed = 1'b1;
   endfunction
 
   function void push(pixel_entry entry);
@@ -212,6 +236,20 @@ class pixel_checker;
     end
     if (entry.valid)
       beats_checked++;
+
+    // The flag is up by the time the first beat that must underflow leaves
+    while (entry.valid && require_lines.size() != 0 && require_lines[0] < entry.line) begin
+      void'(require_lines.pop_front());
+      void'(require_beats.pop_front());
+    end
+    if (entry.valid && require_lines.size() != 0 && entry.line == require_lines[0] && entry.beat == require_beats[0]) begin
+      void'(require_lines.pop_front());
+      void'(require_beats.pop_front());
+      flag_checks++;
+      if (vif.underflow !== 1'b1)
+        state.error($sformatf("cycle %0d: pix_underflow low as line %0d beat %0d leaves uncorrected", cycle,
+                              cases.lines[entry.line].index, entry.beat));
+    end
 
     // Note line ends and the flag check that follows them
     if (entry.valid && entry.line >= 0 &&
@@ -309,6 +347,7 @@ class pixel_checker;
   function void summary();
     $display("[%0t ns] pixels: %0d corrected subpixels clamped, %0d beats with wrong valid or syncs", $realtime,
              clamped, sideband_mismatches);
+    $display("[%0t ns] pixels: underflow flag seen up at %0d beats that had to underflow", $realtime, flag_checks);
     foreach (lane_mismatches[key])
       $display("BENCH ERROR summary: %s: %0d subpixels wrong from beat %0d (cycle %0d)", key, lane_mismatches[key],
                lane_first_beat[key], lane_first_cycle[key]);

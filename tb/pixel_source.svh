@@ -95,6 +95,7 @@ class pixel_source;
       entry.valid = 1'b1;
       entry.line = line;
       entry.beat = plan.first_beat + beat;
+      output_check.beat_sampled(line, entry.beat);
       for (int pixel = 0; pixel < 4; pixel++)
         for (int plane = 0; plane < 4; plane++)
           entry.data[40 * pixel + 10 * plane +: 10] = gray(plan.gray, line, entry.beat, pixel, plane);

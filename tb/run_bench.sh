@@ -6,7 +6,8 @@ root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
 build="${BENCH_BUILD:-build/bench/obj}"
 period="${PERIOD_NS:-6.45}"
-runs=(${RUNS:-workload dense reset_core reset_map faults underflow ring codes})
+runs=(${RUNS:-workload dense reset_core reset_map faults underflow ring codes credits})
+seeds=(${SEEDS:-})
 kit=/opt/pdk/ihp-sg13g2/libs.ref
 
 # Collect the sources
@@ -21,25 +22,37 @@ models=(
 )
 bench=(tb/pixel_if.sv tb/map_if.sv tb/ring_if.sv tb/dmr_tb_pkg.sv tb/dmr_tb.sv)
 
+# Start every flip-flop and memory at random when seeds are given
+start=()
+if [ ${#seeds[@]} -ne 0 ]; then
+  start=(--x-initial unique --x-assign unique)
+fi
+
 # Build once
 echo "building the testbench in $build"
 mkdir -p "$build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL "${start[@]}" \
   --top-module dmr_tb -Itb -Mdir "$build" -o dmr_tb \
   "${models[@]}" $rtl "${bench[@]}" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 # Run each case from the project's root; the simulator's own report lines start with "- "
 status=0
-for run in "${runs[@]}"; do
-  log="$build/$run.log"
-  start=$(date +%s.%N)
-  "$build/dmr_tb" "+test=$run" "+period_ns=$period" > "$log" 2>&1 || true
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  result=$(grep -v '^- ' "$log" | tail -1)
-  printf '%-12s %6.2f s  %s\n' "$run" "$seconds" "$result"
-  grep -h '^FIGURE' "$log" || true
-  if [ "$result" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
-    status=1
-  fi
+for seed in "${seeds[@]:-}"; do
+  for run in "${runs[@]}"; do
+    log="$build/$run${seed:+_$seed}.log"
+    random=()
+    if [ -n "$seed" ]; then
+      random=("+verilator+seed+$seed" "+verilator+rand+reset+2")
+    fi
+    began=$(date +%s.%N)
+    "$build/dmr_tb" "${random[@]}" "+test=$run" "+period_ns=$period" > "$log" 2>&1 || true
+    seconds=$(echo "$(date +%s.%N) - $began" | bc)
+    result=$(grep -v '^- ' "$log" | tail -1)
+    printf '%-12s %-8s %6.2f s  %s\n' "$run" "${seed:+seed $seed}" "$seconds" "$result"
+    grep -h '^FIGURE' "$log" || true
+    if [ "$result" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+      status=1
+    fi
+  done
 done
 exit $status

@@ -18,6 +18,16 @@ FLOW_SETUP = flow/common/setup.tcl flow/common/settings.tcl flow/common/rc.tcl
 FLOW_FLOORPLAN = $(FLOW_SETUP) flow/common/tracks.tcl flow/common/scan.tcl
 FLOW_PLACE = $(FLOW_SETUP) flow/common/place.tcl flow/common/pin_registers.tcl flow/common/scan.tcl
 FLOW_GROUTE = $(FLOW_SETUP) flow/common/global_route.tcl
+FLOW_CTS = $(FLOW_SETUP) flow/common/clock_tree.tcl flow/common/clock_repair.tcl flow/common/memory_clocks.tcl
+FLOW_ROUTE = $(FLOW_SETUP) flow/common/route.tcl flow/common/routed_timing.tcl
+
+# GDS, streamed from a routed DEF by KLayout with the layouts of its cells
+# $(call stream,def,gds,lef files,layout files)
+CELL_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef
+stream = \
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(1) -rd gds_file=$(2) \
+		-rd tech_file=$(KIT_DIR)/sg13g2.lyt -rd lef_files="$(3)" -rd layout_files="$(4)" \
+		> $(2:.gds=_gds.log) 2>&1 || { tail -20 $(2:.gds=_gds.log); exit 1; }
 
 # A stage is redone when the content of one of its inputs changes: each
 # input has a checksum file that is rewritten only when the sum differs.
@@ -30,12 +40,16 @@ $(STAMPS)/%.md5: % FORCE
 
 FORCE:
 
-.PHONY: synth-plane floorplan-plane pdn-plane place-plane groute-plane abstract-plane
+.PHONY: synth-plane floorplan-plane pdn-plane place-plane groute-plane
+.PHONY: cts-plane route-plane gds-plane views-plane
 .PHONY: synth-top floorplan-top pdn-top place-top groute-top
+.PHONY: cts-top route-top gds-top
 .PHONY: layout-images floorplan-check flow-plane flow-top
 
 # Plane partition
 PLANE_MEMORY_LIB = $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+PLANE_LEFS = $(CELL_LEFS) $(KIT_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+PLANE_LAYOUTS = $(KIT_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
 $(PLANE)/1_synth.v: $(call stamp,$(RTL_COMMON) $(RTL_PLANE) constraints/dmr_plane.sdc tools/synth.tcl)
 	@mkdir -p $(PLANE)
@@ -57,15 +71,26 @@ $(PLANE)/3_groute.odb: $(call stamp,$(PLANE)/3_place.odb constraints/dmr_plane.s
 	@grep -A9 'GRT-0096' $(PLANE)/3_groute.log | grep '^Total' | sed 's/^/groute: /'
 	@grep '^groute:' $(PLANE)/3_groute.log
 
-# The partition's abstract for the top level: LEF, and one timing view a
-# corner, each written by a run of its own
+$(PLANE)/4_cts.odb: $(call stamp,$(PLANE)/3_place.odb constraints/dmr_plane.sdc $(FLOW_CTS) flow/dmr_plane/setup.tcl flow/dmr_plane/cts.tcl)
+	$(call layout,flow/dmr_plane/cts.tcl,$(PLANE)/4_cts.log)
+	@grep '^worst slack\|^tns' $(PLANE)/4_cts.log
+
+$(PLANE)/5_route.odb: $(call stamp,$(PLANE)/4_cts.odb constraints/dmr_plane.sdc $(FLOW_ROUTE) flow/dmr_plane/setup.tcl flow/dmr_plane/route.tcl)
+	$(call layout,flow/dmr_plane/route.tcl,$(PLANE)/5_route.log)
+	@grep '^worst slack\|^tns' $(PLANE)/5_route.log
+
+$(PLANE)/dmr_plane.gds: $(call stamp,$(PLANE)/5_route.odb flow/common/stream_gds.py)
+	$(call stream,$(PLANE)/5_route.def,$@,$(PLANE_LEFS),$(PLANE_LAYOUTS))
+
+# The partition's views for the top level, from the routed database: LEF,
+# and one timing view a corner, each written by a run of its own
 PLANE_VIEW_DIR = $(PLANE)/views
 PLANE_VIEWS = $(PLANE_VIEW_DIR)/dmr_plane.lef $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_typ.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib
 
-$(PLANE_VIEW_DIR)/dmr_plane.lef: $(call stamp,$(PLANE)/3_place.odb $(FLOW_SETUP) constraints/dmr_plane.sdc flow/dmr_plane/abstract.tcl)
+$(PLANE_VIEW_DIR)/dmr_plane.lef: $(call stamp,$(PLANE)/5_route.odb $(FLOW_SETUP) constraints/dmr_plane.sdc flow/dmr_plane/abstract.tcl)
 	$(call layout,flow/dmr_plane/abstract.tcl,$(PLANE)/abstract_lef.log,FLOW_VIEW=lef)
 
-$(PLANE_VIEW_DIR)/dmr_plane_%.lib: $(call stamp,$(PLANE)/3_place.odb $(FLOW_SETUP) constraints/dmr_plane.sdc flow/dmr_plane/abstract.tcl)
+$(PLANE_VIEW_DIR)/dmr_plane_%.lib: $(call stamp,$(PLANE)/5_route.odb $(FLOW_SETUP) constraints/dmr_plane.sdc flow/dmr_plane/abstract.tcl)
 	$(call layout,flow/dmr_plane/abstract.tcl,$(PLANE)/abstract_$*.log,FLOW_VIEW=$*)
 
 synth-plane: $(PLANE)/1_synth.v
@@ -73,11 +98,16 @@ floorplan-plane: $(PLANE)/2_floorplan.odb
 pdn-plane: $(PLANE)/2_pdn.odb
 place-plane: $(PLANE)/3_place.odb
 groute-plane: $(PLANE)/3_groute.odb
-abstract-plane: $(PLANE_VIEWS)
-flow-plane: groute-plane abstract-plane
+cts-plane: $(PLANE)/4_cts.odb
+route-plane: $(PLANE)/5_route.odb
+gds-plane: $(PLANE)/dmr_plane.gds
+views-plane: $(PLANE_VIEWS)
+flow-plane: gds-plane views-plane
 
 # Top level
 TOP_MEMORY_LIB = $(MEMORY_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+TOP_LEFS = $(CELL_LEFS) $(MEMORY_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PLANE_VIEW_DIR)/dmr_plane.lef
+TOP_LAYOUTS = $(KIT_DIR)/gds/sg13g2_stdcell.gds $(MEMORY_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(PLANE)/dmr_plane.gds
 
 # The partition is a black box here: its slow timing view stands for it,
 # and its RTL is not read.
@@ -101,12 +131,26 @@ $(TOP)/3_groute.odb: $(call stamp,$(TOP)/3_place.odb constraints/dmr_top.sdc $(F
 	@grep -A11 'GRT-0096' $(TOP)/3_groute.log | grep '^Total' | sed 's/^/groute: /'
 	@grep '^groute:' $(TOP)/3_groute.log
 
+$(TOP)/4_cts.odb: $(call stamp,$(TOP)/3_place.odb constraints/dmr_top.sdc $(FLOW_CTS) flow/dmr_top/setup.tcl flow/dmr_top/htree.tcl flow/dmr_top/band_branch.tcl flow/dmr_top/tap_arrivals.tcl flow/dmr_top/trunk_layers.tcl flow/dmr_top/cts.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
+	$(call layout,flow/dmr_top/cts.tcl,$(TOP)/4_cts.log)
+	@grep '^htree:.*spread\|^worst slack\|^tns' $(TOP)/4_cts.log
+
+$(TOP)/5_route.odb: $(call stamp,$(TOP)/4_cts.odb constraints/dmr_top.sdc $(FLOW_ROUTE) flow/dmr_top/setup.tcl flow/dmr_top/trunk_layers.tcl flow/dmr_top/tap_arrivals.tcl flow/dmr_top/band_branch.tcl flow/dmr_top/route.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
+	$(call layout,flow/dmr_top/route.tcl,$(TOP)/5_route.log)
+	@grep '^htree:.*spread\|^worst slack\|^tns' $(TOP)/5_route.log
+
+$(TOP)/dmr_top.gds: $(call stamp,$(TOP)/5_route.odb $(PLANE)/dmr_plane.gds flow/common/stream_gds.py)
+	$(call stream,$(TOP)/5_route.def,$@,$(TOP_LEFS),$(TOP_LAYOUTS))
+
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/2_pdn.odb
 place-top: $(TOP)/3_place.odb
 groute-top: $(TOP)/3_groute.odb
-flow-top: groute-top
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+gds-top: $(TOP)/dmr_top.gds
+flow-top: gds-top
 
 # Pictures of the placed levels, drawn by OpenROAD from DEF
 layout-images: $(PLANE)/dmr_plane_place.png $(TOP)/dmr_top_place.png

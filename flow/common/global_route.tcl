@@ -1,15 +1,7 @@
 # First global route
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_clock_layer
-set tech [ord::get_db_tech]
-set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
-set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
-dict for {layer share} $layer_adjustments {
-    set level [[$tech findLayer $layer] getRoutingLevel]
-    if {$level >= $lowest && $level <= $highest} {
-        set_global_routing_layer_adjustment $layer $share
-    }
-}
+adjust_routing_layers
 
 # Leave out the clock nets, which before the tree are single nets to
 # thousands of pins. Repair has held every other net to the fanout limit of

@@ -1,9 +1,7 @@
 # Placement
 
 # Cells the repair steps must not add
-# Clock gates come only from the RTL's wrapper, and scan flops only from the
-# scan swap, which also wires their scan pins.
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp}
+set_dont_use $dont_use_cells
 
 # Layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_clock_layer

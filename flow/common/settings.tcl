@@ -12,6 +12,33 @@ set scan_first_stage_pattern {*stage1*}
 # Placement
 set place_density_margin 0.05
 
+# Cells the repair steps must not add
+# Clock gates come only from the RTL's wrapper, and scan flops only from the
+# scan swap, which also wires their scan pins.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp}
+
+# Clock tree
+# The fanout limit of 8 binds clock nets too, so a leaf drives 8 sinks at
+# most.
+set clock_cluster_size 8
+set clock_max_skew 0.15
+# Memory clocks run about 0.2 ns ahead of the registers around them, for
+# their read paths. More would take from the 0.6 ns of skew that the core
+# domain allows over both levels.
+set memory_clock_advance 0.2
+
+# Timing repair
+# Hold is repaired with 0.1 ns in hand, which the memories' input hold needs.
+set hold_margin 0.1
+
 # Global route
-# Leave room on every layer for the detailed router.
-set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
+# Leave room on every layer for the detailed router, most on Metal2, whose
+# crowding slows detailed routing most. With more, the partition's global
+# route overflows.
+set layer_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+
+# Antennas and fill
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+# Fill with plain fill cells, since the decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

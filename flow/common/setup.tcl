@@ -48,15 +48,29 @@ foreach block $blocks {
 }
 
 # Timing views
-# A picture needs the physical views alone.
+# A picture needs the physical views alone. A stage that repairs hold names
+# several corners in timing_corners, and each gets its own views.
 if {![info exists physical_only]} {
-    read_liberty [file join $kit_dir lib sg13g2_stdcell_[dict get $cell_corners $corner].lib]
-    foreach cell $memory_cells {
-        read_liberty [memory_view $cell lib]
+    if {![info exists timing_corners]} {
+        set timing_corners [list $corner]
     }
-    foreach block $blocks {
-        read_liberty [file join $build_root $block views ${block}_$corner.lib]
+    set corner_option {}
+    if {[llength $timing_corners] > 1} {
+        define_corners {*}$timing_corners
     }
+    foreach corner $timing_corners {
+        if {[llength $timing_corners] > 1} {
+            set corner_option [list -corner $corner]
+        }
+        read_liberty {*}$corner_option [file join $kit_dir lib sg13g2_stdcell_[dict get $cell_corners $corner].lib]
+        foreach cell $memory_cells {
+            read_liberty {*}$corner_option [memory_view $cell lib]
+        }
+        foreach block $blocks {
+            read_liberty {*}$corner_option [file join $build_root $block views ${block}_$corner.lib]
+        }
+    }
+    set corner [lindex $timing_corners 0]
 }
 
 # Supplies
@@ -69,6 +83,30 @@ proc save_stage {name} {
     write_db [file join $build_dir $name.odb]
     write_def [file join $build_dir $name.def]
     puts "saved $build_dir/$name"
+}
+
+# Cut the global router's capacity on the level's signal layers
+proc adjust_routing_layers {} {
+    global layer_adjustments min_routing_layer max_routing_layer
+    set tech [ord::get_db_tech]
+    set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
+    set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
+    dict for {layer share} $layer_adjustments {
+        set level [[$tech findLayer $layer] getRoutingLevel]
+        if {$level >= $lowest && $level <= $highest} {
+            set_global_routing_layer_adjustment $layer $share
+        }
+    }
+}
+
+# Estimate the wires, from global routes where the level asks for it
+proc estimate_wires {} {
+    if {[info exists ::estimate_from_routes] && $::estimate_from_routes} {
+        global_route -allow_congestion
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
 }
 
 # Load a stage and its timing setup

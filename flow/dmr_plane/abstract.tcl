@@ -6,8 +6,9 @@ set view $::env(FLOW_VIEW)
 if {$view ne "lef"} {
     set corner $view
 }
+set ::clock_tree_built 1
 source flow/dmr_plane/setup.tcl
-read_db [file join $build_dir 3_place.odb]
+read_db [file join $build_dir 5_route.odb]
 set views_dir [file join $build_dir views]
 file mkdir $views_dir
 
@@ -17,14 +18,13 @@ if {$view eq "lef"} {
 
     # Open the clock pin from above
     # The written view blocks TopMetal1 and Metal5 over the whole die. Cut a
-    # window around the clock pin out of both, so that the top level's tree
-    # can come down to the pin through the gap in the straps.
+    # window out of both above the clock pin, so that the top level's leaf
+    # can come down to it through the gap in the straps. On Metal5 the window
+    # is the pin alone, since the partition's own wires lie around it, and a
+    # wider one let the top level's vias touch them. On TopMetal1 it reaches
+    # 8 um beyond the pin, inside the 32 um gap between the straps.
     set pin_box [[lindex [[[ord::get_db_block] findBTerm core_clk] getBPins] 0] getBBox]
-    set window 14.0
-    set wx0 [expr {[ord::dbu_to_microns [$pin_box xMin]] - $window}]
-    set wy0 [expr {[ord::dbu_to_microns [$pin_box yMin]] - $window}]
-    set wx1 [expr {[ord::dbu_to_microns [$pin_box xMax]] + $window}]
-    set wy1 [expr {[ord::dbu_to_microns [$pin_box yMax]] + $window}]
+    set windows [dict create $clock_pin_layer 0.0 TopMetal1 8.0]
     set channel [open $lef_file r]
     set lines [split [read $channel] "\n"]
     close $channel
@@ -38,8 +38,15 @@ if {$view eq "lef"} {
             set in_obstruction 0
         } elseif {$in_obstruction} {
             regexp {^\s*LAYER\s+(\S+)} $line -> layer
-            if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]
-                && $layer in [list $clock_pin_layer TopMetal1]
+            if {[dict exists $windows $layer]} {
+                set margin [dict get $windows $layer]
+                set wx0 [expr {[ord::dbu_to_microns [$pin_box xMin]] - $margin}]
+                set wy0 [expr {[ord::dbu_to_microns [$pin_box yMin]] - $margin}]
+                set wx1 [expr {[ord::dbu_to_microns [$pin_box xMax]] + $margin}]
+                set wy1 [expr {[ord::dbu_to_microns [$pin_box yMax]] + $margin}]
+            }
+            if {[dict exists $windows $layer]
+                && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]
                 && $x0 < $wx0 && $x1 > $wx1 && $y0 < $wy0 && $y1 > $wy1} {
                 lappend patched "      RECT $x0 $y0 $x1 $wy0 ;"
                 lappend patched "      RECT $x0 $wy1 $x1 $y1 ;"
@@ -60,7 +67,7 @@ if {$view eq "lef"} {
     set ::sdc_no_drivers 1
     read_sdc $sdc_file
     source flow/common/rc.tcl
-    estimate_parasitics -placement
+    extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules] -for_timing
     write_timing_model [file join $views_dir ${design}_$corner.lib]
     puts "abstract: wrote $views_dir/${design}_$corner.lib"
 }

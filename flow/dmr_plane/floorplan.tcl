@@ -56,11 +56,13 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Clock pin
 # The top level's tree taps the partition at its centre, from TopMetal2 down
-# to this Metal5 pin, through a gap in the TopMetal1 straps.
+# to this Metal5 pin, through a gap in the TopMetal1 straps. The pin is kept
+# under 1.4 um wide, so that one TopVia1 cut lands on it: a wider Metal5
+# shape needs two, which the router placed half off the pin.
 lassign $die_area die_x0 die_y0 die_x1 die_y1
 set clock_x [expr {($die_x0 + $die_x1) / 2}]
 set clock_y [expr {($die_y0 + $die_y1) / 2}]
-place_pin -pin_name core_clk -layer $clock_pin_layer -location [list $clock_x $clock_y] -pin_size {2.0 2.0}
+place_pin -pin_name core_clk -layer $clock_pin_layer -location [list $clock_x $clock_y] -pin_size {1.2 1.2}
 
 # Signal pins
 # Every signal pin is on the west edge, facing the band. The writer's pins

@@ -62,6 +62,33 @@ set fifo_x1 [expr {$x - $fifo_gap}]
 # clock trunk.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Strip rows
+# Shorten the strip's rows to end at the east memory, since no logic of the
+# strip belongs further east.
+set block [ord::get_db_block]
+set strip_east [ord::microns_to_dbu $fifo_x1]
+set strip_south [ord::microns_to_dbu $strip_y]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $strip_south || [$box xMax] <= $strip_east} {
+        continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set sites [expr {($strip_east - [$box xMin]) / $site_width}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set x [$box xMin]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    incr removed
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $site_width
+    }
+}
+puts "floorplan: $removed strip rows cut back to x $fifo_x1"
+
 # Core clock pin
 # The clock enters at the foot of the channel between the band and the
 # partitions, where the H-tree trunk starts.
@@ -92,8 +119,10 @@ set_io_pin_constraint -pin_names [get_ports {pix_in_valid pix_in_hsync pix_in_vs
 set_io_pin_constraint -pin_names [get_ports {map_*}] -region top:$fifo_x-$fifo_x1
 
 # South pins
+# They reach 150 um under the W partition, since the narrow band alone
+# leaves no room for them.
 lassign $core_area core_x0
-set_io_pin_constraint -pin_names [get_ports {core_rst_n ring_* scan_* test_mode}] -region bottom:[expr {$core_x0 + 10}]-[expr {$plane_x - 30}]
+set_io_pin_constraint -pin_names [get_ports {core_rst_n ring_* scan_* test_mode}] -region bottom:[expr {$core_x0 + 10}]-[expr {$plane_x + 150}]
 
 place_pins -hor_layers $pin_layer_across -ver_layers $pin_layer_upright -exclude right:* -min_distance 2 -min_distance_in_tracks
 

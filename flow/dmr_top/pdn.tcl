@@ -31,7 +31,11 @@ set pair_centre [expr {$tap_y - $top_pitch / 2}]
 set top_offset [expr {fmod($pair_centre - ($top_width + $top_spacing) / 2 - $core_y0, $top_pitch)}]
 define_pdn_grid -name core -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 10.0 -pitch 50.0 -offset 20.0
+# The last pair of TopMetal1 straps in the band ends 3 um short of its rows,
+# which keeps the channel free for the clock trunk.
+set band_east [expr {$plane_x - $macro_halo}]
+set band_offset [expr {fmod($band_east - 3.0 - 18.0 - $core_x0, 50.0)}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 10.0 -pitch 50.0 -offset $band_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -30,8 +30,12 @@ source flow/common/setup.tcl
 # width counts from the die edge) and a channel of about 20 um. Their pitch
 # is a whole number of rows, so that each origin is on the rows and on the
 # partition pins' 0.42 um tracks.
+# The band is sized for its placed cells, about 185,000 um2, at 60% of its
+# rows over the 3,630 um that it runs beside the partitions. Narrower, its
+# upright layers overflow in global routing, since every partition's writer
+# and register wires run down it from the strip.
 set plane_order {w r g b}
-set band_width 200.0
+set band_width 86.0
 set plane_master [[ord::get_db] findMaster dmr_plane]
 set plane_width [ord::dbu_to_microns [$plane_master getWidth]]
 set plane_height [ord::dbu_to_microns [$plane_master getHeight]]
@@ -42,16 +46,20 @@ set plane_y0 18.9
 set plane_pitch [expr {ceil(($plane_height + $channel) / $row_height - 1e-6) * $row_height}]
 
 # Map FIFO strip
-# The strip above the B partition holds the two memories 40 um apart, a row
-# of map logic about 100 um deep along the north edge, which the memories'
-# pins face, and the parser at its west end.
+# The strip above the B partition holds the two memories side by side, with
+# 20 um between them so that their halos close the gap, and a row of map
+# logic along the north edge, which the memories' pins face. The parser and
+# the credit counters take the strip's west end, 200 um beyond the band. The
+# row's depth gives the map logic that stays in the strip, about 65,000 um2
+# placed, 60% of the strip's rows. East of the memories the strip has no rows.
 set fifo_master [[ord::get_db] findMaster [lindex $memory_cells 0]]
 set fifo_height [ord::dbu_to_microns [$fifo_master getHeight]]
-set fifo_x 430.08
-set fifo_gap 40.0
+set fifo_x [expr {ceil(($plane_x + 200.0) / 0.48) * 0.48}]
+set fifo_gap 20.0
 set strip_y [expr {$plane_y0 + 3 * $plane_pitch + $plane_height + $channel}]
 set fifo_y [expr {ceil(($strip_y - 7.56) / $row_height) * $row_height + 7.56}]
-set strip_top [expr {$fifo_y + $fifo_height + 100.0}]
+set map_row_depth 30.0
+set strip_top [expr {$fifo_y + $fifo_height + $macro_halo + $map_row_depth}]
 
 # Outline
 # The core keeps two rows clear at the south and north edges and 9.6 um at
@@ -60,3 +68,20 @@ set die_width [expr {$plane_x + $plane_width + 19.68}]
 set die_height [expr {ceil(($strip_top + 7.56) / $row_height) * $row_height + 7.56}]
 set die_area [list 0 0 $die_width $die_height]
 set core_area [list 9.6 7.56 [expr {$die_width - 9.6}] [expr {$die_height - 7.56}]]
+
+# Clock H-tree
+# The placement's estimate prices the trunk on TopMetal1 and TopMetal2 with
+# the lower layers' resistance, about 1 ohm/um, which makes each leaf 0.2 ns
+# too slow. Wires are therefore estimated from global routes after the tree.
+set estimate_from_routes 1
+# Every buffer of the partition branches is of one size. The band branch's
+# three buffers are chosen from these sizes to match them.
+set trunk_cell sg13g2_buf_16
+set band_first_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set band_second_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set band_tap_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Global route
+# The band's upright layers carry the wires of all four partitions, so keep
+# less of them in reserve than the partition does.
+set layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}

@@ -34,14 +34,42 @@ early: $(PLANE)/3_place.odb $(TOP)/3_place.odb
 four-state:
 	bash tools/four_state.sh $(BUILD)/four_state
 
-# Netlists of the placed levels, with their scan chains stitched
-$(PLANE)/3_place.v: $(PLANE)/3_place.odb flow/common/netlist.tcl
-	$(call layout,flow/common/netlist.tcl,$(PLANE)/netlist.log,FLOW_LEVEL=dmr_plane FLOW_STAGE=3_place)
+# Netlists and parasitics of the routed levels
+$(PLANE)/5_route.v $(PLANE)/5_route.spef: $(PLANE)/5_route.odb flow/common/parasitics.tcl
+	$(call layout,flow/common/parasitics.tcl,$(PLANE)/parasitics.log,FLOW_LEVEL=dmr_plane FLOW_STAGE=5_route)
 
-$(TOP)/3_place.v: $(TOP)/3_place.odb flow/common/netlist.tcl
-	$(call layout,flow/common/netlist.tcl,$(TOP)/netlist.log,FLOW_LEVEL=dmr_top FLOW_STAGE=3_place)
+$(TOP)/5_route.v $(TOP)/5_route.spef: $(TOP)/5_route.odb flow/common/parasitics.tcl
+	$(call layout,flow/common/parasitics.tcl,$(TOP)/parasitics.log,FLOW_LEVEL=dmr_top FLOW_STAGE=5_route)
 
-# Shift a pattern through every scan chain of both levels
-.PHONY: scan-shift
-scan-shift: $(PLANE)/3_place.v $(TOP)/3_place.v floorplan-check
-	BUILD=$(BUILD) bash tools/scan_shift.sh
+# Shift a pattern through every scan chain of both routed levels
+.PHONY: scan-shift flat-timing hold-share tap-report scripts
+scan-shift: $(PLANE)/5_route.v $(TOP)/5_route.v floorplan-check
+	BUILD=$(BUILD) SCAN_PLANE_NETLIST=$(PLANE)/5_route.v SCAN_TOP_NETLIST=$(TOP)/5_route.v bash tools/scan_shift.sh
+
+# Time both levels flat in both modes, with insertion delay and skew
+flat-timing: $(PLANE)/5_route.v $(PLANE)/5_route.spef $(TOP)/5_route.v $(TOP)/5_route.spef
+	$(call layout,flow/common/flat_timing.tcl,$(BUILD)/flat_func.log,FLOW_MODE=func FLOW_STAGE=5_route)
+	@grep '^flat:' $(BUILD)/flat_func.log
+	$(call layout,flow/common/flat_timing.tcl,$(BUILD)/flat_shift.log,FLOW_MODE=shift FLOW_STAGE=5_route)
+	@grep '^flat:' $(BUILD)/flat_shift.log
+
+# Hold buffers as a share of each level's cell area
+hold-share: $(PLANE)/5_route.odb $(TOP)/5_route.odb
+	$(call layout,flow/common/hold_share.tcl,$(PLANE)/hold_share.log,FLOW_LEVEL=dmr_plane FLOW_STAGE=5_route)
+	@grep '^hold:' $(PLANE)/hold_share.log
+	$(call layout,flow/common/hold_share.tcl,$(TOP)/hold_share.log,FLOW_LEVEL=dmr_top FLOW_STAGE=5_route)
+	@grep '^hold:' $(TOP)/hold_share.log
+
+# Arrivals at the five taps of the H-tree, every corner
+tap-report: $(TOP)/5_route.odb
+	$(call layout,flow/dmr_top/tap_report.tcl,$(TOP)/tap_report.log)
+	@grep '^htree:' $(TOP)/tap_report.log
+
+# The project's own checks beside the sign-off command
+scripts: four-state scan-shift flat-timing hold-share tap-report
+
+# Rebuild every level, sign both off and run the project's own checks
+.PHONY: signoff
+signoff: all scripts
+	signoff run signoff/dmr_plane.toml --out $(BUILD)/signoff/dmr_plane
+	signoff run signoff/dmr_top.toml --out $(BUILD)/signoff/dmr_top

@@ -3,7 +3,8 @@ design = "designs/dmr_plane.json"
 
 [files]
 synth = "build/dmr_plane/1_synth.v"
-def = "build/dmr_plane/3_place.def"
+def = "build/dmr_plane/5_route.def"
+gds = "build/dmr_plane/dmr_plane.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/dmr_top/1_synth.v"
-def = "build/dmr_top/3_place.def"
+def = "build/dmr_top/5_route.def"
+gds = "build/dmr_top/dmr_top.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -14,6 +15,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "dmr_plane"
 lef = "build/dmr_plane/views/dmr_plane.lef"
+gds = "build/dmr_plane/dmr_plane.gds"
+report = "build/signoff/dmr_plane/report.json"
 lib = { slow = "build/dmr_plane/views/dmr_plane_slow.lib", typical = "build/dmr_plane/views/dmr_plane_typ.lib", fast = "build/dmr_plane/views/dmr_plane_fast.lib" }
 
 [[mode]]

@@ -65,8 +65,16 @@ tap-report: $(TOP)/5_route.odb
 	$(call layout,flow/dmr_top/tap_report.tcl,$(TOP)/tap_report.log)
 	@grep '^htree:' $(TOP)/tap_report.log
 
+# Read paths out of every memory, slow corner
+.PHONY: memory-paths
+memory-paths: $(PLANE)/5_route.odb $(TOP)/5_route.odb
+	$(call layout,flow/common/macro_paths.tcl,$(PLANE)/memory_paths.log,FLOW_LEVEL=dmr_plane)
+	@grep '^memory:' $(PLANE)/memory_paths.log
+	$(call layout,flow/common/macro_paths.tcl,$(TOP)/memory_paths.log,FLOW_LEVEL=dmr_top)
+	@grep '^memory:' $(TOP)/memory_paths.log
+
 # The project's own checks beside the sign-off command
-scripts: four-state scan-shift flat-timing hold-share tap-report
+scripts: four-state scan-shift flat-timing hold-share tap-report memory-paths
 
 # Rebuild every level, sign both off and run the project's own checks
 .PHONY: signoff

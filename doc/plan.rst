@@ -305,6 +305,29 @@ The die is then 200 + 20 + 2,100 + 20 = 2,340 um wide and
 4 x 600 + 4 x 20 + 230 = 2,710 um tall, rounded to 2,720 um. That is 6.4 mm2,
 within the 7 mm2 allowed.
 
+Measured at the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the partition gave 47,925 cells with 7,470
+registers, 65% over the estimate, and the top level's own logic gave about
+9,500 cells, under its estimate. ``runs/`` records the counts and their
+causes. The outline follows the measured areas, and keeps 62% utilization:
+
+==============================  ===========================  ==================
+item                            planned                      as laid out
+==============================  ===========================  ==================
+partition outline               2,100 x 600 um               2,100 x 887.28 um
+band width                      200 um                       86 um
+north strip logic rows          about 80 um                  30 um
+die                             2,340 x 2,720 um, 6.4 mm2    2,225.76 x 3,840.48 um, 8.55 mm2
+==============================  ===========================  ==================
+
+The die is over the 7 mm2 allowed. That miss stands in ``signoff/pending``
+until the partition's area comes down. The registers that the specification
+asks for (the plane tables and the lanes' buffers) are most of it, so the
+remedy is a change of the lane's buffering or of the tables' storage, which
+needs its own review.
+
 Placement
 ~~~~~~~~~
 

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slack is the
+worst over the corners the run timed (placement: slow corner only, ideal
+clocks), in ns. Overflow is the global router's, DRC the detailed router's
+violations, and area the standard cells' (fill aside). The records beside
+this file describe the runs that decided something.
+
+=======================  ========  ===========  =========  ======  ======  ========  =====  ===========
+run                      commit    level        stage      setup   TNS     hold      over-  DRC   cell area
+                                                                                     flow          (mm2)
+=======================  ========  ===========  =========  ======  ======  ========  =====  ===========
+trial placement          1435b86   dmr_plane    placed     +0.472  0       -0.489    32     -      0.893
+trial placement          1435b86   dmr_top      placed     +0.396  0       -0.646    3      -      0.249
+first routing            14ad56b   dmr_plane    routed     +0.561  0       +0.132    0      0      0.920
+first routing            14ad56b   dmr_top      routed     +0.538  0       +0.116    585    0      0.284
+sign-off, layout groups  1b15e93   dmr_plane    sign-off   +0.171  0       +0.129    -      0      0.920
+sign-off, full           1b15e93   dmr_top      sign-off   +0.106  0       +0.084    -      0      0.284
+flat timing              14ad56b   both         routed     +0.538  -       +0.076    -      -      -
+=======================  ========  ===========  =========  ======  ======  ========  =====  ===========

@@ -81,3 +81,24 @@ scripts: four-state scan-shift flat-timing hold-share tap-report memory-paths
 signoff: all scripts
 	signoff run signoff/dmr_plane.toml --out $(BUILD)/signoff/dmr_plane
 	signoff run signoff/dmr_top.toml --out $(BUILD)/signoff/dmr_top
+
+# Hand-off views of the top level for chip integration
+TOP_VIEW_DIR = $(TOP)/views
+TOP_VIEWS = $(TOP_VIEW_DIR)/dmr_top.lef $(TOP_VIEW_DIR)/dmr_top_slow.lib $(TOP_VIEW_DIR)/dmr_top_typ.lib $(TOP_VIEW_DIR)/dmr_top_fast.lib
+
+$(TOP_VIEW_DIR)/dmr_top.lef: $(TOP)/5_route.odb flow/dmr_top/abstract.tcl
+	$(call layout,flow/dmr_top/abstract.tcl,$(TOP)/abstract_lef.log,FLOW_VIEW=lef)
+
+$(TOP_VIEW_DIR)/dmr_top_%.lib: $(TOP)/5_route.odb flow/dmr_top/abstract.tcl constraints/dmr_top.sdc
+	$(call layout,flow/dmr_top/abstract.tcl,$(TOP)/abstract_$*.log,FLOW_VIEW=$*)
+
+.PHONY: handoff
+handoff: gds-top $(TOP_VIEWS) $(PLANE)/5_route.v $(PLANE)/5_route.spef $(TOP)/5_route.v $(TOP)/5_route.spef
+	mkdir -p $(BUILD)/handoff
+	cp $(TOP)/dmr_top.gds $(TOP_VIEWS) $(BUILD)/handoff/
+	cp $(TOP)/5_route.v $(BUILD)/handoff/dmr_top.v
+	cp $(PLANE)/5_route.v $(BUILD)/handoff/dmr_plane.v
+	cp $(TOP)/5_route.spef $(BUILD)/handoff/dmr_top.spef
+	cp $(PLANE)/5_route.spef $(BUILD)/handoff/dmr_plane.spef
+	cp constraints/dmr_top.sdc constraints/dmr_top.func.sdc constraints/dmr_top.shift.sdc $(BUILD)/handoff/
+	ls $(BUILD)/handoff

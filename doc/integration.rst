@@ -2,7 +2,7 @@ Askeaton-DMR integration
 ========================
 
 You place Askeaton-DMR as one hard macro, ``dmr_top``, with its four
-``dmr_plane`` partitions inside it. It is about 2,340 x 2,720 um. The pixel
+``dmr_plane`` partitions inside it. It is 2,225.76 x 3,840.48 um as laid out now. The pixel
 pins are on the west edge, the map stream on the north edge, and the clock,
 reset, ring and scan pins on the south edge. Ports, formats and registers are
 specified in :doc:`interface`, and the floorplan and budgets in :doc:`plan`.
@@ -13,18 +13,21 @@ Hand-off views
 =========  ==========================================================  ================
 view       contents                                                    make target
 =========  ==========================================================  ================
-GDS        layout of ``dmr_top`` with the partitions merged            not built yet
-LEF        abstract of ``dmr_top``: outline, pins, routing blockages   not built yet
+GDS        layout of ``dmr_top`` with the partitions merged            ``handoff``
+LEF        abstract of ``dmr_top``: outline, pins, routing blockages   ``handoff``
            and the TopMetal2 supply straps
-Liberty    timing model of ``dmr_top``, one file for each corner:      not built yet
+Liberty    timing model of ``dmr_top``, one file for each corner:      ``handoff``
            slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
            (1.32 V, -40 C)
-netlist    gate-level netlist of both levels, with the scan chains     not built yet
+netlist    gate-level netlist of both levels, with the scan chains     ``handoff``
            stitched
-SPEF       extracted parasitics of both levels, one file a corner      not built yet
+SPEF       extracted parasitics of both levels, nominal RC            ``handoff``
 SDC        ``constraints/dmr_top.func.sdc`` and                        in the
            ``constraints/dmr_top.shift.sdc``                           repository
 =========  ==========================================================  ================
+
+``make handoff`` builds every view from the repository and collects them in
+``build/handoff/``. The parasitics are extracted with the kit's nominal rules.
 
 The SDC files take all budgets except the ring's from the mean clock arrival
 of the block's registers, through a procedure of the sign-off installation

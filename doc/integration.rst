@@ -21,7 +21,7 @@ Liberty    timing model of ``dmr_top``, one file for each corner:      ``handoff
            (1.32 V, -40 C)
 netlist    gate-level netlist of both levels, with the scan chains     ``handoff``
            stitched
-SPEF       extracted parasitics of both levels, nominal RC            ``handoff``
+SPEF       extracted parasitics of both levels, nominal RC             ``handoff``
 SDC        ``constraints/dmr_top.func.sdc`` and                        in the
            ``constraints/dmr_top.shift.sdc``                           repository
 =========  ==========================================================  ================

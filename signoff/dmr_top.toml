@@ -70,6 +70,13 @@ fails = "bench"
 
 # Crossings
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_plane_b.rst_n", "u_plane_g.rst_n", "u_plane_r.rst_n", "u_plane_w.rst_n"]
+modes = ["func"]
+reason = "the partitions synchronize the core reset themselves; their own sign-off checks that synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_map.u_fifo_read.read_pointer_gray", "u_map.u_fifo_write.write_pointer_gray", "u_ring.u_handshake.request", "u_config_access.acknowledge"]
 reason = "Gray-coded pointers of the map FIFO, and the four-phase request and acknowledge of the ring node's register access"
@@ -77,6 +84,7 @@ reason = "Gray-coded pointers of the map FIFO, and the four-phase request and ac
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "map_rst_n", "ring_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_ring_reset.stage1", "u_ring_reset.stage2", "u_map.u_core_side_rst.stage1", "u_map.u_core_side_rst.stage2", "u_map.u_map_side_rst.stage1", "u_map.u_map_side_rst.stage2"]
 modes = ["func"]
 reason = "each reset pin is asserted asynchronously and released by a two-flop synchronizer in every domain that it clears"
 
@@ -102,13 +110,6 @@ scheme = "qualified"
 from = ["u_map.u_side_array.entry"]
 to = ["u_map.u_fifo_read.flags_macro"]
 reason = "last and user bits of FIFO words, read only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["u_plane_b.rst_n", "u_plane_g.rst_n", "u_plane_r.rst_n", "u_plane_w.rst_n"]
-modes = ["func"]
-reason = "the partitions synchronize the core reset themselves; their own sign-off checks that synchronizer"
 
 # Scan
 [[inserted]]

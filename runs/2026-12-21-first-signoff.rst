@@ -52,3 +52,36 @@ partition the top's LVS passed 11 of 11 and its DRC and IR drop passed.
 Open after these runs: a whole sign-off of both levels with the amended
 configurations, which is the next run; and ``record``, which needs that run's
 figures in ``runs/signoff.csv``.
+
+Second runs, commit ``14ad56b``
+-------------------------------
+
+With the crossings, the scan entries and the new power-up in place, the
+whole sign-off ran again on both levels of commit ``14ad56b``, the top beside
+the partition. Every check of the partition that had finished passed,
+crossings, equivalence and the RTL comparison included::
+
+  PASS  crossings    3 of 3 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  lvs          10 of 10 items passed
+
+At the top, 25 checks passed, gate simulation (18 of 18), mutants, the
+planted fault and equivalence among them. Crossings failed because the reset
+entry also took the core reset's path into the partitions' ``rst_n`` pins,
+which are no flip-flops. The entry for those pins now comes first, and the
+reset entry names the synchronizers it reaches, which passes 9 of 9. LVS,
+DRC, power and IR drop could not run, because the partition's report did not
+exist yet while the two ran side by side, and ``levels`` and ``record`` fail
+until a whole run of the partition passes and its figures are recorded.
+
+=================  ===========  ===========
+figure             dmr_plane    dmr_top
+=================  ===========  ===========
+setup slack (ns)   +0.171       +0.106
+hold slack (ns)    +0.129       +0.084
+clock latency      1.17 ns      1.94 ns
+clock skew         0.13 ns      0.19 ns
+synthesized cells  47,921       9,506
+=================  ===========  ===========

@@ -85,3 +85,11 @@ clock latency      1.17 ns      1.94 ns
 clock skew         0.13 ns      0.19 ns
 synthesized cells  47,921       9,506
 =================  ===========  ===========
+
+The partition's run ended with 27 checks passed, gate simulation (16 of 16),
+IR drop and DRC among them. Its own mutant draw caught 24 of 30 over all
+modules, short of 26, and 16 of 20 in control logic. The survivors are in the
+lanes (a FIFO select bit, a segment-open update, a drop count bit, a ring
+word mask, a flush term, two never-reset registers) and in the plane
+registers (a write enable that the group's clock gate makes redundant). They
+are listed in ``signoff/pending`` and need better tests.

@@ -93,7 +93,8 @@
       "+test=underflow",
       "+test=ring",
       "+test=codes",
-      "+test=credits"
+      "+test=credits",
+      "+test=late"
     ]
   },
   "spec": "doc/interface.rst",

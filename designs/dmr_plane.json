@@ -70,7 +70,9 @@
       "+test=faults",
       "+test=underflow",
       "+test=ring",
-      "+test=codes"
+      "+test=codes",
+      "+test=credits",
+      "+test=late"
     ],
     "instance": "dut.u_plane_w"
   },

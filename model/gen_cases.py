@@ -631,6 +631,33 @@ def run_credits():
         run.record(line, lane_words=[31] * m.SEGMENTS)
     run.line(2050, wait=first + 1, gap=6000)
     run.line(2051, wait=first + 1)
+
+    # Start a frame with no line 0 segment listed, then send two records of 150-word segments that every lane
+    # drops. A lane that returns fewer credits than the parser charged can't take the second one.
+    start = run.line(0, frame_start=True, wait=first + 1, gap=200, frame=1)
+    dropped = [run.record(1, gate=start, lane_words=[150] * m.SEGMENTS) for _ in range(2)]
+    index = run.record(0)
+    run.line(1, wait=dropped[-1] + 1, frame=1)
+    run.line(0, frame_start=True, wait=index + 1, frame=2)
+    return run
+
+
+def run_late():
+    run = Run("late", 10)
+    run.streams = [PlaneStream(CODE_3BIT, 45) for _ in range(4)]
+    tables = standard_tables(run.rng)
+    run.program(compact_registers(tables, run.streams))
+
+    # Send each record when the last 22 to 25 beats of the line before it start, after line gaps of 40 to 43
+    # cycles that move the map clock's phase. Its first words then reach the bank at many points around that
+    # line's 960th beat, so the line ends with 0 to 3 of the next segment's codes in the symbol FIFO.
+    steps = [(tail, gap) for gap in (40, 41, 42, 43) for tail in (22, 23, 24, 25)]
+    run.record(0)
+    for line, (tail, gap) in enumerate(steps):
+        run.line(line, frame_start=line == 0, wait=line + 1, gap=gap)
+        part = run.split_line(m.CODES_PER_SEGMENT - tail, 1)
+        run.record(line + 1, gate=part)
+    run.line(len(steps), wait=len(steps) + 1, gap=40)
     return run
 
 
@@ -663,7 +690,7 @@ def run_codes():
 def main():
     print("generating cases into tests/cases")
     runs = [run_workload(), run_dense(), run_reset_core(), run_reset_map(), run_faults(),
-            run_underflow(), run_ring(), run_codes(), run_credits()]
+            run_underflow(), run_ring(), run_codes(), run_credits(), run_late()]
     for run in runs:
         run.write()
     used = sum(1 for count in fifo_starts if count)

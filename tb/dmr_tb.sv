@@ -92,10 +92,10 @@ module dmr_tb;
     join_none
   end
 
-  // Watchdog at about twice the longest run
+  // Watchdog at about one and a half times the longest run
   initial begin
-    #1200us;
-    $display("BENCH FAIL watchdog: run %s did not finish in 1.2 ms of simulated time", test);
+    #1600us;
+    $display("BENCH FAIL watchdog: run %s did not finish in 1.6 ms of simulated time", test);
     $finish;
   end
 
@@ -327,6 +327,7 @@ module dmr_tb;
     env.check_register(16'h1002, 3);
 
     ring_register_map();
+    ring_test_mode();
     ring_forwarding();
     ring_core_reset();
     ring_reset_in_frame();
@@ -390,6 +391,29 @@ module dmr_tb;
       env.check_register((target << 10) | 'h040, 0);
     end
     $display("[%0t ns] ring: top registers checked", $realtime);
+  endtask
+
+  // Code symbol writes and reads with test_mode high, where every group clock runs on every edge.
+  // Each register is written twice with complementary values, so that a read which loads its own write data
+  // into the register shows in one of the two passes.
+  task automatic ring_test_mode();
+    int list[$];
+    for (int plane = 0; plane < 4; plane++)
+      for (int index = 0; index < 16; index++)
+        list.push_back((plane << 10) | ('h0A0 + index));
+    @(negedge pixels.clk);
+    test_mode = 1'b1;
+    $display("[%0t ns] ring: test_mode high, %0d registers to write and read", $realtime, list.size());
+    for (int pass = 0; pass < 2; pass++) begin
+      int values[$];
+      foreach (list[i])
+        values.push_back(pattern(list[i], 2) ^ (pass == 0 ? 0 : 'hFFFF));
+      env.write_all(list, values);
+      env.check_all(list);
+      $display("[%0t ns] ring: pass %0d in test mode checked", $realtime, pass);
+    end
+    @(negedge pixels.clk);
+    test_mode = 1'b0;
   endtask
 
   function automatic int pattern(int address, int salt);
@@ -530,6 +554,30 @@ module dmr_tb;
 
   // Map far ahead, each lane in turn the first to run out of bank credits
   task automatic run_credits();
+    int unaligned = 0;
+    realtime began;
+    common_start();
+    foreach (cases.lines[i])
+      if (cases.lines[i].vsync && cases.lines[i].frame == 1)
+        unaligned = i;
+    env.wait_lines_started(unaligned + 1);
+
+    // Every lane drops the records that follow and returns all that they were charged, so the map never waits long
+    began = $realtime;
+    while (env.state.records_done < cases.records.size() && $realtime < began + 150us)
+      @(negedge pixels.clk);
+    if (env.state.records_done < cases.records.size()) begin
+      env.state.error($sformatf("%0d of %0d records sent 150 us after the frame start with no line 0 segment",
+                                env.state.records_done, cases.records.size()));
+      return;
+    end
+    $display("[%0t ns] map: dropped records and the line 0 record sent in %0.1f us", $realtime,
+             ($realtime - began) / 1000.0);
+    wait_all_lines();
+  endtask
+
+  // Records that reach the banks as the line before theirs ends
+  task automatic run_late();
     common_start();
     wait_all_lines();
   endtask
@@ -573,6 +621,7 @@ module dmr_tb;
       "ring": run_ring();
       "codes": run_codes();
       "credits": run_credits();
+      "late": run_late();
       default: env.state.error({"unknown run ", test});
     endcase
     if (env.mapper.stalls_seen != env.mapper.stalls_expected)

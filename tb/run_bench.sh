@@ -6,7 +6,7 @@ root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
 build="${BENCH_BUILD:-build/bench/obj}"
 period="${PERIOD_NS:-6.45}"
-runs=(${RUNS:-workload dense reset_core reset_map faults underflow ring codes credits})
+runs=(${RUNS:-workload dense reset_core reset_map faults underflow ring codes credits late})
 seeds=(${SEEDS:-})
 kit=/opt/pdk/ihp-sg13g2/libs.ref
 

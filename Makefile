@@ -73,6 +73,11 @@ memory-paths: $(PLANE)/5_route.odb $(TOP)/5_route.odb
 	$(call layout,flow/common/macro_paths.tcl,$(TOP)/memory_paths.log,FLOW_LEVEL=dmr_top)
 	@grep '^memory:' $(TOP)/memory_paths.log
 
+# Prove both routed levels equal to the RTL
+.PHONY: equivalence
+equivalence: $(PLANE)/5_route.v $(TOP)/5_route.v
+	@$(equivalence)
+
 # The project's own checks beside the sign-off command
 scripts: four-state scan-shift flat-timing hold-share tap-report memory-paths
 

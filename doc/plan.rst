@@ -276,8 +276,8 @@ over the core area less the macros and their halos. The area of a cell is
 taken as 18 um2 on average. That is what a mix of one scan flip-flop
 (69 um2) in seven cells with small gates of about 9.5 um2 gives. Halos are
 taken as 10 um on the sides of a macro that face the core. Both figures are
-assumptions, and the outline is derived again from measured areas at RTL
-freeze, which has not been declared yet.
+assumptions, and the outline is derived again below from the areas
+measured at RTL freeze.
 
 ==============================  ====================================  ==============
 item                            arithmetic                            area (um2)
@@ -327,6 +327,38 @@ until the partition's area comes down. The registers that the specification
 asks for (the plane tables and the lanes' buffers) are most of it, so the
 remedy is a change of the lane's buffering or of the tables' storage, which
 needs its own review.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``0058193``, the last commit that changed a
+file under ``rtl/``. From here on, an RTL change needs a reason from a
+report, a review or a failing test, and the commit that makes it names
+that reason.
+
+The routed databases of the frozen RTL (flow of commit ``e5ebc5d``) give
+the areas below. Clock tree, scan, hold and timing repair have added about
+a fifth to the synthesized cells, so both levels are routed above the
+planned 62% of their rows.
+
+==============================  ==================  ==================
+item                            ``dmr_plane``       ``dmr_top``
+==============================  ==================  ==================
+core                            2,098.08 x 876.96   2,206.56 x 3,825.36
+core area                       1.840 mm2           8.441 mm2
+standard cells (fill aside)     56,722              13,894
+standard-cell area              919,600 um2         284,311 um2
+row area                        1,414,328 um2       426,948 um2
+utilization of the rows         65.0%               66.6%
+rows needed at 62%              1,483,226 um2       458,566 um2
+==============================  ==================  ==================
+
+At 62%, the partition's rows need 68,900 um2 more, which is 33 um of
+height at its 2,098 um core width, so the partition becomes
+2,100 x 920 um. The top level's band needs 31,600 um2 more, about 8 um of
+width over its 3,825 um height. The die is then about 2,234 x 3,972 um, or
+8.9 mm2, against the 7 mm2 allowed. The layout keeps its present outline, because
+both levels route with no violations at 65% and 67%.
 
 Placement
 ~~~~~~~~~

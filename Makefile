@@ -73,13 +73,23 @@ memory-paths: $(PLANE)/5_route.odb $(TOP)/5_route.odb
 	$(call layout,flow/common/macro_paths.tcl,$(TOP)/memory_paths.log,FLOW_LEVEL=dmr_top)
 	@grep '^memory:' $(TOP)/memory_paths.log
 
+# Antenna check of the top's merged GDS, stricter than the kit's deck
+ANTENNA_THREADS ?= 8
+.PHONY: antenna-strict antenna-strict-test
+antenna-strict: $(TOP)/dmr_top.gds scripts/antenna_strict.sh
+	bash scripts/antenna_strict.sh $(TOP)/dmr_top.gds dmr_top $(TOP)/antenna_strict.lyrdb $(ANTENNA_THREADS)
+
+# The same check on a drawn layout that it must fail
+antenna-strict-test:
+	bash tests/cases/antenna_jumper.sh
+
 # Prove both routed levels equal to the RTL
 .PHONY: equivalence
 equivalence: $(PLANE)/5_route.v $(TOP)/5_route.v
 	@$(equivalence)
 
 # The project's own checks beside the sign-off command
-scripts: four-state scan-shift flat-timing hold-share tap-report memory-paths
+scripts: four-state scan-shift flat-timing hold-share tap-report memory-paths antenna-strict
 
 # Rebuild every level, sign both off and run the project's own checks
 .PHONY: signoff

@@ -1,0 +1,16 @@
+name,figure,value
+dmr_plane,bench_latency_cycles,13
+dmr_plane,bench_line_cycles,897
+dmr_plane,cell_area_um2,919600
+dmr_plane,core_area_um2,1.83993e+06
+dmr_plane,die_area_um2,1.86329e+06
+dmr_plane,excepted_endpoints,8
+dmr_plane,exceptions,6
+dmr_plane,hold_slack_ns,0.128517
+dmr_plane,max_delays_ns,6
+dmr_plane,period_ns,6.45
+dmr_plane,power_mw,57.9522
+dmr_plane,setup_slack_ns,0.170836
+dmr_plane,synth_cells,47921
+dmr_plane,timed_endpoints,38130
+dmr_plane,wire_length_um,2.97192e+06

@@ -36,16 +36,16 @@ buffer, which schedules it 0.22 to 0.26 ns ahead of the partition's mean
 register arrival (the plan asks for about 0.2 ns). The rest of the banks'
 input hold is met by hold buffers in the data and address paths.
 
-==================  ======  =====  ===========================================
-stage               setup   hold   notes
-==================  ======  =====  ===========================================
-partition place     +0.472  -0.489 no tree yet
-partition tree      +0.598  +0.100 1,747 clock buffers, skew 144 ps
-partition routed    +0.561  +0.132 overflow 0, DRC 0, antenna 0
-top place           +0.390  -0.634 no tree yet
-top tree            +0.088  +0.072 band tree skew 117 ps, on route estimates
-top routed          +0.538  +0.116 overflow 585, DRC 0, antenna 0
-==================  ======  =====  ===========================================
+==================  ======  ======  ===========================================
+stage               setup   hold    notes
+==================  ======  ======  ===========================================
+partition place     +0.472  -0.489  no tree yet
+partition tree      +0.598  +0.100  1,747 clock buffers, skew 144 ps
+partition routed    +0.561  +0.132  overflow 0, DRC 0, antenna 0
+top place           +0.390  -0.634  no tree yet
+top tree            +0.088  +0.072  band tree skew 117 ps, on route estimates
+top routed          +0.538  +0.116  overflow 585, DRC 0, antenna 0
+==================  ======  ======  ===========================================
 
 The routed H-tree's five taps arrive within 26 ps of each other at the slow
 corner and 15 ps at the fast one. Its four TopMetal2 leaves are 1,088 to

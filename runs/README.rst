@@ -18,4 +18,6 @@ first routing            14ad56b   dmr_top      routed     +0.538  0       +0.11
 sign-off, layout groups  1b15e93   dmr_plane    sign-off   +0.171  0       +0.129    -      0      0.920
 sign-off, full           1b15e93   dmr_top      sign-off   +0.106  0       +0.084    -      0      0.284
 flat timing              14ad56b   both         routed     +0.538  -       +0.076    -      -      -
+sign-off, whole          4079d41   dmr_plane    sign-off   +0.171  0       +0.129    -      0      0.920
+sign-off, whole          04d435a   dmr_top      sign-off   +0.106  0       +0.084    -      0      0.284
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========

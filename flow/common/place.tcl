@@ -106,7 +106,7 @@ estimate_parasitics -placement
 repair_design
 
 # Timing repair
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 

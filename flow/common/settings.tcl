@@ -29,7 +29,10 @@ set memory_clock_advance 0.2
 
 # Timing repair
 # Hold is repaired with 0.1 ns in hand, which the memories' input hold needs.
+# Setup is repaired with 0.45 ns in hand, because sign-off reads the worst
+# paths of both levels 0.39 to 0.43 ns later than the flow's own extraction.
 set hold_margin 0.1
+set setup_margin 0.45
 
 # Global route
 # Leave room on every layer for the detailed router, most on Metal2, whose

@@ -12,7 +12,7 @@ source flow/common/tracks.tcl
 # Banks
 # Two banks lie along the north edge (R0) and two along the south edge (MX),
 # in the east 1,610 um, so that every bank's pins face the middle strip where
-# its lane sits. The west 470 um stays free for the port registers, the plane
+# its lane sits. The west 940 um stays free for the port registers, the plane
 # registers and the pixel pipeline. Lanes 0 and 1 take the south banks, 2
 # and 3 the north ones, each told by the first number in its path. The banks
 # of a pair stand 20 um apart, so that their halos close the gap.
@@ -58,10 +58,21 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # The top level's tree taps the partition at its centre, from TopMetal2 down
 # to this Metal5 pin, through a gap in the TopMetal1 straps. The pin is kept
 # under 1.4 um wide, so that one TopVia1 cut lands on it: a wider Metal5
-# shape needs two, which the router placed half off the pin.
+# shape needs two, which the router placed half off the pin. The pin is
+# centred on the TopMetal1 track nearest the middle, since the cut lands on
+# that track and its Metal5 landing would otherwise reach past the pin.
 lassign $die_area die_x0 die_y0 die_x1 die_y1
 set clock_x [expr {($die_x0 + $die_x1) / 2}]
 set clock_y [expr {($die_y0 + $die_y1) / 2}]
+set top_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer TopMetal1]]
+set track_x {}
+foreach x [$top_grid getGridX] {
+    set x [ord::dbu_to_microns $x]
+    if {$track_x eq "" || abs($x - $clock_x) < abs($track_x - $clock_x)} {
+        set track_x $x
+    }
+}
+set clock_x $track_x
 place_pin -pin_name core_clk -layer $clock_pin_layer -location [list $clock_x $clock_y] -pin_size {1.2 1.2}
 
 # Signal pins

@@ -20,15 +20,27 @@ set_voltage_domain -power VDD -ground VSS
 # TopMetal1, since they would short the partitions' own straps.
 # The TopMetal2 pitch divides the partitions' pitch into about 60 um, and a
 # pair of straps sits half a pitch to either side of every partition's tap,
-# which leaves the gap that the clock comes down through.
+# which leaves the gap that the clock comes down through. The division must
+# fall on the 5 nm manufacturing grid, so the nearest one that does is taken.
 lassign $core_area core_x0 core_y0
-set top_segments [expr {round($plane_pitch / 60.0)}]
-set top_pitch [expr {$plane_pitch / $top_segments}]
+set top_pitch 0.0
+for {set segments 8} {$segments <= 20} {incr segments} {
+    set pitch [expr {$plane_pitch / $segments}]
+    set steps [expr {$pitch / 0.005}]
+    if {abs($steps - round($steps)) < 1e-6 && abs($pitch - 60.0) < abs($top_pitch - 60.0)} {
+        set top_pitch $pitch
+    }
+}
+if {$top_pitch == 0.0} {
+    error "pdn: no division of the $plane_pitch um partition pitch falls on the grid"
+}
+puts "pdn: TopMetal2 pitch $top_pitch um"
 set top_width 10.0
 set top_spacing 10.0
 set tap_y [expr {$plane_y0 + $plane_height / 2}]
 set pair_centre [expr {$tap_y - $top_pitch / 2}]
 set top_offset [expr {fmod($pair_centre - ($top_width + $top_spacing) / 2 - $core_y0, $top_pitch)}]
+set top_offset [expr {round($top_offset / 0.005) * 0.005}]
 define_pdn_grid -name core -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # The last pair of TopMetal1 straps in the band ends 3 um short of its rows,

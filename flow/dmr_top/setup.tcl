@@ -29,19 +29,21 @@ source flow/common/setup.tcl
 # They stack from south to north in plane order, east of the band (its
 # width counts from the die edge) and a channel of about 20 um. Their pitch
 # is a whole number of rows, so that each origin is on the rows and on the
-# partition pins' 0.42 um tracks.
+# partition pins' 0.42 um tracks. Their west edge is on a multiple of
+# 9.12 um, which is on the cells' 0.48 um grid and on the 2.28 um pitch of
+# TopMetal1, so that each partition's clock pin lies on a top-level track.
 # The band is sized for its placed cells, about 185,000 um2, at 60% of its
-# rows over the 3,630 um that it runs beside the partitions. Narrower, its
+# rows over the 3,010 um that it runs beside the partitions. Narrower, its
 # upright layers overflow in global routing, since every partition's writer
 # and register wires run down it from the strip.
 set plane_order {w r g b}
-set band_width 86.0
+set band_width 105.0
 set plane_master [[ord::get_db] findMaster dmr_plane]
 set plane_width [ord::dbu_to_microns [$plane_master getWidth]]
 set plane_height [ord::dbu_to_microns [$plane_master getHeight]]
 set row_height 3.78
 set channel 19.92
-set plane_x [expr {ceil(($band_width + $channel) / 0.48) * 0.48}]
+set plane_x [expr {ceil(($band_width + $channel) / 9.12) * 9.12}]
 set plane_y0 18.9
 set plane_pitch [expr {ceil(($plane_height + $channel) / $row_height - 1e-6) * $row_height}]
 

@@ -12,6 +12,12 @@ all: flow-plane flow-top layout-images floorplan-check
 # What CI runs of the flow
 ci-flow: flow-plane flow-top layout-images
 
+# Scale the layout pictures for the README
+.PHONY: doc-images
+doc-images: layout-images
+	convert $(TOP)/dmr_top_place.png -resize 420x doc/images/dmr_top_placed.png
+	convert $(PLANE)/dmr_plane_place.png -resize 640x doc/images/dmr_plane_placed.png
+
 # Regenerate the bench cases from the reference model
 model:
 	python3 model/gen_cases.py

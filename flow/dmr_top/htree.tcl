@@ -100,12 +100,27 @@ set band_second [trunk_buffer clock_band_second $trunk_cell $band_tap_x $band_ta
 [$band_second findITerm A] connect [[$band_first findITerm X] getNet]
 set band_tap [trunk_buffer clock_band_tap $trunk_cell $band_tap_x $band_tap_y]
 [$band_tap findITerm A] connect [[$band_second findITerm X] getNet]
-set band_tap_net [[$band_tap findITerm X] getNet]
+
+# Band delay
+# Buffers below the band's tap make the band's own tree later, without
+# moving the tap. A partition's port registers are clocked through about
+# 1,300 um of its own tree from its central pin, so they see the clock later
+# than the band's boundary registers that feed them. Without the delay the
+# hold buffers at the partitions' inputs took 2.9% of the top level's cell
+# area.
+set band_root_net [[$band_tap findITerm X] getNet]
+set stage 0
+foreach cell $band_delay_cells {
+    set delay [trunk_buffer clock_band_delay_$stage $cell $band_tap_x $band_tap_y]
+    [$delay findITerm A] connect $band_root_net
+    set band_root_net [[$delay findITerm X] getNet]
+    incr stage
+}
 foreach iterm $band_sinks {
     $iterm disconnect
-    $iterm connect $band_tap_net
+    $iterm connect $band_root_net
 }
-puts "htree: [llength $band_sinks] core_clk sinks of the top level moved to the band's tap"
+puts "htree: [llength $band_sinks] core_clk sinks of the top level moved below the band's tap, [llength $band_delay_cells] delay buffers"
 
 # Legalize and hold the trunk
 # The band branch stays free until it is sized.
@@ -122,7 +137,17 @@ foreach buffer $trunk_buffers {
     set_dont_touch [get_nets [[[$buffer findITerm X] getNet] getName]]
 }
 
+# Hold the band delay
+# Its last net is the root of the band's tree, which the tree builder and
+# the memory clocks still change, so only the buffers are held.
+foreach inst [$block getInsts] {
+    if {[string match clock_band_delay_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
 source flow/dmr_top/trunk_layers.tcl
 
 # Trees below the taps
-set clock_nets [list [$band_tap_net getName] [[[$block findBTerm map_clk] getNet] getName] [[[$block findBTerm ring_clk] getNet] getName]]
+set clock_nets [list [$band_root_net getName] [[[$block findBTerm map_clk] getNet] getName] [[[$block findBTerm ring_clk] getNet] getName]]

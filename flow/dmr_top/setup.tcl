@@ -82,6 +82,7 @@ set trunk_cell sg13g2_buf_16
 set band_first_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set band_second_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set band_tap_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set band_delay_cells {sg13g2_buf_16 sg13g2_buf_16}
 
 # Global route
 # The band's upright layers carry the wires of all four partitions, so keep

@@ -92,8 +92,8 @@ them.
        both corners.
        Result: the shift simulation passes all 20 chains of the routed
        netlists, the four-state reset check passes, and sign-off slack in
-       ``shift`` is met at both levels (setup +5.54 and +0.97 ns, hold +0.13
-       and +0.08 ns).
+       ``shift`` is met at both levels (setup +13.83 and +0.90 ns, hold
+       +0.12 and +0.12 ns).
    * - 7
      - The two FIFO macros turned by 90 degrees are 137 x 1,406 um, longer
        than the band's north half (1,230 um). They would run beside the B and
@@ -115,7 +115,7 @@ them.
        functional pixel and map budgets do.
      - sign-off in ``shift`` at both corners, and the hold buffer share.
        Result: shift slack met at every corner at both levels; hold buffers
-       are 0.37% of the partition's cell area and 1.69% of the top's.
+       are 0.38% of the partition's cell area and 1.14% of the top's.
    * - 9
      - The SRAM read margin was taken as 0.7 ns from the Liberty tables'
        smallest slew and load. At 0.1 ns slew and 5 fF, with the scan
@@ -125,8 +125,8 @@ them.
      - Corrected figures. Read data is captured in a register row at the
        macro's pins, and the macro clocks are scheduled early (see row 16).
      - routed timing of each macro read path at the slow corner. Result:
-       +0.59 to +0.66 ns out of the banks and +0.73 ns out of the FIFO
-       memories, on extracted parasitics (``make memory-paths``).
+       +0.53 to +0.60 ns out of the banks and +0.54 to +0.63 ns out of the
+       FIFO memories, on extracted parasitics (``make memory-paths``).
    * - 10
      - A table rewritten during line 1,000 shows a seam for one frame. Taking
        effect at the next frame start instead needs a second copy of each
@@ -182,5 +182,6 @@ them.
      - The advance is limited to about 0.2 ns. The rest of the macros' input
        hold is met with delay in the data and address paths.
      - flat timing across both levels and its skew report. Result: skew
-       0.29 ns over the registers of both levels, insertion delay 2.12 ns,
-       with the banks' clocks 0.22 to 0.26 ns ahead of the partition's mean
+       0.241 ns over the registers of both levels, with insertion delays of
+       1.88 to 2.12 ns at the registers and 1.54 to 1.82 ns at the memories'
+       clock pins (``make flat-timing``).

@@ -2,7 +2,7 @@ Askeaton-DMR integration
 ========================
 
 You place Askeaton-DMR as one hard macro, ``dmr_top``, with its four
-``dmr_plane`` partitions inside it. It is 2,225.76 x 3,840.48 um as laid out now. The pixel
+``dmr_plane`` partitions inside it. It is 2,700.96 x 3,220.56 um as laid out now. The pixel
 pins are on the west edge, the map stream on the north edge, and the clock,
 reset, ring and scan pins on the south edge. Ports, formats and registers are
 specified in :doc:`interface`, and the floorplan and budgets in :doc:`plan`.

@@ -311,16 +311,24 @@ Measured at the first synthesis
 The first synthesis of the partition gave 47,925 cells with 7,470
 registers, 65% over the estimate, and the top level's own logic gave about
 9,500 cells, under its estimate. ``runs/`` records the counts and their
-causes. The outline follows the measured areas, and keeps 62% utilization:
+causes. The outline follows the measured areas at 62% utilization, and keeps
+the partition at 3.5 to 1 and the die near square:
 
-==============================  ===========================  ==================
+==============================  ===========================  ==================================
 item                            planned                      as laid out
-==============================  ===========================  ==================
-partition outline               2,100 x 600 um               2,100 x 887.28 um
-band width                      200 um                       86 um
+==============================  ===========================  ==================================
+partition outline               2,100 x 600 um               2,553.6 x 732.3 um
+band width                      200 um                       105 um
+channel, band to partitions     20 um                        22.68 um
 north strip logic rows          about 80 um                  30 um
-die                             2,340 x 2,720 um, 6.4 mm2    2,225.76 x 3,840.48 um, 8.55 mm2
-==============================  ===========================  ==================
+die                             2,340 x 2,720 um, 6.4 mm2    2,700.96 x 3,220.56 um, 8.70 mm2
+==============================  ===========================  ==================================
+
+The partitions' pitch is 199 rows (752.22 um), which leaves a 19.92 um
+channel between them. Their west edge is at 127.68 um, a multiple of
+9.12 um, so that it is on the cells' 0.48 um grid and on TopMetal1's
+2.28 um pitch. Each partition's clock pin then lies on a top-level
+TopMetal1 track, where the H-tree's leaf comes down to it.
 
 The die is over the 7 mm2 allowed. That miss stands in ``signoff/pending``
 until the partition's area comes down. The registers that the specification
@@ -336,36 +344,36 @@ file under ``rtl/``. From here on, an RTL change needs a reason from a
 report, a review or a failing test, and the commit that makes it names
 that reason.
 
-The routed databases of the frozen RTL (flow of commit ``e5ebc5d``) give
-the areas below. Clock tree, scan, hold and timing repair have added about
-a fifth to the synthesized cells, so both levels are routed above the
+The routed databases of the frozen RTL (flow of commit ``087cf97``)
+give the areas below. Clock tree, scan, hold and timing repair have added
+about a fifth to the synthesized cells, so both levels are routed above the
 planned 62% of their rows.
 
 ==============================  ==================  ==================
 item                            ``dmr_plane``       ``dmr_top``
 ==============================  ==================  ==================
-core                            2,098.08 x 876.96   2,206.56 x 3,825.36
-core area                       1.840 mm2           8.441 mm2
-standard cells (fill aside)     56,722              13,894
-standard-cell area              919,600 um2         284,311 um2
-row area                        1,414,328 um2       426,948 um2
-utilization of the rows         65.0%               66.6%
-rows needed at 62%              1,483,226 um2       458,566 um2
+core                            2,551.68 x 721.98   2,681.76 x 3,205.44
+core area                       1.842 mm2           8.596 mm2
+standard cells (fill aside)     56,765              13,737
+standard-cell area              921,249 um2         281,130 um2
+row area                        1,416,785 um2       446,054 um2
+utilization of the rows         65.0%               63.0%
+rows needed at 62%              1,485,885 um2       453,435 um2
 ==============================  ==================  ==================
 
-At 62%, the partition's rows need 68,900 um2 more, which is 33 um of
-height at its 2,098 um core width, so the partition becomes
-2,100 x 920 um. The top level's band needs 31,600 um2 more, about 8 um of
-width over its 3,825 um height. The die is then about 2,234 x 3,972 um, or
-8.9 mm2, against the 7 mm2 allowed. The layout keeps its present outline, because
-both levels route with no violations at 65% and 67%.
+At 62%, the partition's rows need 69,100 um2 more, which is 27 um of
+height at its 2,552 um core width, so the partition becomes about
+2,554 x 759 um. The top level's band needs 7,400 um2 more, about 2.5 um of
+width over its 3,000 um of rows. The die is then about 2,703 x 3,329 um,
+or 9.0 mm2, against the 7 mm2 allowed. The layout keeps its present
+outline, because both levels route with no violations at 65% and 63%.
 
 Placement
 ~~~~~~~~~
 
 Four partitions are stacked east of the band, W at the south, then R, G and B,
-with 20 um channels between the partitions and between the band and the
-partitions. The signal ports of a partition are all on its west edge, facing
+with 19.92 um channels between the partitions and 22.68 um between the band
+and the partitions. The signal ports of a partition are all on its west edge, facing
 the band.
 
 Band
@@ -387,7 +395,7 @@ North strip
 Partition
     The four banks lie in the east 1,610 um, two along the north edge (R0) and
     two along the south edge (MX), so that their pins face the middle strip.
-    Each lane sits in that strip beside its bank's pins. The west 470 um holds
+    Each lane sits in that strip beside its bank's pins. The west 940 um holds
     the port registers, the plane registers and the pixel pipeline. The writer
     data runs east from the ports to the banks and the symbols run west from
     the lanes to the pixel pipeline.
@@ -395,13 +403,14 @@ Partition
 Pins
 ~~~~
 
-A partition has 234 signal ports on its 600 um west edge, about 2.6 um
-apart, or one on every sixth Metal3 track. ``core_clk`` enters on Metal5 at the
-partition's centre, which is the tap of the H-tree.
+A partition has 234 signal ports on its 732 um west edge, about 3.1 um
+apart, or one on every seventh Metal3 track. ``core_clk`` enters on Metal5 at the
+partition's centre, on the TopMetal1 track nearest it, which is the tap of the
+H-tree.
 
 The top level has 359 pixel pins on the west edge. Each plane's 88 data pins
-(40 in and 48 out) are spread over the 600 um beside its partition, about
-6.8 um apart, so that each group runs straight east to its boundary registers.
+(40 in and 48 out) are spread over the 692 um beside its partition, about
+7.9 um apart, so that each group runs straight east to its boundary registers.
 The 70 map pins are on the north edge above the FIFO's logic row, and the
 clock, reset, ring and scan pins (64) are on the south edge.
 
@@ -479,12 +488,18 @@ pairs, and then to each partition's row. TopMetal2 leaves run east from there
 to the tap at each partition's centre. The four partition branches have the
 same wire length and buffer count. The band is a fifth branch, from the root to
 a tap at the band's centre, matched in delay. Below each tap the level's own
-tree is built by the tree builder. ``map_clk`` and ``ring_clk`` have ordinary
+tree is built by the tree builder. Two buffers below the band's tap delay the
+band's tree by about 0.18 ns, because a partition's port registers lie about
+1,300 um from its clock pin and are reached that much later through its own
+tree. The taps stay matched, and of the partitions' inputs only 18 of the B
+partition's pixel pins still need hold buffers at the top level. ``map_clk`` and ``ring_clk`` have ordinary
 trees in the top level.
 
-The path from the pin to a partition tap is about 1,240 um to the root,
-620 um to a pair, 310 um to a row and 1,060 um east, 3,230 um in all. With a
-buffer every 400 um or so, that is about 1.6 to 2.0 ns at the slow corner.
+The path from the pin to a partition tap is about 1,510 um to the root,
+750 um to a pair, 380 um to a row and 1,290 um east, 3,930 um in all. With a
+buffer every 400 um or so, that is about 1.6 to 2.0 ns at the slow corner,
+and less on TopMetal2, whose resistance is a small part of the lower
+layers'.
 A partition's tree of about 4,000 registers adds 1.3 to 1.5 ns, which
 brings the insertion delay to about 3 to 3.5 ns.
 

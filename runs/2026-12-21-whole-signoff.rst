@@ -2,35 +2,37 @@ Whole sign-off of both levels
 =============================
 
 The sign-off command ran whole on the partition and then on the top level,
-one after the other, each with ``-j 8`` and ``--record``. The partition ran
-at commit ``4079d41`` and the top level at ``04d435a``. The RTL, the
-constraints and the layouts are those of the flow of commit ``14ad56b``,
-which no later commit has changed. Both levels pass.
+one after the other, each with ``-j 8`` and ``--record``. The first pair ran
+on the layouts of commit ``14ad56b`` (the partition at commit ``4079d41``,
+the top level at ``04d435a``) and the second on the 3.5 to 1 floorplan of
+commit ``087cf97``. All four runs end in SIGNOFF PASS, and
+``runs/signoff.csv`` holds the figures of the second pair.
 
-==================  ===================  ===================
-figure              ``dmr_plane``        ``dmr_top``
-==================  ===================  ===================
-verdict             SIGNOFF PASS         SIGNOFF PASS
-checks passed       28                   31
-run time            47 min               19 min
-setup slack, slow   +0.171 ns            +0.106 ns
-hold slack, fast    +0.129 ns            +0.084 ns
-mutants, all        27 of 30             28 of 30
-mutants, control    17 of 20             20 of 20
-coverage, lines     99.6%                99.6%
-coverage, branches  99.6%                99.4%
-IR drop, VDD / VSS  0.068% / 0.045%      0.068% / 0.074%
-power, typical      57.95 mW             262.8 mW
-==================  ===================  ===================
+==================  ===========  ===========  ===========  ===========
+figure              partition,   top,         partition,   top,
+                    ``14ad56b``  ``14ad56b``  ``087cf97``  ``087cf97``
+==================  ===========  ===========  ===========  ===========
+verdict             PASS         PASS         PASS         PASS
+checks passed       28           31           28           31
+run time            47 min       19 min       63 min       25 min
+setup slack, slow   +0.171 ns    +0.106 ns    +0.316 ns    +0.123 ns
+hold slack, fast    +0.129 ns    +0.084 ns    +0.117 ns    +0.118 ns
+shift setup, slow   not read     not read     +13.83 ns    +0.895 ns
+mutants, all        27 of 30     28 of 30     27 of 30     28 of 30
+mutants, control    17 of 20     20 of 20     17 of 20     20 of 20
+coverage, lines     99.6%        99.6%        99.6%        99.6%
+coverage, branches  99.6%        99.4%        99.6%        99.4%
+IR drop, VDD        0.068%       0.068%       0.094%       0.145%
+power, typical      57.95 mW     262.8 mW     57.57 mW     260.3 mW
+==================  ===========  ===========  ===========  ===========
 
-The figures are in ``runs/signoff.csv``. Lines from the reports::
+Lines from the reports of the second pair::
 
-  PASS  mutants      2 of 2 items passed, 1529 s
-  PASS  drc          3 of 3 items passed, 2853 s
+  PASS  mutants      2 of 2 items passed, 1760 s
   SIGNOFF PASS dmr_plane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
+  PASS  drc          3 of 3 items passed, 1214 s
   PASS  levels       1 of 1 items passed, 0 s
-  PASS  faults       1 of 1 items passed, 72 s
   SIGNOFF PASS dmr_top: 31 passed; not applicable: frozen, rebuilt, record
 
 Mutants

@@ -20,4 +20,9 @@ sign-off, full           1b15e93   dmr_top      sign-off   +0.106  0       +0.08
 flat timing              14ad56b   both         routed     +0.538  -       +0.076    -      -      -
 sign-off, whole          4079d41   dmr_plane    sign-off   +0.171  0       +0.129    -      0      0.920
 sign-off, whole          04d435a   dmr_top      sign-off   +0.106  0       +0.084    -      0      0.284
+3.5 to 1 floorplan       087cf97   dmr_plane    routed     +0.528  0       +0.137    2      0      0.921
+3.5 to 1 floorplan       087cf97   dmr_top      routed     +0.506  0       +0.126    2      0      0.281
+flat timing              087cf97   both         routed     +0.506  -       +0.078    -      -      -
+sign-off, whole          087cf97   dmr_plane    sign-off   +0.316  0       +0.117    -      0      0.921
+sign-off, whole          087cf97   dmr_top      sign-off   +0.123  0       +0.118    -      0      0.281
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========

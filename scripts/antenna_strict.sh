@@ -7,9 +7,10 @@ if [ $# -lt 3 ]; then
     echo "usage: $0 GDS TOPCELL REPORT [THREADS]" >&2
     exit 2
 fi
-gds=$1
+# The deck runs from its own folder, so every path is made absolute.
+gds=$(realpath -m "$1")
 top_cell=$2
-report=$3
+report=$(realpath -m "$3")
 threads=${4:-8}
 
 # Sign-off lets a ratio up to 220 stand against the kit's limit of 200 on the

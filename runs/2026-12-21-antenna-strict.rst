@@ -39,6 +39,12 @@ accounts for the part of each net inside a partition. The diodes cost
 33 ps of setup, 15 ps of hold and 365 more overflowed tracks, and changed
 nothing that the deck measures, so the flow does not place them.
 
+After the change to the 3.5 to 1 floorplan, the merged top GDS of commit
+``087cf97`` was checked again by ``make antenna-strict``, with 0 violations
+in 1,909 s on 6 threads. A first attempt on that GDS failed because the deck
+wrote its report beside itself and the check could not read it. The check
+now makes its paths absolute.
+
 Not run: the kit's own antenna deck, which the sign-off command's checks
 stand for. The strict deck is not part of CI, because it takes about half an
 hour; ``make scripts`` runs it.

@@ -9,6 +9,10 @@ from it. The design's structure, sizes and budgets are in :doc:`plan`.
 Conventions
 -----------
 
+Both levels take the parameter ``LANES``, the number of decoder lanes in each
+partition: 2 in the signed-off build, which serves 2,560 x 1,440 at 60 Hz, and
+4 in the 4K60 derivative. Where a figure depends on it, both values are given.
+
 Every port is active high unless its name ends in ``_n``. Bit 0 is the least
 significant bit. A cycle is one period of the clock named for the port, and
 "sampled" means taken at that clock's rising edge. Times are at the pins of the
@@ -41,19 +45,44 @@ port                      dir    function
 ``pix_underflow``         out    sticky underflow flag (register ``STATUS`` bit 0)
 ========================  =====  =========================================================
 
-The latency is exactly 13 cycles: the values sampled at rising edge k appear on
-``pix_out_*`` just after rising edge k+13. The path holds 14 register stages,
-the input pin registers included.
-It does not depend on the map, the tables
-or the register traffic, and pixels are never stalled.
+The latency is exactly 14 cycles at two lanes and 13 at four: the values
+sampled at rising edge k appear on ``pix_out_*`` just after rising edge k+14
+(k+13). The path holds 15 (14) register stages, the input pin registers
+included. The latency does not depend on the map, the tables, the line width,
+the beat rate or the register traffic, and pixels are never stalled.
 
 A line starts at the first valid beat after a cycle in which ``pix_in_hsync`` or
 ``pix_in_vsync`` was high. It is the first line of a frame (line 0) if
 ``pix_in_vsync`` was high in any cycle since the previous line start; otherwise
-its index is one more than the previous line's. A line has 960 valid beats
-(3,840 pixels). Sync pulses may be of any width and may fall in any cycle,
-including a valid beat, which then belongs to the line that it ends. A frame
-start in the middle of a line ends that line.
+its index is one more than the previous line's. A line has W / 4 valid beats,
+where W is the active line width, 2,560 or 3,840 pixels (640 or 960 beats).
+Sync pulses may be of any width and may fall in any cycle, including a valid
+beat, which then belongs to the line that it ends. A frame start in the middle
+of a line ends that line.
+
+The active line width is taken from register ``LINE_WIDTH`` at each frame
+start and holds for the whole frame, so a width written in vertical blanking
+takes effect at the next frame start. After a core reset the width is the
+register's reset value.
+
+Beat rate
+~~~~~~~~~
+
+At ``LANES`` = 2 a valid beat may follow the previous valid beat no sooner than
+two cycles after it (one beat every second cycle at most). At ``LANES`` = 4 a
+valid beat may come in every cycle. A valid beat sampled in the cycle right
+after another valid beat at two lanes is an overrun:
+
+* the beat before it is corrected as usual;
+* the output pixels from the overrun beat to the end of its line are not
+  specified, and ``pix_out_valid`` and the syncs still follow the input at the
+  fixed latency;
+* every partition counts an underflow for that line, so ``pix_underflow``
+  rises, and ``STATUS`` bit 2 (overrun) is set;
+* correction resumes at the next line start as after any underflow.
+
+An overrun is therefore never silent. A frame start or line start carried by
+an overrun beat still starts its frame or line.
 
 Map stream (north edge, ``map_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,14 +160,18 @@ port                        dir    function
 ``px_in_valid``             in     the beat carries pixels
 ``px_in_sol``               in     first valid beat of a line
 ``px_in_sof``               in     first valid beat of a frame (with ``px_in_sol``)
+``px_in_wide``              in     with ``px_in_sof``: 1 for 3,840-pixel lines in this
+                                   frame, 0 for 2,560
 ``px_out_gray[47:0]``       out    corrected gray of pixel i at ``[12*i +: 12]``
 ``wr_valid``                in     a writer beat
 ``wr_abort``                in     with ``wr_valid``: the beat cuts the open segment
-``wr_lane[1:0]``            in     lane (bank) of the beat
+``wr_lane[1:0]``            in     lane of the beat (two bits at every ``LANES``)
 ``wr_last``                 in     with ``wr_valid``: last word of the segment
 ``wr_line[11:0]``           in     line index of the segment
+``wr_wide``                 in     the segment was made for 3,840-pixel lines (1) or
+                                   2,560 (0), with ``wr_line``
 ``wr_data[63:0]``           in     map word
-``cr_free[3:0]``            out    one bank credit returned for lane k
+``cr_free[LANES-1:0]``      out    one bank credit returned for lane k
 ``cr_buf``                  out    one writer buffer credit returned
 ``cfg_req``                 in     register access
 ``cfg_write``               in     with ``cfg_req``: 1 write, 0 read
@@ -150,10 +183,14 @@ port                        dir    function
 ==========================  =====  ====================================================
 
 The values sampled at ``px_in_*`` at rising edge k appear on ``px_out_gray``
-just after rising edge k+9, through 10 register stages. The top adds two
-register stages on each side (pin and boundary), which gives the 13 cycles at
-the top's pins. ``px_in_sol`` and ``px_in_sof`` are
-decoded by the top from the syncs as described above.
+just after rising edge k+10 at two lanes, through 11 register stages, and just
+after rising edge k+9 at four lanes. At two lanes pixels 0 and 1 of a beat are
+corrected in the beat's first cycle and pixels 2 and 3 in the next, and the
+output beat is assembled after the second. The top adds two register stages on
+each side (pin and boundary), which gives the 14 (13) cycles at the top's pins,
+and takes its valid and sync delay from the partition's latency for the
+``LANES`` it is built with. ``px_in_sol``, ``px_in_sof`` and ``px_in_wide`` are
+decoded by the top from the syncs and ``LINE_WIDTH`` as described above.
 
 A register access is a one-cycle ``cfg_req``. When ``cfg_req`` is sampled at
 rising edge k, ``cfg_ack`` is high for the one cycle after edge k+3, with
@@ -165,26 +202,41 @@ Map record
 
 The map holds one record for each pixel line of each frame. A record is a
 sequence of 64-bit words, the first marked by ``map_tuser`` and the last by
-``map_tlast``:
+``map_tlast``. It is made for one line width W and one lane count N, which
+must match the engine's, and carries 4N segments:
 
-==============  ===========================================================
-word            contents
-==============  ===========================================================
-0               bits 11:0 line index; bits 63:12 reserved, ignored
-1               byte j (bits 8j+7:8j) length of segment j, j = 0 to 7
-2               byte j length of segment 8+j, j = 0 to 7
-3 onwards       segments 0 to 15 in order, each a whole number of words
-==============  ===========================================================
+====================  =====================================================
+word                  contents
+====================  =====================================================
+0                     bits 11:0 line index, bits 27:16 line width W in
+                      pixels (2,560 or 3,840), bits 35:32 lane count N;
+                      other bits reserved, ignored
+1 to N                word 1 + j, bits 16i+15:16i: length of segment
+                      4j + i in words, i = 0 to 3
+N + 1 onwards         segments 0 to 4N - 1 in order, each a whole number of
+                      words
+====================  =====================================================
 
-Segment s holds the codes of plane s / 4 (0 W, 1 R, 2 G, 3 B) and lane s mod 4,
-that is the 960 subpixels of the line in columns 4n + (s mod 4), n = 0 to 959,
-in order of n. Its length is given in words and must lie between 15 and 180
-(960 codes of 1 to 12 bits). The record is 3 plus the sum of the 16 lengths
-words long.
+Segment s holds the codes of plane s / N (0 W, 1 R, 2 G, 3 B) and lane
+s mod N (plane-major, lane-minor). Lane k owns the columns c with
+c mod N = k, so a segment holds the C = W / N subpixels of the line in
+columns N m + (s mod N), m = 0 to C - 1, in order of m. Its length must lie
+between ceil(C / 64) and ceil(12 C / 64) words:
+
+======  ======  ======  ===============
+N       W       C       length
+======  ======  ======  ===============
+2       2,560   1,280   20 to 240
+2       3,840   1,920   30 to 360
+4       2,560   640     10 to 120
+4       3,840   960     15 to 180
+======  ======  ======  ===============
+
+The record is 1 + N plus the sum of the 4N lengths words long.
 
 Codes are packed from bit 63 of a segment's first word downwards, each code
 most significant bit first, running on into bit 63 of the next word. The bits
-after the 960th code up to the end of the segment are padding and are ignored.
+after the C-th code up to the end of the segment are padding and are ignored.
 
 Canonical code
 ~~~~~~~~~~~~~~
@@ -211,13 +263,16 @@ so a fault found late cannot withdraw what has gone before. The rules are:
 
 * A segment is complete when its last word has been forwarded. A complete
   segment stays valid whatever happens to the rest of its record.
-* A header with a length outside 15 to 180 is bad, and nothing of the record
-  is forwarded.
+* A header is bad when its width differs from register ``LINE_WIDTH`` as it
+  stands when word 0 is taken, when its lane count differs from ``LANES``, or
+  when a length lies outside the range for its W and N. Nothing of a record
+  with a bad header is forwarded. Width and lane count are checked on word 0,
+  before any length word.
 * A record that ends (``map_tlast``) before its header's length, or in which a
   word with ``map_tuser`` arrives before that length, is cut. The open
   segment is ended with an abort beat and the record's later segments are not
   sent.
-* A record longer than its header's length keeps all 16 segments. Its extra
+* A record longer than its header's length keeps all 4N segments. Its extra
   words are discarded.
 * After any fault, after either reset, and after every ``map_tlast``, words are
   discarded until the next word with ``map_tuser``, which starts a record. A
@@ -230,8 +285,8 @@ Writer and credits
 ------------------
 
 The parser sends each segment to ``wr_*`` of its partition, one word per beat,
-with ``wr_lane`` and ``wr_line`` set from the record and ``wr_last`` on the
-segment's last word. A beat with ``wr_abort`` carries no word: it ends the open
+with ``wr_lane``, ``wr_line`` and ``wr_wide`` set from the record and
+``wr_last`` on the segment's last word. A beat with ``wr_abort`` carries no word: it ends the open
 segment of ``wr_lane`` as a cut segment.
 
 Two credits pace the parser:
@@ -239,17 +294,19 @@ Two credits pace the parser:
 * Buffer credits. The parser holds 8 credits for each partition, one for each
   slot of the partition's writer buffer. Every beat (word or abort) takes one,
   and ``cr_buf`` returns one as each beat leaves the buffer.
-* Bank credits. The parser holds 256 credits for each lane of each partition,
-  one for each word of the lane's bank. Before a segment's first word it
-  waits until the lane has ``max(length, 32)`` credits and takes them all.
-  When a segment is cut, the parser gives back at once the credits of the
-  words it did not send, down to ``max(sent, 32)``. The partition returns
-  ``max(written, 32)`` credits through ``cr_free[k]``, one a cycle, when it
-  retires or drops the segment.
+* Bank credits. The parser holds B credits for each lane of each partition,
+  one for each word of the lane's buffer: B = 512 at two lanes and 256 at
+  four. Before a segment's first word it waits until the lane has
+  ``max(length, B / 8)`` credits and takes them all. When a segment is cut,
+  the parser gives back at once the credits of the words it did not send,
+  down to ``max(sent, B / 8)``. The partition returns ``max(written, B / 8)``
+  credits through ``cr_free[k]``, one a cycle, when it retires or drops the
+  segment.
 
-The minimum charge of 32 words bounds the number of segments in a bank to 8,
-which is the depth of each lane's segment list. A credit returned and a credit
-taken in the same cycle both count.
+The minimum charge of B / 8 words (64 at two lanes, 32 at four) bounds the
+number of segments in a lane's buffer to 8, which is the depth of each lane's
+segment list, whatever the code lengths. A credit returned and a credit taken
+in the same cycle both count.
 
 Partition behaviour
 -------------------
@@ -257,23 +314,32 @@ Partition behaviour
 Banks and lanes
 ~~~~~~~~~~~~~~~
 
-Bank k (256 x 64, single port) is a circular buffer of lane k's segments. The
-writer writes each word at the lane's write pointer. It records each segment in
-the lane's segment list (8 entries) with its line index, start address and
-written length, at its first word, and marks it complete at ``wr_last`` or cut
-at ``wr_abort``.
+Each lane keeps its segments in a circular buffer of B words. At four lanes
+lane k's buffer is bank k (256 x 64, single port). At two lanes lane k's buffer
+is banks 2k and 2k + 1 taken together (512 words, the first 256 in bank 2k),
+and the lane's prefetch and its writer share one access a cycle to the pair.
+The writer writes each word at the lane's write pointer. It records each
+segment in the lane's segment list (8 entries) with its line index, width, start
+address and written length, at its first word, and marks it complete at
+``wr_last`` or cut at ``wr_abort``. The list's end of a segment is its start
+plus its written length.
 
-Lane k reads its bank from the start of a segment, decodes one code a cycle and
-puts each symbol into its symbol FIFO together with the segment's line index
-and a flag on the segment's first code. After a segment's 960th code it goes on
-at the start of the next segment in the list, so no cycle is lost at a line
-end. It stops at the end of a cut or short segment, and waits at a word that
-has not been written yet. A code is decoded only once its 12-bit window is in
+Lane k reads its buffer from the start of a segment, decodes one code a cycle
+and puts each symbol into its symbol FIFO together with the segment's line
+index and a flag on the segment's first code. A segment made for width W holds
+C = W / ``LANES`` codes for the lane (its width comes from ``wr_wide``). After
+a segment's C-th code the lane goes on at the start of the next segment in the
+list, so no cycle is lost at a line end, and the words left over in the
+segment are skipped. The lane never reads past a segment's end: a segment
+whose words run out before its C-th code (a short or cut segment) ends there,
+and its line underflows when its codes are used up. The lane waits at a word
+that has not been written yet, and never reads a word of a segment that has
+been retired. A code is decoded only once its 12-bit window is in
 the lane, so a lane that waits on the writer may run dry a few codes before
 the last written word. The beat at which it does is not specified further.
 
-When the bank's port is wanted by the writer and by lane k's prefetch in one
-cycle, the prefetch takes it. The prefetch asks only while its buffer (four
+When the port of lane k's buffer is wanted by the writer and by the lane's
+prefetch in one cycle, the prefetch takes it. The prefetch asks only while its buffer (four
 words of the segment being decoded and the first two words of the next) has
 room and the bank holds an unread word, so the writer is never locked out. The
 loser waits; no word is lost in either case.
@@ -283,27 +349,31 @@ Line start
 
 At a line start with line index L each lane takes its first symbol from its
 FIFO. The line is corrected in that lane if the FIFO's first symbol is the
-first code of a segment with index L. Otherwise the lane's pixels pass
+first code of a segment with index L that was made for the frame's active
+width. Otherwise the lane's pixels pass
 uncorrected for the whole line, and an underflow is counted.
 
 Then, in the following cycles, the lane retires older segments: every segment
 ahead of the one in use, or, for a line that is not corrected, every segment at
 the head of the list whose index is less than L. At a frame start (L = 0) every
-segment at the head whose index is not 0 is retired. When the 960th beat of a
+segment at the head whose index is not 0 is retired. When the last beat of a
 corrected line has used its code, the line's own segment is retired too, so
 that a long segment frees the bank in the blanking that follows its line.
 Retired segments free their bank words (through ``cr_free``). A segment that
 is still being written is retired only once it is complete or cut.
 
 An abort beat that finds no open segment counts as an empty segment that is
-dropped at once, so it returns 32 credits. The parser sends an abort only for a
+dropped at once, so it returns B / 8 credits. The parser sends an abort only for a
 segment that it has charged.
 
 Underflow
 ~~~~~~~~~
 
 A lane underflows when it has no symbol for a valid beat of a corrected line,
-when a line has more than 960 beats, or at a line start as above. The lane's
+when a line has more than W / 4 beats, at an overrun beat (see Beat rate), or
+at a line start as above. At two lanes a lane serves two pixels of each beat,
+the first in the beat's cycle and the second in the next, and it underflows
+when it lacks the symbol for either. The lane's
 pixels then pass uncorrected for the rest of the line, ``st_underflow`` pulses
 once, the lane drops its buffered codes and restarts at the head of the list
 once the older segments are retired, or at the segment after the head if the
@@ -390,21 +460,29 @@ All plane registers reset to 0.
 Top registers
 ~~~~~~~~~~~~~
 
-=======  ===================  ====  ======  ================================================
-address  name                 bits  reset   function
-=======  ===================  ====  ======  ================================================
-0x000    ``STATUS``           2     0       bit 0 underflow (sticky), bit 1 vertical blanking;
-                                            any write clears bit 0
-0x001    ``UNDERFLOW_PLANE``  4     0       bit p: plane p underflowed (sticky); cleared with
-                                            ``STATUS`` bit 0
-0x002    ``FRAME_COUNT``      16    0       frame starts since reset, wraps
-0x003    ``LINE``             12    0       index of the current pixel line
-0x004    ``ACTIVE_LINES``     12    2160    lines in a frame, read and write
-0x005    ``ID``               16    0xD3A1  constant
-=======  ===================  ====  ======  ================================================
+=======  ===================  ====  =======  ================================================
+address  name                 bits  reset    function
+=======  ===================  ====  =======  ================================================
+0x000    ``STATUS``           3     0        bit 0 underflow (sticky), bit 1 vertical
+                                             blanking, bit 2 overrun (sticky); any write
+                                             clears bits 0 and 2
+0x001    ``UNDERFLOW_PLANE``  4     0        bit p: plane p underflowed (sticky); cleared with
+                                             ``STATUS`` bit 0
+0x002    ``FRAME_COUNT``      16    0        frame starts since reset, wraps
+0x003    ``LINE``             12    0        index of the current pixel line
+0x004    ``ACTIVE_LINES``     12    see      lines in a frame, read and write
+                                    below
+0x005    ``ID``               16    0xD3A1   constant
+0x006    ``LINE_WIDTH``       12    see      line width in pixels, 2,560 or 3,840; a write
+                                    below    of any other value is ignored
+0x007    ``LANES``            3     LANES    lanes per partition, read only
+=======  ===================  ====  =======  ================================================
 
-Vertical blanking is 1 after reset, and from the 960th beat of line
-``ACTIVE_LINES`` - 1 up to the next frame start.
+At two lanes ``ACTIVE_LINES`` resets to 1,440 and ``LINE_WIDTH`` to 2,560
+(2,560 x 1,440). At four lanes they reset to 2,160 and 3,840.
+
+Vertical blanking is 1 after reset, and from the last beat (beat W / 4) of
+line ``ACTIVE_LINES`` - 1 up to the next frame start, with W the active width.
 
 Ring frames
 -----------
@@ -463,6 +541,8 @@ ring write and a pixel read of the same entry     the pixel uses the old value i
 credit return and credit take in one cycle        both count
 retire and new segment on one list in one cycle   both take effect; the list never holds more
                                                   than 8 segments
+``LINE_WIDTH`` write and a frame start in one     the frame takes the value that the register
+cycle                                             held before the write
 underflow in several lanes in one cycle           one ``st_underflow`` pulse
 ``STATUS`` write and new underflow in one cycle   the flag stays set
 pixel line start and retire in progress           the line start is judged on the symbol FIFO

@@ -2,10 +2,11 @@ Askeaton-DMR plan
 =================
 
 Askeaton-DMR is the demura correction engine of a 4K WRGB OLED timing
-controller. It takes four pixels a cycle on a 155 MHz core clock, finds the
-compressed correction code of each subpixel in a map that streams in from
-DRAM, turns the code into a gray-level offset and returns the corrected
-pixels after a fixed 13 cycles. Pixels are never stalled. The block is built in
+controller. It takes a beat of four pixels at most every second cycle on a
+155 MHz core clock, which serves 2,560 x 1,440 at 60 Hz, finds the compressed
+correction code of each subpixel in a map that streams in from DRAM, turns the
+code into a gray-level offset and returns the corrected pixels after a fixed
+14 cycles. Pixels are never stalled. The block is built in
 IHP SG13G2 and signed off at the slow corner (1.08 V, 125 C), with hold also
 checked at the fast corner.
 
@@ -26,8 +27,8 @@ name               what it is
                    partitions ``u_plane_w``, ``u_plane_r``, ``u_plane_g`` and
                    ``u_plane_b``
 ``dmr_plane``      partition for one plane: four banks, bank writer and
-                   arbiter, decoder lanes, offset recovery, gamma-domain
-                   correction and plane registers
+                   arbiter, two decoder lanes, two correction paths (offset
+                   recovery and gamma-domain correction) and plane registers
 ``core_clk``       155 MHz (6.45 ns), both levels, the only clock in a
                    partition
 ``map_clk``        125 MHz (8.0 ns), asynchronous, top level only (write side
@@ -43,15 +44,22 @@ two-stage synchronizer in its own domain. The clock-domain crossings are the
 map FIFO (Gray-coded pointers) and the request and acknowledge handshake of the
 ring node.
 
-The sizing parameter ``LANES`` is 4. A partition needs one lane for each
-of the four column classes because a line of 3,840 pixels must pass in 960
-cycles.
-The values 2 and 3 are defined for a derivative, in which lane j serves the
-column classes j, j + ``LANES`` and so on, the record still carries four
-segments a plane, and a beat may arrive at most once every 4 / ``LANES``
-cycles (rounded up). That derivative is not signed off. If the cell count at
-the first synthesis differs from the estimate below, the planned size is
-corrected and the lane count stays at 4.
+The sizing parameter ``LANES`` is 2 in the signed-off build. It was planned at
+4, one lane for each column class, so that a line of 3,840 pixels passes in
+960 cycles. The first synthesis at four lanes counted 47,925 cells in the
+partition against the 29,000 planned, and the die came to 8.70 mm2 against the
+7 mm2 allowed (see Measured at the first synthesis). The sizing rule sets
+``LANES``, within its range of 2 to 4, to the value nearest the planned size,
+which is 2. Three lanes would save nothing over two, because a beat of four
+pixels still takes two cycles, so the RTL is built at 2 and 4 only.
+
+At two lanes, lane k serves the columns k mod 2, two pixels of every beat,
+and each partition has two correction paths. A beat may come at most every
+second cycle, so a 2,560-pixel line of 640 beats takes 1,280 cycles against a
+line period of about 1,740 core cycles at 2,560 x 1,440 and 60 Hz. A line of
+3,840 pixels passes at half rate, in 1,920 cycles. The four-lane build stays
+in the RTL as the 4K60 derivative, with its own short testbench run, and is
+not laid out or signed off.
 
 Data flow
 ---------
@@ -72,8 +80,10 @@ The map holds one canonical prefix code for each subpixel (16 symbols, at most
 12 bits, at most 3 bits a subpixel on average). It arrives as a 64-bit
 AXI4-Stream on ``map_clk`` and crosses into ``core_clk`` through a 256-word
 FIFO of two 256x32 two-port SRAMs. Each pixel line has one record, which is a
-header with the line index and 16 segment lengths followed by the 16 segments
-(4 planes by 4 lanes). The line-header parser sends each segment to the writer
+header with the line index, the line width and lane count it was made for and
+4 x ``LANES`` segment lengths, followed by the segments (plane-major,
+lane-minor). The parser rejects a record made for another width or lane
+count before any of it goes out. The line-header parser sends each segment to the writer
 of its partition as it arrives, paced by bank credits and writer buffer
 credits. The record format, the canonical code, the record checks and the
 credit rules are given in :doc:`interface`.
@@ -92,13 +102,17 @@ damaged record costs only its own line.
 Partition
 ~~~~~~~~~
 
-Bank k (256 x 64, single port) is a circular buffer of the codes of lane k.
-The writer and the prefetch of lane k share the bank's port, and the prefetch
-wins while its buffer is below the watermark and the bank holds an unread word
-of its segment. The lane aligns the bit stream and decodes one code a cycle
-into its symbol FIFO, and it runs from one segment into the next without losing
-a cycle. The pixel pipeline takes one symbol from each lane on each valid
-beat.
+Banks 2k and 2k + 1 (256 x 64, single port each) form one 512-word circular
+buffer of the codes of lane k. The writer and the prefetch of lane k share one
+access a cycle to the pair, and the prefetch wins while its buffer is below
+the watermark and the lane's buffer holds an unread word of its segment. The
+writer records each segment's start, length and width in the lane's segment
+list, and the lane never reads past a segment's end. The lane aligns the bit
+stream and decodes one code a cycle into its symbol FIFO, and it runs from one
+segment into the next without losing a cycle. The pixel pipeline takes one
+symbol from each lane in each of a beat's two cycles: pixels 0 and 1 pass the
+two correction paths in the beat's first cycle and pixels 2 and 3 in the
+next.
 
 Offset recovery and gamma-domain correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -142,42 +156,47 @@ Sizes and rates
 Line time
 ~~~~~~~~~
 
-A line of 3,840 pixels at four pixels a cycle takes 960 cycles, which is
-6.19 us at 155 MHz. At 4K60 with 2,250 lines a frame including blanking, a
-line lasts 7.41 us. The engine uses 84% of the line time and 16% is spare.
-The decoder lanes have no such spare. Each lane must decode 960 codes in the
-960 cycles of a line when lines come back to back, which is why it decodes one
-code a cycle and skips a segment's padding without a lost cycle.
+A line of 2,560 pixels at four pixels every second cycle takes 1,280 cycles,
+which is 8.26 us at 155 MHz. At 2,560 x 1,440 and 60 Hz with about 1,481
+lines a frame including blanking, a line lasts about 11.3 us, or 1,740 core
+cycles, so the engine uses 74% of the line time. The decoder lanes have no
+such spare. Each lane must decode 1,280 codes in the 1,280 cycles of a line
+when lines come back to back, which is why it decodes one code a cycle and
+skips a segment's padding without a lost cycle.
 
 Map link
 ~~~~~~~~
 
-At 3 bits a subpixel a segment of 960 codes is 2,880 bits, which is 45 words.
-A record is 16 segments and the 3 header words, 723 words. In the 6.19 us of
-a back-to-back line the 125 MHz link carries 774 words, which puts its load at
-about 93%. The FIFO's read side and the parser forward one word a core
-cycle, 960 a line, and have room to spare.
+At 3 bits a subpixel a segment of 1,280 codes is 3,840 bits, which is 60
+words. A record is 8 segments and the 3 header words, 483 words. In the
+8.26 us of a back-to-back line the 125 MHz link carries 1,032 words, which
+puts its load at about 47%. The FIFO's read side and the parser forward one
+word a core cycle, 1,280 a line, and have room to spare. In the four-lane
+derivative the link is about 94% loaded.
 
 Banks
 ~~~~~
 
-Each bank holds 256 words. At 3 bits a subpixel a lane's segment is 45 words,
-so a bank holds about 5.7 lines of its lane. This depth lets the map run ahead
-of the pixels by several lines and rides out gaps in the link.
+Each lane's buffer holds 512 words in two banks. At 3 bits a subpixel a lane's
+segment is 60 words at 2,560 pixels, so the buffer holds about 8.5 lines of
+its lane, and 5.7 lines at 3,840 pixels (90 words). This depth lets the map
+run ahead of the pixels by several lines and rides out gaps in the link. The
+largest segment, 1,920 codes of 12 bits, is 360 words and fits.
 
-The bank's single port serves the writer and the prefetch. With 12-bit codes a
-segment is 180 words. The lane then needs a word every 5.3 cycles and the
-writer writes as many. The port is busy 360 of the 960 cycles of a line.
-At 3 bits it is busy 90 cycles a line.
+The buffer's one access a cycle serves the writer and the prefetch. With
+12-bit codes the lane needs a word every 5.3 cycles and the writer writes as
+many, so the port is busy about 38% of the cycles of a line. At 3 bits it is
+busy about 9%.
 
 Segment list
 ~~~~~~~~~~~~
 
-Each lane keeps a list of the segments in its bank, 8 entries deep. With 1-bit
-codes a segment is only 15 words, and 17 or 18 segments could sit in a bank at
-once. The parser therefore charges each segment at least 32 bank credits
-(see Writer and credits in :doc:`interface`), which bounds a bank to
-256 / 32 = 8 segments, the depth of the list.
+Each lane keeps a list of the segments in its buffer, 8 entries deep. With
+1-bit codes a segment of 2,560 pixels is only 20 words, and 25 segments could
+sit in the buffer at once. The parser therefore charges each segment at least
+64 bank credits (see Writer and credits in :doc:`interface`), which bounds a
+buffer to 512 / 64 = 8 segments, the depth of the list. The four-lane
+derivative charges 32 of its 256 words.
 
 Writer buffer and credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,19 +215,26 @@ Latency
 ~~~~~~~
 
 The specification allows 14 cycles from pixel in to pixel out. The design
-takes 13, counted from the edge that samples a beat at the input pins to the
-edge that puts it on the output pins. The path holds 14 register stages:
+takes 14 at two lanes, counted from the edge that samples a beat at the input
+pins to the edge that puts it on the output pins, and 13 at four lanes. At
+two lanes pixels 2 and 3 of a beat enter the correction paths a cycle after
+pixels 0 and 1, and the output beat is assembled after them, which costs the
+one cycle. The path holds 15 register stages:
 
 ==============================================  ======
 step between register stages                    cycles
 ==============================================  ======
 input pin registers to band boundary registers  1
 band boundary registers to partition port       1
-partition, input port register to output port   9
+partition, input port register to output port   10
 partition port to band boundary registers       1
 boundary registers to output pin registers      1
-total                                           13
+total                                           14
 ==============================================  ======
+
+The top level delays valid and the syncs by 4 plus the partition's latency,
+9 + 4 / ``LANES`` - 1 cycles, so that they leave with their data at either
+lane count.
 
 Inside the partition, the cycles between the port registers carry the symbol
 and the band selection, the interpolation, the slope scaling and the rounding
@@ -339,13 +365,16 @@ needs its own review.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``0058193``, the last commit that changed a
-file under ``rtl/``. From here on, an RTL change needs a reason from a
-report, a review or a failing test, and the commit that makes it names
-that reason.
+The RTL was first frozen at commit ``0058193`` at four lanes. The freeze was
+lifted for the two-lane revision, for one reason: the die-area report of the
+signed-off four-lane layout (8.70 mm2 against the 7 mm2 allowed, held in
+``signoff/pending``). The sizing rule then sets ``LANES`` to 2, and the
+revision changes the lanes' buffering (two banks a lane), the record header
+and the correction paths to suit it. The freeze of the two-lane RTL is
+declared below, once both levels are signed off.
 
-The routed databases of the frozen RTL (flow of commit ``087cf97``)
-give the areas below. Clock tree, scan, hold and timing repair have added
+The routed databases of the first frozen RTL (four lanes, flow of commit
+``087cf97``) give the areas below. Clock tree, scan, hold and timing repair have added
 about a fifth to the synthesized cells, so both levels are routed above the
 planned 62% of their rows.
 

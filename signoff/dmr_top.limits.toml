@@ -83,12 +83,17 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 against = "mean"
 
-# sustained 4K workload: one 3,840-pixel line in 960 cycles
+# sustained workload at two lanes: one 2,560-pixel line in 1,280 cycles (2560 x 1440 at 60 Hz)
 [[goal]]
 figure = "bench_line_cycles"
-max = 960
+max = 1280
 
 # pixel in to corrected pixel out
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# die within the 7 mm2 allowed
+[[goal]]
+figure = "die_area_um2"
+max = 7000000

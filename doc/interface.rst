@@ -437,7 +437,8 @@ bits 12:10  target
 ==========  ==========================================
 
 Every register resets to the value given on a core reset. Unlisted addresses
-read 0 and ignore writes. Reserved bits read 0.
+read 0 and ignore writes. Reserved bits read 0, and a write ignores the data
+bits above a register's width.
 
 Plane registers
 ~~~~~~~~~~~~~~~
@@ -474,7 +475,8 @@ address  name                 bits  reset    function
                                     below
 0x005    ``ID``               16    0xD3A1   constant
 0x006    ``LINE_WIDTH``       12    see      line width in pixels, 2,560 or 3,840; a write
-                                    below    of any other value is ignored
+                                    below    whose bits 11:0 hold any other value is
+                                             ignored
 0x007    ``LANES``            3     LANES    lanes per partition, read only
 =======  ===================  ====  =======  ================================================
 

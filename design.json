@@ -2,6 +2,7 @@
   "top": "dmr_top",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/dmr_config_pkg.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_2p_256x32.sv",
     "rtl/common/sram_sp_256x64.sv",
@@ -94,7 +95,9 @@
       "+test=ring",
       "+test=codes",
       "+test=credits",
-      "+test=late"
+      "+test=late",
+      "+test=wide",
+      "+test=overrun"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,6 +2,7 @@
   "top": "dmr_plane",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/dmr_config_pkg.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_2p_256x32.sv",
     "rtl/common/sram_sp_256x64.sv",
@@ -72,7 +73,9 @@
       "+test=ring",
       "+test=codes",
       "+test=credits",
-      "+test=late"
+      "+test=late",
+      "+test=wide",
+      "+test=overrun"
     ],
     "instance": "dut.u_plane_w"
   },

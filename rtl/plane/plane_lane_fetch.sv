@@ -1,30 +1,34 @@
 // Lane prefetch and decode control
 
-module plane_lane_fetch (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic [155:0] code_limit,
-  input  logic [47:0]  code_offset,
-  input  logic [63:0]  code_sym,
-  input  logic         restart,
-  input  logic [3:0]   restart_seg,
-  input  logic         halt,
-  output logic [2:0]   cur_entry,
-  input  logic [7:0]   cur_written,
-  input  logic         cur_closed,
-  output logic [3:0]   next_seg,
-  input  logic         next_present,
-  input  logic [7:0]   next_start,
-  input  logic [7:0]   next_written,
-  input  logic         next_closed,
-  output logic         read_request,
-  output logic [7:0]   read_addr,
-  input  logic [63:0]  read_data,
-  input  logic [3:0]   fifo_count,
-  output logic         push,
-  output logic [3:0]   push_sym,
-  output logic         push_first,
-  output logic [3:0]   push_seg
+module plane_lane_fetch #(
+  parameter  int LANES     = 2,
+  localparam int ADDR_BITS = (LANES == 2) ? 9 : 8
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [155:0]         code_limit,
+  input  logic [47:0]          code_offset,
+  input  logic [63:0]          code_sym,
+  input  logic                 restart,
+  input  logic [3:0]           restart_seg,
+  input  logic                 halt,
+  output logic [2:0]           cur_entry,
+  input  logic [ADDR_BITS-1:0] cur_written,
+  input  logic                 cur_closed,
+  output logic [3:0]           next_seg,
+  input  logic                 next_present,
+  input  logic [ADDR_BITS-1:0] next_start,
+  input  logic [ADDR_BITS-1:0] next_written,
+  input  logic                 next_wide,
+  input  logic                 next_closed,
+  output logic                 read_request,
+  output logic [ADDR_BITS-1:0] read_addr,
+  input  logic [63:0]          read_data,
+  input  logic [3:0]           fifo_count,
+  output logic                 push,
+  output logic [3:0]           push_sym,
+  output logic                 push_first,
+  output logic [3:0]           push_seg
 );
 
   typedef enum logic [1:0] {
@@ -33,23 +37,27 @@ module plane_lane_fetch (
     STATE_RUN
   } state_t;
 
-  localparam int SEGMENT_CODES = 960;
+  // Codes of the lane in a segment made for 2,560 or 3,840 pixels
+  localparam int NARROW_CODES = 2560 / LANES;
+  localparam int WIDE_CODES   = 3840 / LANES;
+  localparam int CODE_BITS    = $clog2(WIDE_CODES);
 
-  state_t      state;
-  logic [3:0]  cur_seg;
-  logic [7:0]  seg_written;
-  logic        seg_closed;
-  logic [9:0]  code_count;
+  state_t               state;
+  logic [3:0]           cur_seg;
+  logic [ADDR_BITS-1:0] seg_written;
+  logic                 seg_closed;
+  logic                 seg_wide;
+  logic [CODE_BITS-1:0] code_count;
 
   // Ring of four words that the decoder reads, filled in stream order
-  logic [63:0] ring [4];
-  logic [3:0]  ring_valid;
-  logic [3:0]  ring_zero;
-  logic [3:0]  ring_pending;
-  logic [1:0]  fill_slot;
-  logic [7:0]  fill_index;
-  logic [7:0]  fill_addr;
-  logic [1:0]  slot_seen;
+  logic [63:0]          ring [4];
+  logic [3:0]           ring_valid;
+  logic [3:0]           ring_zero;
+  logic [3:0]           ring_pending;
+  logic [1:0]           fill_slot;
+  logic [ADDR_BITS-1:0] fill_index;
+  logic [ADDR_BITS-1:0] fill_addr;
+  logic [1:0]           slot_seen;
 
   // First two words of the next segment
   logic [63:0] lead_word [2];
@@ -76,33 +84,35 @@ module plane_lane_fetch (
   logic [11:0]  code_length;
   logic [3:0]   code_index;
 
-  logic        stopping;
-  logic        flush;
-  logic        room;
-  logic        fire;
-  logic        last_code;
-  logic        leads_ready;
-  logic        resume;
-  logic        switch_seg;
-  logic        load;
-  logic        fetching;
-  logic        fill_free;
-  logic        body_want;
-  logic        zero_fill;
-  logic        lead0_want;
-  logic        lead1_want;
-  logic        lead1_zero;
-  logic        lead0_issue;
-  logic        lead1_issue;
-  logic        body_issue;
-  logic        drop_body;
-  logic        drop_lead;
-  logic [7:0]  now_index;
-  logic        end_in_word;
-  logic        end_passed;
-  logic [11:0] past_end;
-  logic [1:0]  slot_now;
-  logic [1:0]  slot_behind;
+  logic               stopping;
+  logic               flush;
+  logic               room;
+  logic               fire;
+  logic               last_code;
+  logic               leads_ready;
+  logic               resume;
+  logic               switch_seg;
+  logic               load;
+  logic               fetching;
+  logic               fill_free;
+  logic               body_want;
+  logic               zero_fill;
+  logic               lead0_want;
+  logic               lead1_want;
+  logic               lead1_zero;
+  logic               lead0_issue;
+  logic               lead1_issue;
+  logic               body_issue;
+  logic               drop_body;
+  logic               drop_lead;
+  logic [ADDR_BITS:0] fill_gap;
+  logic [3:0]         end_in_behind;
+  logic [3:0]         end_passed_behind;
+  logic [1:0]         behind_index;
+  logic               end_in_word;
+  logic               end_passed;
+  logic [11:0]        past_end;
+  logic [1:0]         slot_now;
 
   // Lay the ring out for the decoder, slot 0 first
   always_comb begin
@@ -130,27 +140,37 @@ module plane_lane_fetch (
 
   assign cur_entry = cur_seg[2:0];
 
-  // Decide this cycle's decode step. The 960th code and the move to the next
-  // segment share one cycle when that segment's first two words are in, so no
-  // cycle is lost at a line end.
+  // Decide this cycle's decode step. The segment's last code and the move to
+  // the next segment share one cycle when that segment's first two words are
+  // in, so no cycle is lost at a line end.
   assign stopping    = code_valid & code_stop;
   assign flush       = restart | halt;
   assign room        = ({1'b0, fifo_count} + {4'd0, code_valid}) < 5'd8;
   assign fire        = (state == STATE_RUN) & bits_ready & room & ~stopping & ~flush;
-  assign last_code   = code_count == 10'(SEGMENT_CODES - 1);
+  assign last_code   = seg_wide ? (code_count == CODE_BITS'(WIDE_CODES - 1)) : (code_count == CODE_BITS'(NARROW_CODES - 1));
   assign leads_ready = &lead_valid;
   assign resume      = (state == STATE_IDLE) & leads_ready & ~stopping & ~flush;
   assign switch_seg  = fire & last_code & leads_ready;
   assign load        = resume | switch_seg;
 
-  // Find the word under the decoder and whether the segment ends in it. That
-  // word lies as many slots behind the fill slot as its index lies behind
-  // fill_index, and a distance of zero means that all four slots are in use.
-  assign slot_now    = bit_pos[7:6];
-  assign slot_behind = fill_slot - slot_now;
-  assign now_index   = fill_index - ((slot_behind == 2'd0) ? 8'd4 : {6'd0, slot_behind});
-  assign end_in_word = seg_closed & ((now_index + 8'd1) == seg_written);
-  assign end_passed  = seg_closed & (now_index >= seg_written);
+  // Find whether the segment ends in the word under the decoder or before it.
+  // That word lies d slots behind the fill slot and d words behind
+  // fill_index, with d = 4 when all four slots are in use. The flags for each
+  // d come from registers alone, so that only the choice of d follows bit_pos
+  // and the index arithmetic stays out of the decode cycle.
+  assign fill_gap = {1'b0, fill_index} - {1'b0, seg_written};
+
+  always_comb begin
+    for (int d = 1; d <= 4; d++) begin
+      end_in_behind[d - 1]     = seg_closed & (fill_gap == (ADDR_BITS + 1)'(d - 1));
+      end_passed_behind[d - 1] = seg_closed & ~fill_gap[ADDR_BITS] & (fill_gap >= (ADDR_BITS + 1)'(d));
+    end
+  end
+
+  assign slot_now     = bit_pos[7:6];
+  assign behind_index = fill_slot - 2'd1 - slot_now;
+  assign end_in_word  = end_in_behind[behind_index];
+  assign end_passed   = end_passed_behind[behind_index];
 
   always_comb begin
     for (int k = 0; k < 12; k++) begin
@@ -166,8 +186,8 @@ module plane_lane_fetch (
 
   // Fetch the next segment's first two words
   assign lead0_want = (state != STATE_HALT) & next_present & ~lead_valid[0] & ~lead_pending[0];
-  assign lead1_want = (state != STATE_HALT) & next_present & ~lead_valid[1] & ~lead_pending[1] & (next_written >= 8'd2);
-  assign lead1_zero = (state != STATE_HALT) & next_present & ~lead_valid[1] & ~lead_pending[1] & next_closed & (next_written < 8'd2);
+  assign lead1_want = (state != STATE_HALT) & next_present & ~lead_valid[1] & ~lead_pending[1] & (next_written >= ADDR_BITS'(2));
+  assign lead1_zero = (state != STATE_HALT) & next_present & ~lead_valid[1] & ~lead_pending[1] & next_closed & (next_written < ADDR_BITS'(2));
 
   // Choose one read a cycle, the ring first. The ring asks at most once a word
   // of stream, so the lead words still arrive long before the segment ends.
@@ -189,7 +209,7 @@ module plane_lane_fetch (
       read_request <= ((lead0_issue | lead1_issue) & ~drop_lead) | (body_issue & ~drop_body);
       read_addr    <= body_want  ? fill_addr :
                       lead0_want ? next_start :
-                      next_start + 8'd1;
+                      next_start + ADDR_BITS'(1);
     end
   end
 
@@ -218,9 +238,11 @@ module plane_lane_fetch (
     if (!rst_n) begin
       seg_written <= '0;
       seg_closed  <= 1'b0;
+      seg_wide    <= 1'b0;
     end else if (load) begin
       seg_written <= next_written;
       seg_closed  <= next_closed;
+      seg_wide    <= next_wide;
     end else begin
       seg_written <= cur_written;
       seg_closed  <= cur_closed;
@@ -245,7 +267,7 @@ module plane_lane_fetch (
       next_seg   <= next_seg + 4'd1;
       code_count <= '0;
     end else if (fire) begin
-      code_count <= code_count + 10'd1;
+      code_count <= code_count + CODE_BITS'(1);
       if (last_code) begin
         state <= STATE_IDLE;
       end
@@ -282,8 +304,8 @@ module plane_lane_fetch (
       ring_zero     <= {2'b00, lead_zero, 1'b0};
       ring_pending  <= '0;
       fill_slot     <= 2'd2;
-      fill_index    <= 8'd2;
-      fill_addr     <= next_start + 8'd2;
+      fill_index    <= ADDR_BITS'(2);
+      fill_addr     <= next_start + ADDR_BITS'(2);
       slot_seen     <= '0;
       lead_valid    <= '0;
       lead_pending  <= '0;
@@ -296,12 +318,12 @@ module plane_lane_fetch (
 
       if (body_issue | zero_fill) begin
         fill_slot  <= fill_slot + 2'd1;
-        fill_index <= fill_index + 8'd1;
+        fill_index <= fill_index + ADDR_BITS'(1);
       end
 
       if (body_issue) begin
         ring_pending[fill_slot] <= 1'b1;
-        fill_addr               <= fill_addr + 8'd1;
+        fill_addr               <= fill_addr + ADDR_BITS'(1);
       end
 
       if (zero_fill) begin

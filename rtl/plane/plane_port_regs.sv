@@ -1,56 +1,62 @@
 // Partition port registers
 
-module plane_port_regs (
-  input  logic        clk,
-  input  logic        rst_n,
+module plane_port_regs #(
+  parameter int LANES = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
 
   // Pins in
-  input  logic [39:0] px_in_gray,
-  input  logic        px_in_valid,
-  input  logic        px_in_sol,
-  input  logic        px_in_sof,
-  input  logic        wr_valid,
-  input  logic        wr_abort,
-  input  logic [1:0]  wr_lane,
-  input  logic        wr_last,
-  input  logic [11:0] wr_line,
-  input  logic [63:0] wr_data,
-  input  logic        cfg_req,
-  input  logic        cfg_write,
-  input  logic [9:0]  cfg_addr,
-  input  logic [15:0] cfg_wdata,
+  input  logic [39:0]      px_in_gray,
+  input  logic             px_in_valid,
+  input  logic             px_in_sol,
+  input  logic             px_in_sof,
+  input  logic             px_in_wide,
+  input  logic             wr_valid,
+  input  logic             wr_abort,
+  input  logic [1:0]       wr_lane,
+  input  logic             wr_last,
+  input  logic [11:0]      wr_line,
+  input  logic             wr_wide,
+  input  logic [63:0]      wr_data,
+  input  logic             cfg_req,
+  input  logic             cfg_write,
+  input  logic [9:0]       cfg_addr,
+  input  logic [15:0]      cfg_wdata,
 
   // Pins out
-  output logic [47:0] px_out_gray,
-  output logic [3:0]  cr_free,
-  output logic        cr_buf,
-  output logic [15:0] cfg_rdata,
-  output logic        cfg_ack,
-  output logic        st_underflow,
+  output logic [47:0]      px_out_gray,
+  output logic [LANES-1:0] cr_free,
+  output logic             cr_buf,
+  output logic [15:0]      cfg_rdata,
+  output logic             cfg_ack,
+  output logic             st_underflow,
 
   // Core side in
-  output logic [39:0] pixel_gray,
-  output logic        pixel_valid,
-  output logic        pixel_sol,
-  output logic        pixel_sof,
-  output logic        beat_valid,
-  output logic        beat_abort,
-  output logic [1:0]  beat_lane,
-  output logic        beat_last,
-  output logic [11:0] beat_line,
-  output logic [63:0] beat_data,
-  output logic        access_request,
-  output logic        access_write,
-  output logic [9:0]  access_address,
-  output logic [15:0] access_wdata,
+  output logic [39:0]      pixel_gray,
+  output logic             pixel_valid,
+  output logic             pixel_sol,
+  output logic             pixel_sof,
+  output logic             pixel_wide,
+  output logic             beat_valid,
+  output logic             beat_abort,
+  output logic [1:0]       beat_lane,
+  output logic             beat_last,
+  output logic [11:0]      beat_line,
+  output logic             beat_wide,
+  output logic [63:0]      beat_data,
+  output logic             access_request,
+  output logic             access_write,
+  output logic [9:0]       access_address,
+  output logic [15:0]      access_wdata,
 
   // Core side out
-  input  logic [47:0] corrected_gray,
-  input  logic [3:0]  lane_credit,
-  input  logic        buffer_credit,
-  input  logic [15:0] access_rdata,
-  input  logic        access_done,
-  input  logic [3:0]  lane_underflow
+  input  logic [47:0]      corrected_gray,
+  input  logic [LANES-1:0] lane_credit,
+  input  logic             buffer_credit,
+  input  logic [15:0]      access_rdata,
+  input  logic             access_done,
+  input  logic [LANES-1:0] lane_underflow
 );
 
   // Register the inputs
@@ -60,11 +66,13 @@ module plane_port_regs (
       pixel_valid    <= 1'b0;
       pixel_sol      <= 1'b0;
       pixel_sof      <= 1'b0;
+      pixel_wide     <= 1'b0;
       beat_valid     <= 1'b0;
       beat_abort     <= 1'b0;
       beat_lane      <= '0;
       beat_last      <= 1'b0;
       beat_line      <= '0;
+      beat_wide      <= 1'b0;
       beat_data      <= '0;
       access_request <= 1'b0;
       access_write   <= 1'b0;
@@ -75,11 +83,13 @@ module plane_port_regs (
       pixel_valid    <= px_in_valid;
       pixel_sol      <= px_in_sol;
       pixel_sof      <= px_in_sof;
+      pixel_wide     <= px_in_wide;
       beat_valid     <= wr_valid;
       beat_abort     <= wr_abort;
       beat_lane      <= wr_lane;
       beat_last      <= wr_last;
       beat_line      <= wr_line;
+      beat_wide      <= wr_wide;
       beat_data      <= wr_data;
       access_request <= cfg_req;
       access_write   <= cfg_write;

@@ -1,7 +1,7 @@
 // Writer input buffer
 
 module plane_writer_buffer #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,12 +11,14 @@ module plane_writer_buffer #(
   input  logic [1:0]       push_lane,
   input  logic             push_last,
   input  logic [11:0]      push_line,
+  input  logic             push_wide,
   input  logic [63:0]      push_data,
   output logic [LANES-1:0] lane_valid,
   input  logic [LANES-1:0] lane_ready,
   output logic             head_abort,
   output logic             head_last,
   output logic [11:0]      head_line,
+  output logic             head_wide,
   output logic [63:0]      head_data,
   output logic             pop
 );
@@ -40,11 +42,11 @@ module plane_writer_buffer #(
   assign head_load  = head_free & (queued | push);
 
   // Store the beats, one gated clock per slot
-  logic [SLOTS-1:0][79:0] slot;
+  logic [SLOTS-1:0][80:0] slot;
 
   for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
     logic        slot_clk;
-    logic [79:0] beat;
+    logic [80:0] beat;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -57,7 +59,7 @@ module plane_writer_buffer #(
       if (!rst_n) begin
         beat <= '0;
       end else begin
-        beat <= {push_abort, push_lane, push_last, push_line, push_data};
+        beat <= {push_abort, push_lane, push_last, push_line, push_wide, push_data};
       end
     end
 
@@ -65,11 +67,11 @@ module plane_writer_buffer #(
   end
 
   // Pick the oldest beat, or the arriving one when no beat waits
-  logic [79:0] next_beat;
+  logic [80:0] next_beat;
   logic [1:0]  next_lane;
 
   always_comb begin
-    next_beat = {push_abort, push_lane, push_last, push_line, push_data};
+    next_beat = {push_abort, push_lane, push_last, push_line, push_wide, push_data};
     if (queued) begin
       for (int i = 0; i < SLOTS; i++) begin
         if (read_pointer == 3'(i)) begin
@@ -79,7 +81,7 @@ module plane_writer_buffer #(
     end
   end
 
-  assign next_lane = next_beat[78:77];
+  assign next_lane = next_beat[79:78];
 
   // Load the head
   logic head_clk;
@@ -96,17 +98,18 @@ module plane_writer_buffer #(
       head_abort <= 1'b0;
       head_last  <= 1'b0;
       head_line  <= '0;
+      head_wide  <= 1'b0;
       head_data  <= '0;
     end else begin
-      head_abort <= next_beat[79];
-      head_last  <= next_beat[76];
-      head_line  <= next_beat[75:64];
+      head_abort <= next_beat[80];
+      head_last  <= next_beat[77];
+      head_line  <= next_beat[76:65];
+      head_wide  <= next_beat[64];
       head_data  <= next_beat[63:0];
     end
   end
 
   // Address the head to its lane
-  // With fewer than four lanes, lane j takes the beats of banks j, j + LANES and so on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid <= '0;

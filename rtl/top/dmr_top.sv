@@ -1,7 +1,8 @@
 // Demura engine top level
 
 module dmr_top #(
-  parameter logic [7:0] RING_NODE = 8'h20
+  parameter logic [7:0] RING_NODE = 8'h20,
+  parameter int         LANES     = dmr_config_pkg::LANES
 ) (
   // pixel interface
   input  logic [159:0] pix_in_data,
@@ -41,6 +42,17 @@ module dmr_top #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [19:0]  scan_out
 );
+
+  // Only two and four lanes are built
+  // The partitions take their lane count from the build configuration, which
+  // a hardened partition's views carry too, so the top level must agree.
+  if (LANES != 2 && LANES != 4) begin : g_lanes_check
+    $fatal(1, "dmr_top: LANES must be 2 or 4, not %0d", LANES);
+  end
+
+  if (LANES != dmr_config_pkg::LANES) begin : g_lanes_agree
+    $fatal(1, "dmr_top: LANES %0d differs from the build configuration", LANES);
+  end
 
   // Resets
   logic core_rst_sync_n;
@@ -82,20 +94,28 @@ module dmr_top #(
   // Line sequencing
   logic        line_start;
   logic        frame_start;
+  logic        active_wide;
+  logic        overrun;
   logic [11:0] line;
   logic [15:0] frame_count;
   logic        blanking;
   logic [11:0] active_lines;
+  logic        line_wide;
 
-  top_line_sequencer u_line_sequencer (
+  top_line_sequencer #(
+    .LANES (LANES)
+  ) u_line_sequencer (
     .core_clk     (core_clk),
     .rst_n        (core_rst_sync_n),
     .valid        (in_valid),
     .hsync        (in_hsync),
     .vsync        (in_vsync),
     .active_lines (active_lines),
+    .line_wide    (line_wide),
     .line_start   (line_start),
     .frame_start  (frame_start),
+    .active_wide  (active_wide),
+    .overrun      (overrun),
     .line         (line),
     .frame_count  (frame_count),
     .blanking     (blanking)
@@ -118,11 +138,14 @@ module dmr_top #(
   logic        wr_last;
   logic [1:0]  wr_lane;
   logic [11:0] wr_line;
+  logic        wr_wide;
   logic [63:0] wr_data;
-  logic [15:0] bank_free;
+  logic [4*LANES-1:0] bank_free;
   logic [3:0]  buffer_free;
 
-  map_ingress u_map (
+  map_ingress #(
+    .LANES (LANES)
+  ) u_map (
     .map_clk         (map_clk),
     .map_rst_n       (map_rst_n),
     .core_clk        (core_clk),
@@ -134,11 +157,13 @@ module dmr_top #(
     .map_tlast       (map_tlast),
     .map_tuser       (map_tuser),
     .map_tready      (map_tready),
+    .line_wide       (line_wide),
     .wr_valid        (wr_valid),
     .wr_abort        (wr_abort),
     .wr_last         (wr_last),
     .wr_lane         (wr_lane),
     .wr_line         (wr_line),
+    .wr_wide         (wr_wide),
     .wr_data         (wr_data),
     .cr_free         (bank_free),
     .cr_buf          (buffer_free)
@@ -192,7 +217,9 @@ module dmr_top #(
     .register_rdata  (register_rdata)
   );
 
-  top_registers u_registers (
+  top_registers #(
+    .LANES (LANES)
+  ) u_registers (
     .core_clk        (core_clk),
     .rst_n           (core_rst_sync_n),
     .access          (register_access),
@@ -201,10 +228,12 @@ module dmr_top #(
     .access_wdata    (request_wdata[11:0]),
     .read_data       (register_rdata),
     .plane_underflow (plane_underflow),
+    .overrun         (overrun),
     .line            (line),
     .frame_count     (frame_count),
     .blanking        (blanking),
     .active_lines    (active_lines),
+    .line_wide       (line_wide),
     .pix_underflow   (pix_underflow)
   );
 
@@ -215,14 +244,16 @@ module dmr_top #(
   logic [3:0]       px_in_valid;
   logic [3:0]       px_in_sol;
   logic [3:0]       px_in_sof;
+  logic [3:0]       px_in_wide;
   logic [3:0][47:0] px_out_gray;
   logic [3:0]       plane_wr_valid;
   logic [3:0]       plane_wr_abort;
   logic [3:0]       plane_wr_last;
   logic [3:0][1:0]  plane_wr_lane;
   logic [3:0][11:0] plane_wr_line;
+  logic [3:0]       plane_wr_wide;
   logic [3:0][63:0] plane_wr_data;
-  logic [3:0][3:0]  cr_free;
+  logic [3:0][LANES-1:0] cr_free;
   logic [3:0]       cr_buf;
   logic [3:0]       cfg_req;
   logic [3:0]       cfg_write;
@@ -233,21 +264,25 @@ module dmr_top #(
   logic [3:0]       st_underflow;
 
   for (genvar p = 0; p < 4; p++) begin : g_boundary
-    top_plane_boundary u_boundary (
+    top_plane_boundary #(
+      .LANES (LANES)
+    ) u_boundary (
       .core_clk       (core_clk),
       .rst_n          (core_rst_sync_n),
       .gray           (plane_gray[p]),
       .valid          (in_valid),
       .line_start     (line_start),
       .frame_start    (frame_start),
+      .active_wide    (active_wide),
       .corrected      (corrected[p]),
       .write_valid    (wr_valid[p]),
       .write_abort    (wr_abort),
       .write_last     (wr_last),
       .write_lane     (wr_lane),
       .write_line     (wr_line),
+      .write_wide     (wr_wide),
       .write_data     (wr_data),
-      .bank_free      (bank_free[4*p +: 4]),
+      .bank_free      (bank_free[LANES*p +: LANES]),
       .buffer_free    (buffer_free[p]),
       .access_request (plane_request[p]),
       .access_write   (request_write),
@@ -260,12 +295,14 @@ module dmr_top #(
       .px_in_valid    (px_in_valid[p]),
       .px_in_sol      (px_in_sol[p]),
       .px_in_sof      (px_in_sof[p]),
+      .px_in_wide     (px_in_wide[p]),
       .px_out_gray    (px_out_gray[p]),
       .wr_valid       (plane_wr_valid[p]),
       .wr_abort       (plane_wr_abort[p]),
       .wr_last        (plane_wr_last[p]),
       .wr_lane        (plane_wr_lane[p]),
       .wr_line        (plane_wr_line[p]),
+      .wr_wide        (plane_wr_wide[p]),
       .wr_data        (plane_wr_data[p]),
       .cr_free        (cr_free[p]),
       .cr_buf         (cr_buf[p]),
@@ -294,12 +331,14 @@ module dmr_top #(
     .px_in_valid  (px_in_valid[0]),
     .px_in_sol    (px_in_sol[0]),
     .px_in_sof    (px_in_sof[0]),
+    .px_in_wide   (px_in_wide[0]),
     .px_out_gray  (px_out_gray[0]),
     .wr_valid     (plane_wr_valid[0]),
     .wr_abort     (plane_wr_abort[0]),
     .wr_lane      (plane_wr_lane[0]),
     .wr_last      (plane_wr_last[0]),
     .wr_line      (plane_wr_line[0]),
+    .wr_wide      (plane_wr_wide[0]),
     .wr_data      (plane_wr_data[0]),
     .cr_free      (cr_free[0]),
     .cr_buf       (cr_buf[0]),
@@ -323,12 +362,14 @@ module dmr_top #(
     .px_in_valid  (px_in_valid[1]),
     .px_in_sol    (px_in_sol[1]),
     .px_in_sof    (px_in_sof[1]),
+    .px_in_wide   (px_in_wide[1]),
     .px_out_gray  (px_out_gray[1]),
     .wr_valid     (plane_wr_valid[1]),
     .wr_abort     (plane_wr_abort[1]),
     .wr_lane      (plane_wr_lane[1]),
     .wr_last      (plane_wr_last[1]),
     .wr_line      (plane_wr_line[1]),
+    .wr_wide      (plane_wr_wide[1]),
     .wr_data      (plane_wr_data[1]),
     .cr_free      (cr_free[1]),
     .cr_buf       (cr_buf[1]),
@@ -352,12 +393,14 @@ module dmr_top #(
     .px_in_valid  (px_in_valid[2]),
     .px_in_sol    (px_in_sol[2]),
     .px_in_sof    (px_in_sof[2]),
+    .px_in_wide   (px_in_wide[2]),
     .px_out_gray  (px_out_gray[2]),
     .wr_valid     (plane_wr_valid[2]),
     .wr_abort     (plane_wr_abort[2]),
     .wr_lane      (plane_wr_lane[2]),
     .wr_last      (plane_wr_last[2]),
     .wr_line      (plane_wr_line[2]),
+    .wr_wide      (plane_wr_wide[2]),
     .wr_data      (plane_wr_data[2]),
     .cr_free      (cr_free[2]),
     .cr_buf       (cr_buf[2]),
@@ -381,12 +424,14 @@ module dmr_top #(
     .px_in_valid  (px_in_valid[3]),
     .px_in_sol    (px_in_sol[3]),
     .px_in_sof    (px_in_sof[3]),
+    .px_in_wide   (px_in_wide[3]),
     .px_out_gray  (px_out_gray[3]),
     .wr_valid     (plane_wr_valid[3]),
     .wr_abort     (plane_wr_abort[3]),
     .wr_lane      (plane_wr_lane[3]),
     .wr_last      (plane_wr_last[3]),
     .wr_line      (plane_wr_line[3]),
+    .wr_wide      (plane_wr_wide[3]),
     .wr_data      (plane_wr_data[3]),
     .cr_free      (cr_free[3]),
     .cr_buf       (cr_buf[3]),
@@ -400,7 +445,9 @@ module dmr_top #(
   );
 
   // Merge the planes at the output pins
-  top_pixel_out u_pixel_out (
+  top_pixel_out #(
+    .LANES (LANES)
+  ) u_pixel_out (
     .core_clk      (core_clk),
     .rst_n         (core_rst_sync_n),
     .corrected     (corrected),

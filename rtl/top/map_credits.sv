@@ -1,26 +1,32 @@
 // Writer credit counters
 
-module map_credits (
-  input  logic            core_clk,
-  input  logic            rst_n,
-  input  logic            bank_take,
-  input  logic            bank_give,
-  input  logic [3:0]      bank_index,
-  input  logic [7:0]      bank_amount,
-  input  logic [3:0]      buffer_take,
-  input  logic [15:0]     cr_free,
-  input  logic [3:0]      cr_buf,
-  output logic [15:0][8:0] bank_count,
-  output logic [3:0][3:0]  buffer_count
+module map_credits #(
+  parameter int SEGMENTS     = 8,
+  parameter int BANK_CREDITS = 512,
+  parameter int LENGTH_BITS  = 9,
+  localparam int SEGMENT_BITS = $clog2(SEGMENTS),
+  localparam int COUNT_BITS   = $clog2(BANK_CREDITS + 1)
+) (
+  input  logic                                core_clk,
+  input  logic                                rst_n,
+  input  logic                                bank_take,
+  input  logic                                bank_give,
+  input  logic [SEGMENT_BITS-1:0]             bank_index,
+  input  logic [LENGTH_BITS-1:0]              bank_amount,
+  input  logic [3:0]                          buffer_take,
+  input  logic [SEGMENTS-1:0]                 cr_free,
+  input  logic [3:0]                          cr_buf,
+  output logic [SEGMENTS-1:0][COUNT_BITS-1:0] bank_count,
+  output logic [3:0][3:0]                     buffer_count
 );
 
-  logic       take_pending;
-  logic       give_pending;
-  logic [3:0] index_pending;
-  logic [7:0] amount_pending;
-  logic [8:0] bank_change;
-  logic [3:0][3:0] buffer_kept;
-  logic [3:0][3:0] buffer_spent;
+  logic                    take_pending;
+  logic                    give_pending;
+  logic [SEGMENT_BITS-1:0] index_pending;
+  logic [LENGTH_BITS-1:0]  amount_pending;
+  logic [COUNT_BITS-1:0]   bank_change;
+  logic [3:0][3:0]         buffer_kept;
+  logic [3:0][3:0]         buffer_spent;
 
   // Apply a bank charge one cycle after its beat. The parser checks a lane again only at the next
   // record's segment of that lane, at least three words later, so the late count is never used.
@@ -43,9 +49,9 @@ module map_credits (
   // Form the signed change of the selected lane
   always_comb begin
     if (take_pending) begin
-      bank_change = -{1'b0, amount_pending};
+      bank_change = -COUNT_BITS'(amount_pending);
     end else if (give_pending) begin
-      bank_change = {1'b0, amount_pending};
+      bank_change = COUNT_BITS'(amount_pending);
     end else begin
       bank_change = '0;
     end
@@ -54,15 +60,15 @@ module map_credits (
   // Count bank credits
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int lane = 0; lane < 16; lane++) begin
-        bank_count[lane] <= 9'd256;
+      for (int lane = 0; lane < SEGMENTS; lane++) begin
+        bank_count[lane] <= COUNT_BITS'(BANK_CREDITS);
       end
     end else begin
-      for (int lane = 0; lane < 16; lane++) begin
-        if (index_pending == 4'(lane)) begin
-          bank_count[lane] <= bank_count[lane] + bank_change + {8'd0, cr_free[lane]};
+      for (int lane = 0; lane < SEGMENTS; lane++) begin
+        if (index_pending == SEGMENT_BITS'(lane)) begin
+          bank_count[lane] <= bank_count[lane] + bank_change + COUNT_BITS'(cr_free[lane]);
         end else begin
-          bank_count[lane] <= bank_count[lane] + {8'd0, cr_free[lane]};
+          bank_count[lane] <= bank_count[lane] + COUNT_BITS'(cr_free[lane]);
         end
       end
     end

@@ -1,6 +1,8 @@
 // Map ingress
 
-module map_ingress (
+module map_ingress #(
+  parameter int LANES = 2
+) (
   input  logic         map_clk,
   input  logic         map_rst_n,
   input  logic         core_clk,
@@ -12,13 +14,15 @@ module map_ingress (
   input  logic         map_tlast,
   input  logic         map_tuser,
   output logic         map_tready,
+  input  logic         line_wide,
   output logic [3:0]   wr_valid,
   output logic         wr_abort,
   output logic         wr_last,
   output logic [1:0]   wr_lane,
   output logic [11:0]  wr_line,
+  output logic         wr_wide,
   output logic [63:0]  wr_data,
-  input  logic [15:0]  cr_free,
+  input  logic [4*LANES-1:0] cr_free,
   input  logic [3:0]   cr_buf
 );
 
@@ -130,7 +134,9 @@ module map_ingress (
   );
 
   // Parser and credits
-  map_parser u_parser (
+  map_parser #(
+    .LANES (LANES)
+  ) u_parser (
     .core_clk        (core_clk),
     .core_rst_sync_n (core_rst_sync_n),
     .stream_ready    (stream_ready),
@@ -138,12 +144,14 @@ module map_ingress (
     .head_data       (head_data),
     .head_last       (head_last),
     .head_user       (head_user),
+    .line_wide       (line_wide),
     .pop             (pop),
     .wr_valid        (wr_valid),
     .wr_abort        (wr_abort),
     .wr_last         (wr_last),
     .wr_lane         (wr_lane),
     .wr_line         (wr_line),
+    .wr_wide         (wr_wide),
     .wr_data         (wr_data),
     .cr_free         (cr_free),
     .cr_buf          (cr_buf)

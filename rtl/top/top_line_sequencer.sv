@@ -1,24 +1,32 @@
 // Line sequencer
 
-module top_line_sequencer (
+module top_line_sequencer #(
+  parameter int LANES = 2
+) (
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        valid,
   input  logic        hsync,
   input  logic        vsync,
   input  logic [11:0] active_lines,
+  input  logic        line_wide,
   output logic        line_start,
   output logic        frame_start,
+  output logic        active_wide,
+  output logic        overrun,
   output logic [11:0] line,
   output logic [15:0] frame_count,
   output logic        blanking
 );
 
-  localparam logic [9:0] LAST_BEAT = 10'd959;
+  localparam logic [9:0] NARROW_LAST_BEAT = 10'd639;
+  localparam logic [9:0] WIDE_LAST_BEAT   = 10'd959;
 
   logic        sync_pending;
   logic        frame_pending;
+  logic        frame_wide;
   logic [9:0]  beat_count;
+  logic [9:0]  beat_limit;
   logic [11:0] next_line;
   logic        last_beat;
 
@@ -26,9 +34,23 @@ module top_line_sequencer (
   assign line_start  = valid & sync_pending;
   assign frame_start = line_start & frame_pending;
 
-  // Detect the 960th beat of the last active line
-  assign next_line = line + 12'd1;
-  assign last_beat = valid & ~line_start & (beat_count == LAST_BEAT) & (next_line == active_lines);
+  // Take the active width at each frame start
+  // A LINE_WIDTH write in the frame start's cycle lands at the same edge, so
+  // the frame keeps the width that the register held before it.
+  assign active_wide = frame_start ? line_wide : frame_wide;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_wide <= LANES == 4;
+    end else if (frame_start) begin
+      frame_wide <= line_wide;
+    end
+  end
+
+  // Detect the last beat of the last active line
+  assign beat_limit = frame_wide ? WIDE_LAST_BEAT : NARROW_LAST_BEAT;
+  assign next_line  = line + 12'd1;
+  assign last_beat  = valid & ~line_start & (beat_count == beat_limit) & (next_line == active_lines);
 
   // Hold syncs until the line they open
   // A sync in a valid beat's own cycle ends that beat's line, so only syncs
@@ -75,6 +97,23 @@ module top_line_sequencer (
     end else if (last_beat) begin
       blanking <= 1'b1;
     end
+  end
+
+  // Flag a beat right behind another at two lanes
+  if (LANES == 2) begin : g_overrun
+    logic valid_before;
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_before <= 1'b0;
+      end else begin
+        valid_before <= valid;
+      end
+    end
+
+    assign overrun = valid & valid_before;
+  end else begin : g_no_overrun
+    assign overrun = 1'b0;
   end
 
 endmodule

@@ -1,6 +1,8 @@
 // Pixel output registers
 
-module top_pixel_out (
+module top_pixel_out #(
+  parameter int LANES = 2
+) (
   input  logic             core_clk,
   input  logic             rst_n,
   input  logic [3:0][47:0] corrected,
@@ -13,10 +15,13 @@ module top_pixel_out (
   output logic             pix_out_vsync
 );
 
-  // Valid and syncs enter here from the input pin registers and leave after
-  // thirteen more stages, level with the data through the two boundary
-  // stages and the ten registers of a partition.
-  localparam int SIDEBAND_STAGES = 12;
+  // Valid and syncs enter here from the input pin registers. A partition
+  // answers PLANE_LATENCY cycles after it samples a beat (10 at two lanes, 9
+  // at four), and the pin and boundary registers on both sides add four. The
+  // output pin register below is one of these, which leaves PLANE_LATENCY + 3
+  // stages for the delay line.
+  localparam int PLANE_LATENCY   = 9 + 4 / LANES - 1;
+  localparam int SIDEBAND_STAGES = PLANE_LATENCY + 3;
 
   logic [SIDEBAND_STAGES-1:0] valid_delay;
   logic [SIDEBAND_STAGES-1:0] hsync_delay;

@@ -1,6 +1,8 @@
 // Partition boundary registers
 
-module top_plane_boundary (
+module top_plane_boundary #(
+  parameter int LANES = 2
+) (
   input  logic        core_clk,
   input  logic        rst_n,
 
@@ -9,14 +11,16 @@ module top_plane_boundary (
   input  logic        valid,
   input  logic        line_start,
   input  logic        frame_start,
+  input  logic        active_wide,
   output logic [47:0] corrected,
   input  logic        write_valid,
   input  logic        write_abort,
   input  logic        write_last,
   input  logic [1:0]  write_lane,
   input  logic [11:0] write_line,
+  input  logic        write_wide,
   input  logic [63:0] write_data,
-  output logic [3:0]  bank_free,
+  output logic [LANES-1:0] bank_free,
   output logic        buffer_free,
   input  logic        access_request,
   input  logic        access_write,
@@ -31,14 +35,16 @@ module top_plane_boundary (
   output logic        px_in_valid,
   output logic        px_in_sol,
   output logic        px_in_sof,
+  output logic        px_in_wide,
   input  logic [47:0] px_out_gray,
   output logic        wr_valid,
   output logic        wr_abort,
   output logic        wr_last,
   output logic [1:0]  wr_lane,
   output logic [11:0] wr_line,
+  output logic        wr_wide,
   output logic [63:0] wr_data,
-  input  logic [3:0]  cr_free,
+  input  logic [LANES-1:0] cr_free,
   input  logic        cr_buf,
   output logic        cfg_req,
   output logic        cfg_write,
@@ -56,12 +62,14 @@ module top_plane_boundary (
       px_in_valid <= 1'b0;
       px_in_sol   <= 1'b0;
       px_in_sof   <= 1'b0;
+      px_in_wide  <= 1'b0;
       corrected   <= '0;
     end else begin
       px_in_gray  <= gray;
       px_in_valid <= valid;
       px_in_sol   <= line_start;
       px_in_sof   <= frame_start;
+      px_in_wide  <= active_wide;
       corrected   <= px_out_gray;
     end
   end
@@ -74,6 +82,7 @@ module top_plane_boundary (
       wr_last  <= 1'b0;
       wr_lane  <= '0;
       wr_line  <= '0;
+      wr_wide  <= 1'b0;
       wr_data  <= '0;
     end else begin
       wr_valid <= write_valid;
@@ -82,6 +91,7 @@ module top_plane_boundary (
         wr_last  <= write_last;
         wr_lane  <= write_lane;
         wr_line  <= write_line;
+        wr_wide  <= write_wide;
         wr_data  <= write_data;
       end
     end

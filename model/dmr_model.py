@@ -2,13 +2,55 @@
 
 SYMBOLS = 16
 MAX_BITS = 12
-CODES_PER_SEGMENT = 960
-SEGMENTS = 16
-MIN_SEGMENT_WORDS = 15
-MAX_SEGMENT_WORDS = 180
-BANK_WORDS = 256
-MIN_CHARGE = 32
 FIFO_WORDS = 256
+WIDTHS = (2560, 3840)
+LANE_COUNTS = (2, 4)
+
+
+# Sizes that follow from the lane count and the line width
+
+class Geometry:
+    def __init__(self, lanes, width):
+        if lanes not in LANE_COUNTS:
+            raise ValueError(f"{lanes} lanes, not 2 or 4")
+        if width not in WIDTHS:
+            raise ValueError(f"line width {width}, not 2,560 or 3,840")
+        self.lanes = lanes
+        self.width = width
+        self.codes = width // lanes
+        self.segments = 4 * lanes
+        self.beats = width // 4
+        self.min_words = -(-self.codes // 64)
+        self.max_words = -(-MAX_BITS * self.codes // 64)
+        self.header_words = 1 + lanes
+        self.bank_words = 1024 // lanes
+        self.min_charge = self.bank_words // 8
+
+    def charge(self, length):
+        return max(length, self.min_charge)
+
+
+def reset_width(lanes):
+    return 2560 if lanes == 2 else 3840
+
+
+def reset_active_lines(lanes):
+    return 1440 if lanes == 2 else 2160
+
+
+def latency(lanes):
+    """Pixel pins to pixel pins: the partition's 9 + 4 / LANES - 1 cycles and two stages on each side."""
+    return 9 + 4 // lanes - 1 + 4
+
+
+def codes_for_beats(beats, lanes):
+    return beats * 4 // lanes
+
+
+def subpixel_place(beat, pixel, lanes):
+    """Lane within the plane and code index of pixel `pixel` of a beat."""
+    column = 4 * beat + pixel
+    return column % lanes, column // lanes
 
 
 # Canonical code
@@ -104,7 +146,8 @@ def walk_segment(words, limit, offset, sym):
         position += length
 
 
-def decode_segment(words, limit, offset, sym, codes=CODES_PER_SEGMENT):
+def decode_segment(words, limit, offset, sym, codes):
+    """Symbols that a lane takes from a segment made for `codes` codes."""
     symbols = []
     for symbol, _ in walk_segment(words, limit, offset, sym):
         if len(symbols) == codes:
@@ -113,7 +156,7 @@ def decode_segment(words, limit, offset, sym, codes=CODES_PER_SEGMENT):
     return symbols
 
 
-def available_codes(words, limit, offset, sym):
+def available_codes(words, limit, offset, sym, codes):
     """Codes a lane takes from a segment that is still being written, as a range.
 
     The lane may hold back from the last written word until the next one arrives, so only codes whose
@@ -122,7 +165,7 @@ def available_codes(words, limit, offset, sym):
     certain = 0
     possible = 0
     for _, remaining in walk_segment(words, limit, offset, sym):
-        if possible == CODES_PER_SEGMENT:
+        if possible == codes:
             break
         possible += 1
         if remaining >= MAX_BITS + 64:
@@ -158,30 +201,37 @@ class MapWord:
         self.user = user
 
 
-def build_record(line, segments, lengths=None):
+def header_words(line, geometry, lengths):
+    words = [(line & 0xFFF) | (geometry.width << 16) | (geometry.lanes << 32)]
+    for group in range(geometry.lanes):
+        value = 0
+        for position in range(4):
+            value |= (lengths[4 * group + position] & 0xFFFF) << (16 * position)
+        words.append(value)
+    return words
+
+
+def build_record(line, segments, geometry, lengths=None):
     """Header and segments as stream words; lengths may override the true ones."""
-    if len(segments) != SEGMENTS:
-        raise ValueError("a record has 16 segments")
+    if len(segments) != geometry.segments:
+        raise ValueError(f"a record for {geometry.lanes} lanes has {geometry.segments} segments")
     true_lengths = [len(segment) for segment in segments]
     for length in true_lengths:
-        if not MIN_SEGMENT_WORDS <= length <= MAX_SEGMENT_WORDS:
-            raise ValueError(f"segment of {length} words outside 15 to 180")
+        if not geometry.min_words <= length <= geometry.max_words:
+            raise ValueError(f"segment of {length} words outside {geometry.min_words} to {geometry.max_words}")
     if lengths is None:
         lengths = true_lengths
-    header = [line & 0xFFF, 0, 0]
-    for index, length in enumerate(lengths):
-        header[1 + index // 8] |= (length & 0xFF) << (8 * (index % 8))
-    data = header + [word for segment in segments for word in segment]
+    data = header_words(line, geometry, lengths) + [word for segment in segments for word in segment]
     words = [MapWord(value) for value in data]
     words[0].user = True
     words[-1].last = True
     return words
 
 
-def segment_bounds(lengths):
-    """Word index of each segment's first word within its record."""
+def segment_bounds(lengths, lanes):
+    """Word span of each segment within its record."""
     bounds = []
-    start = 3
+    start = 1 + lanes
     for length in lengths:
         bounds.append((start, start + length))
         start += length
@@ -248,15 +298,16 @@ def uncorrected(gray):
 # Lane behaviour at line level
 
 class Segment:
-    def __init__(self, index, symbols, block, complete=True):
+    def __init__(self, index, symbols, block, width, complete=True):
         self.index = index
         self.symbols = symbols
         self.block = block
+        self.width = width
         self.complete = complete
 
 
 class LaneOutcome:
-    """Corrected beats run from 0 to a switch beat between low and high, uncorrected after it."""
+    """Codes below low are corrected and codes from high on are not; the lane may switch once between them."""
 
     def __init__(self, block, low, high, counted):
         self.block = block
@@ -268,7 +319,8 @@ class LaneOutcome:
 class LaneModel:
     """Segment list, line start judgement, retiring and frame alignment of one lane."""
 
-    def __init__(self):
+    def __init__(self, lanes):
+        self.lanes = lanes
         self.reset()
 
     def reset(self):
@@ -293,7 +345,11 @@ class LaneModel:
             return None
         return self.segments[0] if self.segments else None
 
-    def line_start(self, line, frame_start, beats):
+    def line_start(self, line, frame_start, beats, width):
+        """Outcome of a line of `beats` beats in a frame of active width `width`."""
+        codes = codes_for_beats(beats, self.lanes)
+        segment_codes = width // self.lanes
+
         # Align to the first frame start after reset or a missing line 0
         if frame_start and self.state != "normal":
             if self.segments and self.segments[0].index == 0:
@@ -312,16 +368,16 @@ class LaneModel:
         ambiguous = self.cut_line
         self.cut_line = False
 
-        # Correct the line on its own segment
-        if candidate is not None and candidate.index == line:
+        # Correct the line on its own segment, made for the frame's width
+        if candidate is not None and candidate.index == line and candidate.width == width:
             del self.segments[:self.segments.index(candidate)]
             self.next_after = candidate
-            corrected = min(len(candidate.symbols), CODES_PER_SEGMENT)
-            if corrected < beats:
+            corrected = min(len(candidate.symbols), segment_codes)
+            if corrected < codes:
                 outcome = LaneOutcome(candidate.block, corrected, corrected, True)
             else:
-                self.cut_line = beats < CODES_PER_SEGMENT
-                outcome = LaneOutcome(candidate.block, beats, beats, False)
+                self.cut_line = codes < segment_codes
+                outcome = LaneOutcome(candidate.block, codes, codes, False)
             if ambiguous:
                 outcome.low = 0
                 outcome.counted = True
@@ -366,7 +422,7 @@ def weights_for_average(lengths, target):
     return mean((low + high) / 2)[1]
 
 
-def symbols_with_bits(code, rng, target_bits, weights, count=CODES_PER_SEGMENT, slack=63):
+def symbols_with_bits(code, rng, target_bits, weights, count, slack=63):
     """Draw symbols, then trade codes until the total bit count is within slack below target."""
     symbols = rng.choices(range(SYMBOLS), weights=weights, k=count)
     lengths = code.lengths

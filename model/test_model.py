@@ -50,31 +50,66 @@ for lengths in codes:
             decoded, decoded_length = m.decode_step(window, code.limit, code.offset, code.sym)
             check(decoded == symbol and decoded_length == length, f"code of symbol {symbol} in {shuffled}")
 
-# Round trip through segments
+# Round trip through segments of both widths
 print("segment packing and decoding")
 for lengths in codes:
     code = m.CanonicalCode(lengths)
-    symbols = [rng.randrange(16) for _ in range(960)]
-    bits = code.encode(symbols)
-    words = m.pack_bits(bits)
-    check(words[0] >> 63 == bits[0], "MSB first packing")
-    decoded = m.decode_segment(words, code.limit, code.offset, code.sym)
-    check(decoded == symbols, f"round trip of {lengths[:4]}...")
-    decoded = m.decode_segment(words[:len(words) // 2], code.limit, code.offset, code.sym)
-    check(decoded == symbols[:len(decoded)] and len(decoded) < 960, "cut segment stops early")
+    for count in (1280, 1920):
+        symbols = [rng.randrange(16) for _ in range(count)]
+        bits = code.encode(symbols)
+        words = m.pack_bits(bits)
+        check(words[0] >> 63 == bits[0], "MSB first packing")
+        decoded = m.decode_segment(words, code.limit, code.offset, code.sym, count)
+        check(decoded == symbols, f"round trip of {count} codes of {lengths[:4]}...")
+        decoded = m.decode_segment(words[:len(words) // 2], code.limit, code.offset, code.sym, count)
+        check(decoded == symbols[:len(decoded)] and len(decoded) < count, "cut segment stops early")
+
+    # Stop at the segment's own code count and ignore the words after it
+    symbols = [rng.randrange(16) for _ in range(700)]
+    words = m.pack_bits(code.encode(symbols)) + [rng.getrandbits(64)]
+    check(m.decode_segment(words, code.limit, code.offset, code.sym, 640) == symbols[:640], "codes past C ignored")
 
 # Reset values decode every code as 12 bits of symbol 0
 zero = [0] * 13
 check(m.decode_step(0xABC, zero, zero, [0] * 16) == (0, 12), "reset code registers")
 
-# Record layout
+# Sizes of both builds at both widths
+print("geometry")
+for lanes, width, codes_per_segment, shortest, longest in ((2, 2560, 1280, 20, 240), (2, 3840, 1920, 30, 360),
+                                                            (4, 2560, 640, 10, 120), (4, 3840, 960, 15, 180)):
+    geometry = m.Geometry(lanes, width)
+    check(geometry.codes == codes_per_segment, f"C at {lanes} lanes and {width}")
+    check((geometry.min_words, geometry.max_words) == (shortest, longest), f"length range at {lanes} lanes and {width}")
+    check(geometry.segments == 4 * lanes and geometry.beats == width // 4, f"segments and beats at {lanes} lanes")
+    check(m.codes_for_beats(geometry.beats, lanes) == geometry.codes, f"a line uses C codes at {lanes} lanes")
+check(m.Geometry(2, 2560).bank_words == 512 and m.Geometry(2, 2560).min_charge == 64, "two-lane buffer and charge")
+check(m.Geometry(4, 3840).bank_words == 256 and m.Geometry(4, 3840).min_charge == 32, "four-lane buffer and charge")
+check(m.latency(2) == 14 and m.latency(4) == 13, "latency")
+check(m.reset_width(2) == 2560 and m.reset_width(4) == 3840, "LINE_WIDTH reset values")
+check(m.reset_active_lines(2) == 1440 and m.reset_active_lines(4) == 2160, "ACTIVE_LINES reset values")
+
+# Lane and code index of each pixel of a beat
+check([m.subpixel_place(0, pixel, 2) for pixel in range(4)] == [(0, 0), (1, 0), (0, 1), (1, 1)], "two-lane columns")
+check(m.subpixel_place(5, 3, 2) == (1, 11), "two-lane column 23")
+check([m.subpixel_place(7, pixel, 4) for pixel in range(4)] == [(p, 7) for p in range(4)], "four-lane columns")
+
+# Record layout, plane-major and lane-minor
 print("record layout")
-segments = [[index] * (15 + index) for index in range(16)]
-words = m.build_record(0x123, segments)
+geometry = m.Geometry(2, 2560)
+segments = [[index] * (20 + index) for index in range(8)]
+words = m.build_record(0x123, segments, geometry)
 check(words[0].user and words[-1].last and not words[1].user, "first and last flags")
-check(words[0].data == 0x123, "line index word")
-check(words[1].data & 0xFF == 15 and (words[2].data >> 56) & 0xFF == 30, "segment lengths")
+check(words[0].data == 0x123 | (2560 << 16) | (2 << 32), "line, width and lane count word")
+check(words[1].data & 0xFFFF == 20 and words[1].data >> 48 == 23, "lengths of segments 0 and 3")
+check(words[2].data & 0xFFFF == 24 and words[2].data >> 48 == 27, "lengths of segments 4 and 7")
+check(words[3].data == 0 and words[3 + 20].data == 1, "segments follow the header")
 check(len(words) == 3 + sum(len(s) for s in segments), "record length")
+check(m.segment_bounds([20] * 8, 2)[1] == (23, 43), "segment bounds")
+geometry = m.Geometry(4, 3840)
+words = m.build_record(7, [[0] * 15] * 16, geometry)
+check(len(words) == 5 + 16 * 15 and (words[0].data >> 32) & 0xF == 4 and (words[0].data >> 16) & 0xFFF == 3840,
+      "four-lane header")
+check(all(words[1 + j].data == 15 * 0x0001000100010001 for j in range(4)), "four-lane length words")
 
 # Correction against the rational form
 print("pixel correction")
@@ -104,27 +139,41 @@ check(m.interpolate_offset(200, column, anchors, recips) == 100 + (-400 * 127) /
 clamp = m.clamp_tables(0, rng)
 check(clamp.correct(1023, 15) == 4095 and clamp.correct(0, 14) == 0, "clamps")
 
-# Line level outcomes
+# Line level outcomes at two lanes, in codes
 print("lane outcomes")
-lane = m.LaneModel()
-lane.arrive(m.Segment(3, [0] * 960, 0))
-lane.arrive(m.Segment(0, [0] * 960, 1))
-lane.arrive(m.Segment(1, [0] * 959, 2))
-lane.arrive(m.Segment(2, [0] * 960, 3))
-outcome = lane.line_start(0, True, 960)
-check(outcome.block == 1 and outcome.low == 960 and not outcome.counted, "line 0 after reset")
-outcome = lane.line_start(1, False, 960)
-check(outcome.block == 2 and outcome.low == 959 and outcome.counted, "short segment")
-outcome = lane.line_start(2, False, 960)
-check(outcome.block == 3 and outcome.low == 960, "line after a short segment")
-outcome = lane.line_start(3, False, 960)
+lane = m.LaneModel(2)
+lane.arrive(m.Segment(3, [0] * 1280, 0, 2560))
+lane.arrive(m.Segment(0, [0] * 1280, 1, 2560))
+lane.arrive(m.Segment(1, [0] * 1279, 2, 2560))
+lane.arrive(m.Segment(2, [0] * 1280, 3, 2560))
+outcome = lane.line_start(0, True, 640, 2560)
+check(outcome.block == 1 and outcome.low == 1280 and not outcome.counted, "line 0 after reset")
+outcome = lane.line_start(1, False, 640, 2560)
+check(outcome.block == 2 and outcome.low == 1279 and outcome.counted, "segment one code short")
+outcome = lane.line_start(2, False, 646, 2560)
+check(outcome.block == 3 and outcome.low == 1280 and outcome.high == 1280 and outcome.counted, "line of 646 beats")
+outcome = lane.line_start(3, False, 640, 2560)
 check(outcome.block is None and outcome.counted, "missing segment")
-lane.arrive(m.Segment(4, [0] * 960, 4))
-outcome = lane.line_start(4, False, 960)
+lane.arrive(m.Segment(4, [0] * 1280, 4, 2560))
+outcome = lane.line_start(4, False, 640, 2560)
 check(outcome.block == 4, "recovery")
 
-lane = m.LaneModel()
-outcome = lane.line_start(5, False, 960)
+# Segments made for the old width underflow after a width change
+lane = m.LaneModel(2)
+lane.arrive(m.Segment(0, [0] * 1280, 0, 2560))
+check(lane.line_start(0, True, 640, 2560).block == 0, "line 0 at 2,560")
+lane.arrive(m.Segment(0, [0] * 1280, 1, 2560))
+lane.arrive(m.Segment(1, [0] * 1280, 2, 2560))
+lane.arrive(m.Segment(2, [0] * 1920, 3, 3840))
+outcome = lane.line_start(0, True, 960, 3840)
+check(outcome.block is None and outcome.counted, "old-width line 0")
+outcome = lane.line_start(1, False, 960, 3840)
+check(outcome.block is None and outcome.counted, "old-width line 1")
+outcome = lane.line_start(2, False, 960, 3840)
+check(outcome.block == 3 and outcome.low == 1920 and not outcome.counted, "new-width line 2")
+
+lane = m.LaneModel(4)
+outcome = lane.line_start(5, False, 960, 3840)
 check(outcome.block is None and not outcome.counted, "no count before the first frame")
 
 # Bad inputs are refused
@@ -133,8 +182,11 @@ expect_error(lambda: m.CanonicalCode([1, 1, 1] + [0] * 13), "a code over the Kra
 expect_error(lambda: m.CanonicalCode([13] + [0] * 15), "a 13-bit code")
 expect_error(lambda: m.CanonicalCode([2] * 4), "a code of 4 symbols")
 expect_error(lambda: m.CanonicalCode([2] * 4 + [0] * 12).encode([5]), "a symbol without a code")
-expect_error(lambda: m.build_record(0, [[0] * 15] * 15), "a record of 15 segments")
-expect_error(lambda: m.build_record(0, [[0] * 15] * 15 + [[0] * 14]), "a segment of 14 words")
+expect_error(lambda: m.build_record(0, [[0] * 20] * 7, m.Geometry(2, 2560)), "a two-lane record of 7 segments")
+expect_error(lambda: m.build_record(0, [[0] * 20] * 7 + [[0] * 19], m.Geometry(2, 2560)), "a segment of 19 words")
+expect_error(lambda: m.build_record(0, [[0] * 30] * 7 + [[0] * 361], m.Geometry(2, 3840)), "a segment of 361 words")
+expect_error(lambda: m.Geometry(3, 2560), "three lanes")
+expect_error(lambda: m.Geometry(2, 1920), "a width of 1,920")
 expect_error(lambda: m.pack_bits([1] * 200, words=3), "a segment longer than its length")
 
 if failures:

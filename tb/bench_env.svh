@@ -12,21 +12,23 @@ class bench_env;
   map_source mapper;
   ring_host host;
   real core_period;
+  int lanes;
   bit pixels_enabled = 0;
   bit core_reset_seen = 0;
   int core_edges_since_release = 0;
   longint cycle = 0;
 
   function new(virtual pixel_if pixel_port, virtual map_if map_port, virtual ring_if ring_port, bench_cases run_cases,
-               real period, real map_period, real ring_period);
+               real period, real map_period, real ring_period, int lane_count);
     pixels = pixel_port;
     map = map_port;
     ring = ring_port;
     cases = run_cases;
     core_period = period;
+    lanes = lane_count;
     state = new(period);
-    shadow = new();
-    output_check = new(pixel_port, run_cases, state, shadow);
+    shadow = new(lane_count);
+    output_check = new(pixel_port, run_cases, state, shadow, lane_count);
     source = new(pixel_port, run_cases, state, output_check, shadow, 17);
     mapper = new(map_port, pixel_port, run_cases, state, map_period);
     host = new(ring_port, state, output_check, ring_period);

@@ -6,12 +6,15 @@ class bench_state;
   realtime record_done_time[$];
   realtime tlast_time[$];
   int holds_released = 0;
+  int lines_released = 0;
   bit pause_released = 0;
   int lines_started = 0;
   int lines_ended = 0;
   int lines_checked = 0;
   int errors = 0;
   int reported = 0;
+  bit map_stopped = 0;
+  int lead_lines = -1;
 
   function new(real period);
     core_period = period;

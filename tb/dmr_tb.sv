@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module dmr_tb;
+module dmr_tb #(
+  parameter int LANES = dmr_config_pkg::LANES
+);
   import dmr_tb_pkg::*;
 
   localparam real MAP_PERIOD = 8.0;
@@ -10,6 +12,7 @@ module dmr_tb;
 
   real core_period;
   string test;
+  string figures[$];
   bench_cases cases;
   bench_env env;
   logic test_mode;
@@ -19,6 +22,8 @@ module dmr_tb;
   map_if map ();
   ring_if ring ();
 
+  // The design takes LANES from its build configuration. Every run reads the LANES register and fails on a
+  // build whose design and bench disagree.
   dmr_top dut (
     .pix_in_data    (pixels.in_data),
     .pix_in_valid   (pixels.in_valid),
@@ -136,7 +141,9 @@ module dmr_tb;
     #1 pixels.rst_n = 1'b1;
     repeat (6) @(posedge ring.clk);
     env.check_register(16'h1005, 16'hD3A1);
-    env.check_register(16'h1004, 2160);
+    env.check_register(16'h1007, LANES);
+    env.check_register(16'h1004, env.shadow.reset_active_lines());
+    env.check_register(16'h1006, env.shadow.reset_line_width());
     if (reset_values)
       check_reset_values();
     env.load_registers(0);
@@ -149,36 +156,52 @@ module dmr_tb;
     env.core_cycles(20);
   endtask
 
-  // Sustained 4K workload
+  // Sustained workload
   task automatic run_workload();
-    realtime first;
-    realtime last;
-    int count;
     common_start();
     wait_all_lines();
-
-    // The bench can't see the banks, so the line time is taken between record ends at the map port.
-    count = env.state.tlast_time.size();
-    if (count < 9) begin
-      env.state.error($sformatf("only %0d records completed", count));
-    end else begin
-      first = env.state.tlast_time[count - 9];
-      last = env.state.tlast_time[count - 1];
-      $display("FIGURE line_cycles %0d", int'((last - first) / 8.0 / core_period));
-    end
+    report_line_cycles();
     report_latency();
+    if (env.state.lead_lines < 0)
+      env.state.error("the map port never held a word back, so the lane buffers never filled");
+    else
+      figures.push_back($sformatf("lead_lines %0d", env.state.lead_lines));
+  endtask
+
+  // Mean cycles between the first output beats of successive lines, over the last 8 lines or as many as there are
+  task automatic report_line_cycles();
+    int count = cases.lines.size();
+    int spans = (count > 8) ? 8 : count - 1;
+    if (spans < 1 || !env.output_check.line_output_cycle.exists(count - 1 - spans) ||
+        !env.output_check.line_output_cycle.exists(count - 1)) begin
+      env.state.error("no line time: too few lines left the output");
+      return;
+    end
+    figure("line_cycles", int'((env.output_check.line_output_cycle[count - 1] -
+                                env.output_check.line_output_cycle[count - 1 - spans]) / spans));
   endtask
 
   task automatic report_latency();
     if (env.output_check.first_output_cycle < 0)
       env.state.error("no valid output beat seen");
     else
-      $display("FIGURE latency_cycles %0d", env.output_check.first_output_cycle - env.output_check.first_input_cycle - 1);
+      figure("latency_cycles", int'(env.output_check.first_output_cycle - env.output_check.first_input_cycle - 1));
   endtask
 
-  // Dense map: 6-bit and 12-bit planes
+  // Keep figures for the end, since only a run that passes prints them
+  function automatic void figure(string name, int value);
+    figures.push_back($sformatf("FIGURE %s %0d", name, value));
+  endfunction
+
+  // Dense map: 2-bit lines then 4-bit lines back to back, then 6-bit and 12-bit planes
   task automatic run_dense();
     common_start();
+    env.wait_lines_checked(9);
+    env.pixels_enabled = 1'b0;
+    env.core_cycles(40);
+    env.load_registers(1);
+    env.state.holds_released++;
+    env.pixels_enabled = 1'b1;
     wait_all_lines();
     report_latency();
   endtask
@@ -188,10 +211,11 @@ module dmr_tb;
     int accepted;
     realtime released;
     common_start();
-    while (!(env.source.line == 3 && env.source.beat > 480))
+    while (!(env.source.line == 3 && env.source.beat > cases.lines[3].beats / 2))
       @(posedge pixels.clk);
     accepted = env.mapper.words_sent;
-    $display("[%0t ns] core reset in line 3 beat 480, %0d map words sent", $realtime, accepted);
+    $display("[%0t ns] core reset in line 3 beat %0d, %0d map words sent", $realtime, cases.lines[3].beats / 2,
+             accepted);
     env.core_reset(20);
     released = $realtime;
     accepted = env.mapper.words_sent;
@@ -257,7 +281,7 @@ module dmr_tb;
   endtask
 
   // Read the sticky flags, clear them by a write and read again
-  task automatic check_underflow_flags(bit [3:0] planes);
+  task automatic check_underflow_flags(bit [3:0] planes, bit overrun = 1'b0);
     int value;
     if (pixels.underflow !== 1'b1)
       env.state.error("pix_underflow low after underflowing lines");
@@ -267,11 +291,11 @@ module dmr_tb;
       env.state.error($sformatf("UNDERFLOW_PLANE is %04h, expected %04h (possible %04b, required %04b)", value, planes,
                                 env.output_check.planes_possible, env.output_check.planes_required));
     env.read_register(16'h1000, value);
-    if ((value & 1) != 1)
-      env.state.error($sformatf("STATUS is %04h, expected bit 0 set", value));
+    if ((value & 'h5) != (overrun ? 'h5 : 'h1))
+      env.state.error($sformatf("STATUS is %04h, expected bit 0 set and bit 2 %0s", value, overrun ? "set" : "clear"));
     env.write_register(16'h1000, 16'hFFFF);
     env.read_register(16'h1000, value);
-    if ((value & 1) != 0)
+    if ((value & 'h5) != 0)
       env.state.error($sformatf("STATUS is %04h after the clearing write", value));
     env.check_register(16'h1001, 0);
     env.core_cycles(4);
@@ -294,7 +318,7 @@ module dmr_tb;
       env.state.error($sformatf("STATUS is %04h in active video, expected 0", value));
     env.check_register(16'h1003, 1, 'hFFF);
 
-    // No blanking while the last line waits before its 960th beat
+    // No blanking while the last line waits before its last beat
     while (env.state.lines_ended < 3)
       @(negedge pixels.clk);
     env.check_register(16'h1000, 0);
@@ -322,6 +346,7 @@ module dmr_tb;
     env.check_register(16'h1000, 3);
     check_underflow_flags(4'b1111);
     env.check_register(16'h1000, 2);
+    env.state.holds_released++;
     env.pixels_enabled = 1'b1;
     wait_all_lines();
     env.check_register(16'h1002, 3);
@@ -336,6 +361,7 @@ module dmr_tb;
   // Every register group of every plane and of the top
   task automatic ring_register_map();
     int addresses[$];
+    int widths[$] = '{3840, 'h5555, 2561, 0, 2560, 'hFFFF, 3840, 1280, 2560};
     $display("[%0t ns] ring: register map", $realtime);
     addresses = '{'h000, 'h00F, 'h025, 'h03F, 'h040, 'h043, 'h044, 'h046, 'h047, 'h05F, 'h060, 'h07F, 'h080,
                   'h08B, 'h08C, 'h090, 'h09B, 'h09C, 'h0A0, 'h0AF, 'h0B0, 'h3FF};
@@ -377,15 +403,22 @@ module dmr_tb;
       env.check_all(reads);
     end
 
-    // Top registers and the empty targets
+    // Top registers and the empty targets. LINE_WIDTH keeps its value on a write of any width but the two.
     env.write_register(16'h1004, 16'hFFFF);
     env.check_register(16'h1004, 16'h0FFF);
-    env.write_register(16'h1004, 2160);
+    env.write_register(16'h1004, env.shadow.reset_active_lines());
     env.write_register(16'h1005, 16'h1234);
     env.check_register(16'h1005, 16'hD3A1);
-    env.write_register(16'h1006, 16'h5555);
-    env.check_register(16'h1006, 0);
+    foreach (widths[i]) begin
+      env.write_register(16'h1006, widths[i]);
+      env.check_register(16'h1006, env.shadow.line_width);
+    end
+    env.write_register(16'h1007, 16'hFFFF);
+    env.check_register(16'h1007, LANES);
+    env.write_register(16'h1008, 16'h5555);
+    env.check_register(16'h1008, 0);
     env.check_register(16'h13FF, 0);
+    env.check_register(16'h2006, 0);
     for (int target = 5; target < 8; target++) begin
       env.write_register((target << 10) | 'h040, 16'hFFFF);
       env.check_register((target << 10) | 'h040, 0);
@@ -515,6 +548,8 @@ module dmr_tb;
         addresses.push_back((plane << 10) | offsets[i]);
     addresses.push_back(16'h1001);
     addresses.push_back(16'h1004);
+    addresses.push_back(16'h1006);
+    addresses.push_back(16'h1007);
     env.check_all(addresses);
     $display("[%0t ns] ring: %0d registers read back at their reset values", $realtime, addresses.size());
   endtask
@@ -593,22 +628,80 @@ module dmr_tb;
     wait_all_lines();
   endtask
 
+  // Frame at 2,560 with a width of 3,840 written between its lines, then frames at 3,840 with one plane on
+  // 12-bit codes
+  task automatic run_wide();
+    realtime parsed;
+    common_start();
+    env.wait_lines_started(1);
+
+    // Let the parser take the headers of the records made for 2,560 before the width changes
+    while (env.state.records_done < 4)
+      @(negedge pixels.clk);
+    parsed = $realtime;
+    while ($realtime < parsed + 3000.0)
+      @(negedge pixels.clk);
+    env.load_registers(1);
+    env.check_register(16'h1006, 3840);
+    env.state.lines_released++;
+
+    // New codes for plane B in blanking, then the records made for 3,840
+    env.wait_lines_checked(2);
+    env.load_registers(2);
+    env.state.holds_released++;
+    wait_all_lines();
+  endtask
+
+  // Beats that come too soon, and irregular beats that don't
+  task automatic run_overrun();
+    int value;
+    common_start();
+
+    // Line 1 overruns in mid-line and line 2 is corrected again
+    env.wait_lines_checked(3);
+    check_underflow_flags(4'b1111, 1'b1);
+    env.state.holds_released++;
+
+    // Line 3 has beats two and three cycles apart
+    env.wait_lines_checked(4);
+    env.core_cycles(40);
+    env.read_register(16'h1000, value);
+    if (value != 0)
+      env.state.error($sformatf("STATUS is %04h after a line without overrun, expected 0", value));
+    if (pixels.underflow !== 1'b0)
+      env.state.error("pix_underflow set after a line without overrun");
+    env.state.holds_released++;
+
+    // A line start and a frame start carried by overrun beats
+    wait_all_lines();
+    check_underflow_flags(4'b1111, 1'b1);
+    env.check_register(16'h1002, 2);
+  endtask
+
+  // Four-lane derivative at 3,840 pixels and a beat every cycle
+  task automatic run_four();
+    common_start();
+    wait_all_lines();
+    report_line_cycles();
+    report_latency();
+  endtask
+
   initial begin
     int failures;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     #0;
     $timeformat(-9, 1, "", 0);
-    $display("[%0t ns] run %s, core clock %0.2f ns", $realtime, test, core_period);
+    $display("[%0t ns] run %s, %0d lanes, core clock %0.2f ns", $realtime, test, LANES, core_period);
     failures = check_vectors();
-    cases = new(test);
+    cases = new(test, LANES);
     if (!cases.load()) begin
-      $display("BENCH FAIL cannot read tests/cases/%s", test);
+      $display("BENCH FAIL cannot use tests/cases/%s", test);
       $finish;
     end
     $display("[%0t ns] %0d records, %0d lines, %0d register sets", $realtime, cases.records.size(), cases.lines.size(),
              cases.register_sets.size());
-    env = new(pixels, map, ring, cases, core_period, MAP_PERIOD, RING_PERIOD);
+    env = new(pixels, map, ring, cases, core_period, MAP_PERIOD, RING_PERIOD, LANES);
     env.state.errors += failures;
     env.start();
     case (test)
@@ -622,6 +715,9 @@ module dmr_tb;
       "codes": run_codes();
       "credits": run_credits();
       "late": run_late();
+      "wide": run_wide();
+      "overrun": run_overrun();
+      "four": run_four();
       default: env.state.error({"unknown run ", test});
     endcase
     if (env.mapper.stalls_seen != env.mapper.stalls_expected)
@@ -633,10 +729,13 @@ module dmr_tb;
     $display("[%0t ns] %0d ring frames sent, %0d ring bytes checked", $realtime, env.host.frames_sent,
              env.host.bytes_checked);
     env.output_check.summary();
-    if (env.state.errors != 0)
+    if (env.state.errors != 0) begin
       $display("BENCH FAIL %s: %0d errors", test, env.state.errors);
-    else
+    end else begin
+      foreach (figures[i])
+        $display("%s", figures[i]);
       $display("BENCH PASS");
+    end
     $finish;
   end
 endmodule

@@ -115,11 +115,18 @@ class map_source;
     end
   endtask
 
-  // Watch that no word is taken while a domain behind the port is in reset
+  // Watch that no word is taken while a domain behind the port is in reset, and note the first time that
+  // the port holds a word back for 100 cycles, which happens once the lane buffers are full
   task monitor();
+    int refused = 0;
     forever begin
       @(negedge vif.clk);
       #1;
+      refused = (vif.tvalid === 1'b1 && vif.tready !== 1'b1 && vif.rst_n === 1'b1) ? refused + 1 : 0;
+      if (refused == 100 && !state.map_stopped) begin
+        state.map_stopped = 1'b1;
+        $display("[%0t ns] map: port first held a word for 100 cycles after %0d records", $realtime, state.records_done);
+      end
       if ((vif.rst_n !== 1'b1 || core.rst_n !== 1'b1) && vif.tready !== 1'b0)
         state.error($sformatf("map_tready is %b during a reset (map_rst_n %b, core_rst_n %b)",
                               vif.tready, vif.rst_n, core.rst_n));

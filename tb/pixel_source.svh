@@ -11,6 +11,11 @@ class pixel_source;
   int line = 0;
   int beat = 0;
   int gap_left = 0;
+  int idle_left = 0;
+  int lines_held = 0;
+  bit sync_waiting = 0;
+  bit vsync_waiting = 0;
+  bit after_overrun = 0;
   int phase;
   longint idle_count = 0;
 
@@ -58,11 +63,35 @@ class pixel_source;
   endfunction
 
   function bit ready_for(line_plan plan);
+    if (plan.hold && state.lines_released <= lines_held)
+      return 1'b0;
     if (plan.wait_records == 0)
       return 1'b1;
     if (state.records_done < plan.wait_records)
       return 1'b0;
     return $realtime >= state.record_done_time[plan.wait_records - 1] + margin_cycles * state.core_period;
+  endfunction
+
+  // Count the later lines whose records have all been sent, once the lane buffers have filled and while
+  // records remain to be sent
+  function void note_lead();
+    int lead = state.records_done - line - 1;
+    if (!state.map_stopped || state.records_done >= cases.records.size() || cases.lines[line].continued)
+      return;
+    if (state.lead_lines < 0 || lead < state.lead_lines)
+      state.lead_lines = lead;
+  endfunction
+
+  // Cycles from one beat of a line to its next
+  function int beat_gap(line_plan plan, int beat);
+    bit [31:0] draw;
+    if (plan.has_overrun() && plan.overrun == beat + 1)
+      return 1;
+    if (plan.irregular) begin
+      draw = mix(plan.index * 32'h3C6EF372 + beat * 32'h61C88647 + seed);
+      return 2 + int'(draw[0]);
+    end
+    return plan.spacing;
   endfunction
 
   // Choose the beat for the next rising edge
@@ -75,6 +104,8 @@ class pixel_source;
     if (phase == WAITING && line < cases.lines.size() && drive && ready_for(cases.lines[line])) begin
       phase = GAP;
       gap_left = cases.lines[line].gap;
+      if (cases.lines[line].hold)
+        lines_held++;
     end
     if (phase == GAP) begin
       plan = cases.lines[line];
@@ -83,18 +114,34 @@ class pixel_source;
         entry.hsync = 1'b1;
         entry.vsync = plan.vsync;
       end
-      if (gap_left <= 0)
+      if (gap_left <= 0) begin
         phase = ACTIVE;
+        idle_left = 0;
+        after_overrun = 1'b0;
+      end
       beat = 0;
+    end else if (phase == ACTIVE && idle_left > 0) begin
+
+      // Idle cycle between two beats, which may carry the next line's syncs
+      idle_left--;
+      entry.free = after_overrun;
+      if (sync_waiting) begin
+        entry.hsync = 1'b1;
+        entry.vsync = vsync_waiting;
+        sync_waiting = 1'b0;
+      end
     end else if (phase == ACTIVE) begin
       plan = cases.lines[line];
       if (beat == 0) begin
         state.lines_started++;
         output_check.line_started(line);
+        note_lead();
       end
       entry.valid = 1'b1;
       entry.line = line;
       entry.beat = plan.first_beat + beat;
+      after_overrun = plan.has_overrun() && entry.beat >= plan.overrun;
+      entry.free = after_overrun;
       output_check.beat_sampled(line, entry.beat);
       for (int pixel = 0; pixel < 4; pixel++)
         for (int plane = 0; plane < 4; plane++)
@@ -104,12 +151,22 @@ class pixel_source;
         state.lines_ended++;
         line++;
         beat = 0;
+        after_overrun = 1'b0;
         if (line < cases.lines.size() && cases.lines[line].back_to_back) begin
-          entry.hsync = 1'b1;
-          entry.vsync = cases.lines[line].vsync;
+          line_plan next = cases.lines[line];
+          idle_left = ((next.has_overrun() && next.overrun == 0) ? 1 : next.spacing) - 1;
+          if (next.sync_idle && idle_left > 0) begin
+            sync_waiting = 1'b1;
+            vsync_waiting = next.vsync;
+          end else begin
+            entry.hsync = 1'b1;
+            entry.vsync = next.vsync;
+          end
         end else begin
           phase = (line < cases.lines.size()) ? WAITING : FINISHED;
         end
+      end else begin
+        idle_left = beat_gap(plan, entry.beat) - 1;
       end
     end
     return entry;

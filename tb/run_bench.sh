@@ -4,11 +4,18 @@ set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
-build="${BENCH_BUILD:-build/bench/obj}"
+lanes="${LANES:-2}"
+build="${BENCH_BUILD:-build/bench/obj_lanes$lanes}"
 period="${PERIOD_NS:-6.45}"
-runs=(${RUNS:-workload dense reset_core reset_map faults underflow ring codes credits late})
 seeds=(${SEEDS:-})
 kit=/opt/pdk/ihp-sg13g2/libs.ref
+
+# The four-lane derivative has one run of its own, and every other run is made for two lanes
+if [ "$lanes" = 2 ]; then
+  runs=(${RUNS:-workload dense reset_core reset_map faults underflow ring codes credits late wide overrun})
+else
+  runs=(${RUNS:-four})
+fi
 
 # Collect the sources
 rtl=$(find rtl -name '*.sv' | sort)
@@ -22,6 +29,14 @@ models=(
 )
 bench=(tb/pixel_if.sv tb/map_if.sv tb/ring_if.sv tb/dmr_tb_pkg.sv tb/dmr_tb.sv)
 
+# Build another lane count from a copy of the build configuration
+if [ "$lanes" != 2 ]; then
+  mkdir -p "$build"
+  sed "s/localparam int LANES = 2;/localparam int LANES = $lanes;/" rtl/common/dmr_config_pkg.sv > "$build/dmr_config_pkg.sv"
+  grep -q "LANES = $lanes;" "$build/dmr_config_pkg.sv" || { echo "no LANES setting in rtl/common/dmr_config_pkg.sv"; exit 1; }
+  rtl=$(echo "$rtl" | sed "s|^rtl/common/dmr_config_pkg.sv\$|$build/dmr_config_pkg.sv|")
+fi
+
 # Start every flip-flop and memory at random when seeds are given
 start=()
 if [ ${#seeds[@]} -ne 0 ]; then
@@ -29,7 +44,7 @@ if [ ${#seeds[@]} -ne 0 ]; then
 fi
 
 # Build once
-echo "building the testbench in $build"
+echo "building the testbench for $lanes lanes in $build"
 mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL "${start[@]}" \
   --top-module dmr_tb -Itb -Mdir "$build" -o dmr_tb \
@@ -49,7 +64,7 @@ for seed in "${seeds[@]:-}"; do
     seconds=$(echo "$(date +%s.%N) - $began" | bc)
     result=$(grep -v '^- ' "$log" | tail -1)
     printf '%-12s %-8s %6.2f s  %s\n' "$run" "${seed:+seed $seed}" "$seconds" "$result"
-    grep -h '^FIGURE' "$log" || true
+    grep -h '^FIGURE\|^lead_lines' "$log" || true
     if [ "$result" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
       status=1
     fi

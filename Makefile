@@ -26,6 +26,14 @@ model:
 bench:
 	bash tb/run_bench.sh
 
+# The four-lane derivative's run, and the planted parser fault that must fail it
+.PHONY: bench-four fault-four
+bench-four:
+	LANES=4 bash tb/run_bench.sh
+
+fault-four:
+	LANES=4 bash tb/run_fault.sh tests/faults/half_rate_parser.patch
+
 # Sign-off groups that need only the sources
 function:
 	signoff run signoff/dmr_top.toml --only lock,design,bench --out $(BUILD)/signoff_function/dmr_top

@@ -63,7 +63,12 @@ name = "core_*"
 modes = ["func"]
 driver = "sg13g2_buf_4"
 
-# The sustained run must fail when the parser runs at half its rate
+# The sustained run must fail when a lane decodes at half its rate
+[[fault]]
+patch = "tests/faults/half_rate_lane.patch"
+fails = "bench"
+
+# It must fail too when the parser runs at half its rate
 [[fault]]
 patch = "tests/faults/half_rate_parser.patch"
 fails = "bench"

@@ -12,10 +12,11 @@ source flow/common/tracks.tcl
 # Banks
 # Two banks lie along the north edge (R0) and two along the south edge (MX),
 # in the east 1,610 um, so that every bank's pins face the middle strip where
-# its lane sits. The west 940 um stays free for the port registers, the plane
-# registers and the pixel pipeline. Lanes 0 and 1 take the south banks, 2
-# and 3 the north ones, each told by the first number in its path. The banks
-# of a pair stand 20 um apart, so that their halos close the gap.
+# its lane sits. The west part stays free for the port registers, the plane
+# registers and the pixel pipeline. Banks 0 and 1 go south and 2 and 3 north,
+# each told by the first number in its path, so that at two lanes each lane's
+# pair lies along one edge. The banks of a pair stand 20 um apart, so that
+# their halos close the gap.
 set banks {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] in $memory_cells} {

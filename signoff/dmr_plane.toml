@@ -13,6 +13,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The writer's lane field keeps two bits at every lane count, so that the
+# partition's pins are the same in both builds; at two lanes its upper bit is
+# always 0 and the partition leaves it unread
+[[allow]]
+what = "unread_input"
+names = ["wr_lane[1]"]
+reason = "wr_lane keeps two bits at every LANES; at two lanes bit 1 is always 0 and unread"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dmr_plane.func.sdc"]

@@ -48,40 +48,33 @@ early: $(PLANE)/3_place.odb $(TOP)/3_place.odb
 four-state:
 	bash tools/four_state.sh $(BUILD)/four_state
 
-# Netlists and parasitics of the routed levels
-$(PLANE)/5_route.v $(PLANE)/5_route.spef: $(PLANE)/5_route.odb flow/common/parasitics.tcl
-	$(call layout,flow/common/parasitics.tcl,$(PLANE)/parasitics.log,FLOW_LEVEL=dmr_plane FLOW_STAGE=5_route)
-
-$(TOP)/5_route.v $(TOP)/5_route.spef: $(TOP)/5_route.odb flow/common/parasitics.tcl
-	$(call layout,flow/common/parasitics.tcl,$(TOP)/parasitics.log,FLOW_LEVEL=dmr_top FLOW_STAGE=5_route)
-
 # Shift a pattern through every scan chain of both routed levels
 .PHONY: scan-shift flat-timing hold-share tap-report scripts
-scan-shift: $(PLANE)/5_route.v $(TOP)/5_route.v floorplan-check
-	BUILD=$(BUILD) SCAN_PLANE_NETLIST=$(PLANE)/5_route.v SCAN_TOP_NETLIST=$(TOP)/5_route.v bash tools/scan_shift.sh
+scan-shift: $(PLANE)/6_eco.v $(TOP)/6_eco.v floorplan-check
+	BUILD=$(BUILD) SCAN_PLANE_NETLIST=$(PLANE)/6_eco.v SCAN_TOP_NETLIST=$(TOP)/6_eco.v bash tools/scan_shift.sh
 
 # Time both levels flat in both modes, with insertion delay and skew
-flat-timing: $(PLANE)/5_route.v $(PLANE)/5_route.spef $(TOP)/5_route.v $(TOP)/5_route.spef
-	$(call layout,flow/common/flat_timing.tcl,$(BUILD)/flat_func.log,FLOW_MODE=func FLOW_STAGE=5_route)
+flat-timing: $(PLANE)/6_eco.v $(PLANE)/6_eco_slow.spef $(PLANE)/6_eco_fast.spef $(TOP)/6_eco.v $(TOP)/6_eco_slow.spef $(TOP)/6_eco_fast.spef
+	$(call layout,flow/common/flat_timing.tcl,$(BUILD)/flat_func.log,FLOW_MODE=func FLOW_STAGE=6_eco)
 	@grep '^flat:' $(BUILD)/flat_func.log
-	$(call layout,flow/common/flat_timing.tcl,$(BUILD)/flat_shift.log,FLOW_MODE=shift FLOW_STAGE=5_route)
+	$(call layout,flow/common/flat_timing.tcl,$(BUILD)/flat_shift.log,FLOW_MODE=shift FLOW_STAGE=6_eco)
 	@grep '^flat:' $(BUILD)/flat_shift.log
 
 # Hold buffers as a share of each level's cell area
-hold-share: $(PLANE)/5_route.odb $(TOP)/5_route.odb
-	$(call layout,flow/common/hold_share.tcl,$(PLANE)/hold_share.log,FLOW_LEVEL=dmr_plane FLOW_STAGE=5_route)
+hold-share: $(PLANE)/6_eco.odb $(TOP)/6_eco.odb
+	$(call layout,flow/common/hold_share.tcl,$(PLANE)/hold_share.log,FLOW_LEVEL=dmr_plane FLOW_STAGE=6_eco)
 	@grep '^hold:' $(PLANE)/hold_share.log
-	$(call layout,flow/common/hold_share.tcl,$(TOP)/hold_share.log,FLOW_LEVEL=dmr_top FLOW_STAGE=5_route)
+	$(call layout,flow/common/hold_share.tcl,$(TOP)/hold_share.log,FLOW_LEVEL=dmr_top FLOW_STAGE=6_eco)
 	@grep '^hold:' $(TOP)/hold_share.log
 
 # Arrivals at the five taps of the H-tree, every corner
-tap-report: $(TOP)/5_route.odb
+tap-report: $(TOP)/6_eco.odb $(TOP)/6_eco_slow.spef $(TOP)/6_eco_fast.spef
 	$(call layout,flow/dmr_top/tap_report.tcl,$(TOP)/tap_report.log)
 	@grep '^htree:' $(TOP)/tap_report.log
 
 # Read paths out of every memory, slow corner
 .PHONY: memory-paths
-memory-paths: $(PLANE)/5_route.odb $(TOP)/5_route.odb
+memory-paths: $(PLANE)/6_eco.odb $(PLANE)/6_eco_slow.spef $(PLANE)/6_eco_fast.spef $(TOP)/6_eco.odb $(TOP)/6_eco_slow.spef $(TOP)/6_eco_fast.spef
 	$(call layout,flow/common/macro_paths.tcl,$(PLANE)/memory_paths.log,FLOW_LEVEL=dmr_plane)
 	@grep '^memory:' $(PLANE)/memory_paths.log
 	$(call layout,flow/common/macro_paths.tcl,$(TOP)/memory_paths.log,FLOW_LEVEL=dmr_top)
@@ -99,7 +92,7 @@ antenna-strict-test:
 
 # Prove both routed levels equal to the RTL
 .PHONY: equivalence
-equivalence: $(PLANE)/5_route.v $(TOP)/5_route.v
+equivalence: $(PLANE)/6_eco.v $(TOP)/6_eco.v
 	@$(equivalence)
 
 # The project's own checks beside the sign-off command
@@ -115,19 +108,21 @@ signoff: all scripts
 TOP_VIEW_DIR = $(TOP)/views
 TOP_VIEWS = $(TOP_VIEW_DIR)/dmr_top.lef $(TOP_VIEW_DIR)/dmr_top_slow.lib $(TOP_VIEW_DIR)/dmr_top_typ.lib $(TOP_VIEW_DIR)/dmr_top_fast.lib
 
-$(TOP_VIEW_DIR)/dmr_top.lef: $(TOP)/5_route.odb flow/dmr_top/abstract.tcl
+$(TOP_VIEW_DIR)/dmr_top.lef: $(TOP)/6_eco.odb flow/dmr_top/abstract.tcl
 	$(call layout,flow/dmr_top/abstract.tcl,$(TOP)/abstract_lef.log,FLOW_VIEW=lef)
 
-$(TOP_VIEW_DIR)/dmr_top_%.lib: $(TOP)/5_route.odb flow/dmr_top/abstract.tcl constraints/dmr_top.sdc
+$(TOP_VIEW_DIR)/dmr_top_%.lib: $(TOP)/6_eco.odb $(TOP)/6_eco_%.spef flow/dmr_top/abstract.tcl constraints/dmr_top.sdc
 	$(call layout,flow/dmr_top/abstract.tcl,$(TOP)/abstract_$*.log,FLOW_VIEW=$*)
 
 .PHONY: handoff
-handoff: gds-top $(TOP_VIEWS) $(PLANE)/5_route.v $(PLANE)/5_route.spef $(TOP)/5_route.v $(TOP)/5_route.spef
+handoff: gds-top $(TOP_VIEWS) $(PLANE)/6_eco.v $(TOP)/6_eco.v $(foreach corner,$(CORNER_NAMES),$(PLANE)/6_eco_$(corner).spef $(TOP)/6_eco_$(corner).spef)
 	mkdir -p $(BUILD)/handoff
 	cp $(TOP)/dmr_top.gds $(TOP_VIEWS) $(BUILD)/handoff/
-	cp $(TOP)/5_route.v $(BUILD)/handoff/dmr_top.v
-	cp $(PLANE)/5_route.v $(BUILD)/handoff/dmr_plane.v
-	cp $(TOP)/5_route.spef $(BUILD)/handoff/dmr_top.spef
-	cp $(PLANE)/5_route.spef $(BUILD)/handoff/dmr_plane.spef
+	cp $(TOP)/6_eco.v $(BUILD)/handoff/dmr_top.v
+	cp $(PLANE)/6_eco.v $(BUILD)/handoff/dmr_plane.v
+	for corner in $(CORNER_NAMES); do \
+		cp $(TOP)/6_eco_$$corner.spef $(BUILD)/handoff/dmr_top_$$corner.spef; \
+		cp $(PLANE)/6_eco_$$corner.spef $(BUILD)/handoff/dmr_plane_$$corner.spef; \
+	done
 	cp constraints/dmr_top.sdc constraints/dmr_top.func.sdc constraints/dmr_top.shift.sdc $(BUILD)/handoff/
 	ls $(BUILD)/handoff

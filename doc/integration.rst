@@ -21,13 +21,16 @@ Liberty    timing model of ``dmr_top``, one file for each corner:      ``handoff
            (1.32 V, -40 C)
 netlist    gate-level netlist of both levels, with the scan chains     ``handoff``
            stitched
-SPEF       extracted parasitics of both levels, nominal RC             ``handoff``
+SPEF       extracted parasitics of both levels, one file a corner      ``handoff``
 SDC        ``constraints/dmr_top.func.sdc`` and                        in the
            ``constraints/dmr_top.shift.sdc``                           repository
 =========  ==========================================================  ================
 
 ``make handoff`` builds every view from the repository and collects them in
-``build/handoff/``. The parasitics are extracted with the kit's nominal rules.
+``build/handoff/``. The parasitics are extracted once with the kit's rules
+and written for each corner with the capacitance scaled as sign-off scales
+it: 1.12 at slow, 1.0 at typical and 0.88 at fast, with the resistance
+unchanged.
 
 The SDC files take all budgets except the ring's from the mean clock arrival
 of the block's registers, through a procedure of the sign-off installation

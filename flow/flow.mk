@@ -19,7 +19,10 @@ FLOW_FLOORPLAN = $(FLOW_SETUP) flow/common/tracks.tcl flow/common/scan.tcl
 FLOW_PLACE = $(FLOW_SETUP) flow/common/place.tcl flow/common/pin_registers.tcl flow/common/scan.tcl
 FLOW_GROUTE = $(FLOW_SETUP) flow/common/global_route.tcl
 FLOW_CTS = $(FLOW_SETUP) flow/common/clock_tree.tcl flow/common/clock_repair.tcl flow/common/memory_clocks.tcl
-FLOW_ROUTE = $(FLOW_SETUP) flow/common/route.tcl flow/common/routed_timing.tcl
+FLOW_ROUTE = $(FLOW_SETUP) flow/common/route.tcl
+FLOW_EXTRACT = $(FLOW_SETUP) flow/common/extract.tcl
+FLOW_ECO = $(FLOW_SETUP) flow/common/eco.tcl
+FLOW_TIMING = $(FLOW_SETUP) flow/common/routed_timing.tcl
 
 # GDS, streamed from a routed DEF by KLayout with the layouts of its cells
 # $(call stream,def,gds,lef files,layout files)
@@ -28,6 +31,15 @@ stream = \
 	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(1) -rd gds_file=$(2) \
 		-rd tech_file=$(KIT_DIR)/sg13g2.lyt -rd lef_files="$(3)" -rd layout_files="$(4)" \
 		> $(2:.gds=_gds.log) 2>&1 || { tail -20 $(2:.gds=_gds.log); exit 1; }
+
+# Parasitics of a routed stage, one SPEF a corner, extracted by OpenROAD as
+# sign-off extracts them
+# $(call extract,level,stage)
+EXTRACT_THREADS ?= 4
+CORNER_NAMES = slow typ fast
+extract = \
+	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) openroad -no_init -no_splash -exit -threads $(EXTRACT_THREADS) flow/common/extract.tcl \
+		> $(BUILD)/$(1)/$(2)_extract.log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2)_extract.log; exit 1; }
 
 # A stage is redone when the content of one of its inputs changes: each
 # input has a checksum file that is rewritten only when the sum differs.
@@ -40,10 +52,14 @@ $(STAMPS)/%.md5: % FORCE
 
 FORCE:
 
+# Keep the checksums that pattern rules ask for, or the next make would
+# write them again and redo their targets.
+.PRECIOUS: $(STAMPS)/%.md5
+
 .PHONY: synth-plane floorplan-plane pdn-plane place-plane groute-plane
-.PHONY: cts-plane route-plane gds-plane views-plane
+.PHONY: cts-plane route-plane eco-plane timing-plane gds-plane views-plane
 .PHONY: synth-top floorplan-top pdn-top place-top groute-top
-.PHONY: cts-top route-top gds-top
+.PHONY: cts-top route-top eco-top timing-top gds-top
 .PHONY: layout-images floorplan-check flow-plane flow-top
 
 # Plane partition
@@ -77,20 +93,37 @@ $(PLANE)/4_cts.odb: $(call stamp,$(PLANE)/3_place.odb constraints/dmr_plane.sdc 
 
 $(PLANE)/5_route.odb: $(call stamp,$(PLANE)/4_cts.odb constraints/dmr_plane.sdc $(FLOW_ROUTE) flow/dmr_plane/setup.tcl flow/dmr_plane/route.tcl)
 	$(call layout,flow/dmr_plane/route.tcl,$(PLANE)/5_route.log)
-	@grep '^worst slack\|^tns' $(PLANE)/5_route.log
 
-$(PLANE)/dmr_plane.gds: $(call stamp,$(PLANE)/5_route.odb flow/common/stream_gds.py)
-	$(call stream,$(PLANE)/5_route.def,$@,$(PLANE_LEFS),$(PLANE_LAYOUTS))
+$(PLANE)/5_route_slow.spef $(PLANE)/5_route_typ.spef $(PLANE)/5_route_fast.spef &: $(call stamp,$(PLANE)/5_route.odb $(FLOW_EXTRACT))
+	$(call extract,dmr_plane,5_route)
+
+# The last change on the routed database: repairs on sign-off's parasitics,
+# with the touched nets routed again. The GDS, views, netlist and sign-off
+# read its result.
+$(PLANE)/6_eco.odb $(PLANE)/6_eco.def $(PLANE)/6_eco.v &: $(call stamp,$(PLANE)/5_route.odb $(PLANE)/5_route_slow.spef $(PLANE)/5_route_fast.spef constraints/dmr_plane.sdc $(FLOW_ECO) flow/dmr_plane/setup.tcl flow/dmr_plane/eco.tcl)
+	$(call layout,flow/dmr_plane/eco.tcl,$(PLANE)/6_eco.log)
+	@grep '^eco:' $(PLANE)/6_eco.log
+
+$(PLANE)/6_eco_slow.spef $(PLANE)/6_eco_typ.spef $(PLANE)/6_eco_fast.spef &: $(call stamp,$(PLANE)/6_eco.odb $(FLOW_EXTRACT))
+	$(call extract,dmr_plane,6_eco)
+
+$(PLANE)/6_eco_timing.log: $(call stamp,$(PLANE)/6_eco.odb $(PLANE)/6_eco_slow.spef $(PLANE)/6_eco_fast.spef constraints/dmr_plane.sdc $(FLOW_TIMING))
+	$(call layout,flow/common/routed_timing.tcl,$@.new,FLOW_LEVEL=dmr_plane FLOW_STAGE=6_eco)
+	@mv $@.new $@
+	@grep '^worst slack\|^tns' $@
+
+$(PLANE)/dmr_plane.gds: $(call stamp,$(PLANE)/6_eco.odb flow/common/stream_gds.py)
+	$(call stream,$(PLANE)/6_eco.def,$@,$(PLANE_LEFS),$(PLANE_LAYOUTS))
 
 # The partition's views for the top level, from the routed database: LEF,
 # and one timing view a corner, each written by a run of its own
 PLANE_VIEW_DIR = $(PLANE)/views
 PLANE_VIEWS = $(PLANE_VIEW_DIR)/dmr_plane.lef $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_typ.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib
 
-$(PLANE_VIEW_DIR)/dmr_plane.lef: $(call stamp,$(PLANE)/5_route.odb $(FLOW_SETUP) constraints/dmr_plane.sdc flow/dmr_plane/abstract.tcl)
+$(PLANE_VIEW_DIR)/dmr_plane.lef: $(call stamp,$(PLANE)/6_eco.odb $(FLOW_SETUP) constraints/dmr_plane.sdc flow/dmr_plane/abstract.tcl)
 	$(call layout,flow/dmr_plane/abstract.tcl,$(PLANE)/abstract_lef.log,FLOW_VIEW=lef)
 
-$(PLANE_VIEW_DIR)/dmr_plane_%.lib: $(call stamp,$(PLANE)/5_route.odb $(FLOW_SETUP) constraints/dmr_plane.sdc flow/dmr_plane/abstract.tcl)
+$(PLANE_VIEW_DIR)/dmr_plane_%.lib: $(call stamp,$(PLANE)/6_eco.odb $(PLANE)/6_eco_%.spef $(FLOW_SETUP) constraints/dmr_plane.sdc flow/dmr_plane/abstract.tcl)
 	$(call layout,flow/dmr_plane/abstract.tcl,$(PLANE)/abstract_$*.log,FLOW_VIEW=$*)
 
 synth-plane: $(PLANE)/1_synth.v
@@ -100,9 +133,11 @@ place-plane: $(PLANE)/3_place.odb
 groute-plane: $(PLANE)/3_groute.odb
 cts-plane: $(PLANE)/4_cts.odb
 route-plane: $(PLANE)/5_route.odb
+eco-plane: $(PLANE)/6_eco.odb
+timing-plane: $(PLANE)/6_eco_timing.log
 gds-plane: $(PLANE)/dmr_plane.gds
 views-plane: $(PLANE_VIEWS)
-flow-plane: gds-plane views-plane
+flow-plane: gds-plane views-plane timing-plane
 
 # Top level
 TOP_MEMORY_LIB = $(MEMORY_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -137,10 +172,24 @@ $(TOP)/4_cts.odb: $(call stamp,$(TOP)/3_place.odb constraints/dmr_top.sdc $(FLOW
 
 $(TOP)/5_route.odb: $(call stamp,$(TOP)/4_cts.odb constraints/dmr_top.sdc $(FLOW_ROUTE) flow/dmr_top/setup.tcl flow/dmr_top/trunk_layers.tcl flow/dmr_top/tap_arrivals.tcl flow/dmr_top/band_branch.tcl flow/dmr_top/route.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
 	$(call layout,flow/dmr_top/route.tcl,$(TOP)/5_route.log)
-	@grep '^htree:.*spread\|^worst slack\|^tns' $(TOP)/5_route.log
 
-$(TOP)/dmr_top.gds: $(call stamp,$(TOP)/5_route.odb $(PLANE)/dmr_plane.gds flow/common/stream_gds.py)
-	$(call stream,$(TOP)/5_route.def,$@,$(TOP_LEFS),$(TOP_LAYOUTS))
+$(TOP)/5_route_slow.spef $(TOP)/5_route_typ.spef $(TOP)/5_route_fast.spef &: $(call stamp,$(TOP)/5_route.odb $(PLANE_VIEW_DIR)/dmr_plane.lef $(FLOW_EXTRACT))
+	$(call extract,dmr_top,5_route)
+
+$(TOP)/6_eco.odb $(TOP)/6_eco.def $(TOP)/6_eco.v &: $(call stamp,$(TOP)/5_route.odb $(TOP)/5_route_slow.spef $(TOP)/5_route_fast.spef constraints/dmr_top.sdc $(FLOW_ECO) flow/dmr_top/setup.tcl flow/dmr_top/trunk_layers.tcl flow/dmr_top/eco.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
+	$(call layout,flow/dmr_top/eco.tcl,$(TOP)/6_eco.log)
+	@grep '^eco:' $(TOP)/6_eco.log
+
+$(TOP)/6_eco_slow.spef $(TOP)/6_eco_typ.spef $(TOP)/6_eco_fast.spef &: $(call stamp,$(TOP)/6_eco.odb $(PLANE_VIEW_DIR)/dmr_plane.lef $(FLOW_EXTRACT))
+	$(call extract,dmr_top,6_eco)
+
+$(TOP)/6_eco_timing.log: $(call stamp,$(TOP)/6_eco.odb $(TOP)/6_eco_slow.spef $(TOP)/6_eco_fast.spef constraints/dmr_top.sdc $(FLOW_TIMING) flow/dmr_top/tap_arrivals.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
+	$(call layout,flow/common/routed_timing.tcl,$@.new,FLOW_LEVEL=dmr_top FLOW_STAGE=6_eco)
+	@mv $@.new $@
+	@grep '^htree:.*spread\|^worst slack\|^tns' $@
+
+$(TOP)/dmr_top.gds: $(call stamp,$(TOP)/6_eco.odb $(PLANE)/dmr_plane.gds flow/common/stream_gds.py)
+	$(call stream,$(TOP)/6_eco.def,$@,$(TOP_LEFS),$(TOP_LAYOUTS))
 
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
@@ -149,8 +198,10 @@ place-top: $(TOP)/3_place.odb
 groute-top: $(TOP)/3_groute.odb
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/6_eco.odb
+timing-top: $(TOP)/6_eco_timing.log
 gds-top: $(TOP)/dmr_top.gds
-flow-top: gds-top
+flow-top: gds-top timing-top
 
 # Pictures of the placed levels, drawn by OpenROAD from DEF
 layout-images: $(PLANE)/dmr_plane_place.png $(TOP)/dmr_top_place.png

@@ -25,4 +25,8 @@ sign-off, whole          04d435a   dmr_top      sign-off   +0.106  0       +0.08
 flat timing              087cf97   both         routed     +0.506  -       +0.078    -      -      -
 sign-off, whole          087cf97   dmr_plane    sign-off   +0.316  0       +0.117    -      0      0.921
 sign-off, whole          087cf97   dmr_top      sign-off   +0.123  0       +0.118    -      0      0.281
+corrected flow, ECO      e79d239+  dmr_plane    routed     +0.473  0       +0.137    -      0      0.923
+corrected flow, ECO      e79d239+  dmr_top      routed     +0.468  0       +0.129    -      0      0.286
+sign-off, slack          e79d239+  dmr_plane    sign-off   +0.479  0       +0.137    -      -      0.923
+sign-off, slack          e79d239+  dmr_top      sign-off   +0.468  0       +0.130    -      -      0.286
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========

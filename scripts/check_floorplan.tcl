@@ -48,19 +48,18 @@ proc verdict {item passed detail} {
 }
 
 # Targets
-set target_utilization 0.62
-set utilization_tolerance 0.06
+set utilization_low 0.61
+set utilization_high 0.63
 set target_halo 10.0
 set chain_count 4
 set limits_file signoff/$level.limits.toml
 
-# Die, rows and cells
+# Die, cells and macros
 set die [$block getDieArea]
 set die_x0 [$die xMin]
 set die_y0 [$die yMin]
 set die_x1 [$die xMax]
 set die_y1 [$die yMax]
-set cell_area 0.0
 set cells {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -69,25 +68,124 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     } elseif {[$master getType] eq "CORE"} {
         lappend cells $inst
-        set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
     }
 }
-set row_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin])}]
+
+# Overlap of two boxes {x0 y0 x1 y1}, or nothing
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set x0 [expr {max($ax0, $bx0)}]
+    set y0 [expr {max($ay0, $by0)}]
+    set x1 [expr {min($ax1, $bx1)}]
+    set y1 [expr {min($ay1, $by1)}]
+    if {$x0 >= $x1 || $y0 >= $y1} {
+        return {}
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# Area covered by a list of boxes, overlaps counted once
+proc covered_area {boxes} {
+    set xs {}
+    set ys {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    set xs [lsort -real -unique $xs]
+    set ys [lsort -real -unique $ys]
+    set area 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set x [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set y [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                    set area [expr {$area + ([lindex $xs $i+1] - [lindex $xs $i]) * ([lindex $ys $j+1] - [lindex $ys $j])}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
+}
+
+proc microns {box} {
+    lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $edge}
+}
+
+# Regions
+# A partition is one region. At the top level the band lies west of the
+# partitions and the strip north of them, both read from where the
+# partitions are placed.
+set core [microns [$block getCoreArea]]
+lassign $core core_x0 core_y0 core_x1 core_y1
+set planes [lmap macro $macros {
+    if {[[$macro getMaster] getName] ni $blocks} continue
+    microns [$macro getBBox]
+}]
+if {[llength $planes] == 0} {
+    set regions [list partition $core]
+} else {
+    set planes_west [tcl::mathfunc::min {*}[lmap box $planes {lindex $box 0}]]
+    set planes_north [tcl::mathfunc::max {*}[lmap box $planes {lindex $box 3}]]
+    set regions [list \
+        band [list $core_x0 $core_y0 $planes_west $planes_north] \
+        strip [list $core_x0 $planes_north $core_x1 $core_y1]]
+}
+
+# Keep-outs: each macro with its halo, within the core
+set blocked {}
+foreach macro $macros {
+    lassign [microns [$macro getBBox]] x0 y0 x1 y1
+    set box [overlap $core [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]]
+    if {$box ne ""} {
+        lappend blocked $box
+    }
+}
+
+# Standard-cell area of each region, by the cells' centres
+set cell_area [dict create]
+foreach {name box} $regions {
+    dict set cell_area $name 0.0
+}
+foreach cell $cells {
+    lassign [microns [$cell getBBox]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    foreach {name box} $regions {
+        lassign $box rx0 ry0 rx1 ry1
+        if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+            dict set cell_area $name [expr {[dict get $cell_area $name] + ($x1 - $x0) * ($y1 - $y0)}]
+            break
+        }
+    }
 }
 
 # Utilization
-# Standard-cell area over the rows, which are the core less the macros and
-# their halos.
-if {$row_area > 0} {
-    set utilization [expr {$cell_area / $row_area}]
-    verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-        [format "%.1f%% of the rows, target %.0f%% within %.0f points" [expr {100 * $utilization}] \
-            [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
-} else {
-    verdict utilization 0 "no rows"
+# Standard-cell area over the region's core area less the macros and their
+# halos
+foreach {name box} $regions {
+    lassign $box x0 y0 x1 y1
+    set inside [lmap keep_out $blocked {
+        set part [overlap $box $keep_out]
+        if {$part eq ""} continue
+        set part
+    }]
+    set free [expr {($x1 - $x0) * ($y1 - $y0) - [covered_area $inside]}]
+    set area [dict get $cell_area $name]
+    set detail [format "%.0f um2 of cells in %.0f um2 free of %.0f x %.0f um" $area $free [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    if {$free <= 0} {
+        verdict utilization-$name 0 "no free area, $detail"
+        continue
+    }
+    set utilization [expr {$area / $free}]
+    verdict utilization-$name [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
+        [format "%.1f%%, limits %.0f%% to %.0f%%, %s" [expr {100 * $utilization}] \
+            [expr {100 * $utilization_low}] [expr {100 * $utilization_high}] $detail]
 }
 
 # Keep-outs

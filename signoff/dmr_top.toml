@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/dmr_top/1_synth.v"
-def = "build/dmr_top/5_route.def"
+def = "build/dmr_top/6_eco.def"
 gds = "build/dmr_top/dmr_top.gds"
 
 [[macro]]

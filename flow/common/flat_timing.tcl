@@ -29,9 +29,9 @@ link_design -hier dmr_top
 
 # Annotate the top and every partition instance
 foreach corner {slow fast} {
-    read_spef -corner $corner [file join $build_root dmr_top $stage.spef]
+    read_spef -corner $corner [file join $build_root dmr_top ${stage}_$corner.spef]
     foreach plane $planes {
-        read_spef -corner $corner -path $plane [file join $build_root dmr_plane $stage.spef]
+        read_spef -corner $corner -path $plane [file join $build_root dmr_plane ${stage}_$corner.spef]
     }
 }
 

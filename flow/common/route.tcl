@@ -23,7 +23,9 @@ detailed_route -output_drc [file join $build_dir route_drc.rpt] -verbose 1
 
 # Repair on extracted wires
 # Hold misses by a few tens of picoseconds once the wires are extracted.
-set extraction_rules [file join $kit_dir rcx_patterns.rules]
+# The repair extracts with the slow corner's capacitance, as sign-off times
+# setup there.
+set extraction_rules [extraction_rules slow]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules]
 check_antennas -report_file [file join $build_dir route_antennas.rpt]
 

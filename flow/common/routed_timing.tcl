@@ -1,6 +1,13 @@
-# Timing on extracted parasitics
+# Routed timing
 
-extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules] -for_timing
+set timing_corners {slow fast}
+set ::clock_tree_built 1
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+set stage $::env(FLOW_STAGE)
+load_stage $stage
+read_parasitics $stage
+
+# Worst slack at both corners
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
@@ -9,6 +16,17 @@ foreach corner $timing_corners {
     report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
 }
 report_clock_skew -digits 3
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > [file join $build_dir route_paths.rpt]
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > [file join $build_dir route_hold_paths.rpt]
+
+# Paths
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > [file join $build_dir ${stage}_paths.rpt]
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > [file join $build_dir ${stage}_hold_paths.rpt]
+
+# List the worst endpoints, for scripts/correlate_slack.py
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end -digits 3 > [file join $build_dir ${stage}_worst.rpt]
 report_design_area
+
+# Tap spread of the top level's H-tree
+if {$design eq "dmr_top"} {
+    source flow/dmr_top/tap_arrivals.tcl
+    report_tap_spread
+}

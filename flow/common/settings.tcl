@@ -45,3 +45,10 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 # Fill with plain fill cells, since the decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# kit's rules give and the fast corner with 12% less, and keeps their
+# resistance. The flow scales its parasitics by the same factors.
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}

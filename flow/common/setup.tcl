@@ -116,3 +116,46 @@ proc load_stage {name} {
     read_sdc $sdc_file
     source flow/common/rc.tcl
 }
+
+# Read a routed stage's parasitics, a file a corner, and the constraints again
+# The port budgets count from the registers' mean clock arrival, which
+# moves with the parasitics, so the constraints are read after them, as
+# sign-off reads them.
+proc read_parasitics {name} {
+    global build_dir timing_corners sdc_file
+    foreach corner $timing_corners {
+        set options {}
+        if {[llength $timing_corners] > 1} {
+            set options [list -corner $corner]
+        }
+        read_spef {*}$options [file join $build_dir ${name}_$corner.spef]
+    }
+    read_sdc $sdc_file
+}
+
+# Write the kit's extraction rules with a corner's capacitance scale
+# Only the coupling and ground capacitance of each pattern is scaled, and
+# the resistance tables stay as they are.
+proc extraction_rules {corner} {
+    global kit_dir build_dir rc_scale
+    set scale [dict get $rc_scale $corner]
+    set rules [file join $build_dir rcx_$corner.rules]
+    set input [open [file join $kit_dir rcx_patterns.rules] r]
+    set lines {}
+    set kind ""
+    foreach line [split [read $input] "\n"] {
+        if {[regexp {^Metal \d+ (\S+)} $line -> word]} {
+            set kind $word
+        } elseif {$kind ne "RESOVER" && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+            lassign $line distance coupling ground resistance
+            set line [format "%s %g %g %s" $distance [expr {$coupling * $scale}] [expr {$ground * $scale}] $resistance]
+        }
+        lappend lines $line
+    }
+    close $input
+    set output [open $rules.new w]
+    puts -nonewline $output [join $lines "\n"]
+    close $output
+    file rename -force $rules.new $rules
+    return $rules
+}

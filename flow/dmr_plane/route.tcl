@@ -6,4 +6,3 @@ source flow/dmr_plane/setup.tcl
 load_stage 4_cts
 source flow/common/route.tcl
 save_stage 5_route
-source flow/common/routed_timing.tcl

@@ -11,5 +11,3 @@ source flow/dmr_top/band_branch.tcl
 
 source flow/common/route.tcl
 save_stage 5_route
-source flow/common/routed_timing.tcl
-report_tap_spread

@@ -589,11 +589,22 @@ def run_faults():
     index = run.record(3, codes={lane: 700 + 61 * lane for lane in every}, whole_words=True)
     run.line(3, wait=index + 1, frame=3)
 
+    # Lines 4 to 6 end one code short in every lane and lines 4 and 5 have long segments. No line from line 3
+    # on reaches its last code, so each segment leaves the list only as the next line starts, and the records
+    # of lines 6 and 7 fit the lane buffers only once those line starts have retired the segment ahead.
+    short = {lane: geometry.codes - 1 for lane in every}
+    for line in range(4, 8):
+        if line < 6:
+            index = run.record(line, codes=short, lane_words=[200] * geometry.segments)
+        else:
+            index = run.record(line, codes=short if line == 6 else None)
+        run.line(line, wait=index + 1, frame=3)
+
     # Header of a later line than the pixels, which must not be retired while it waits at the head
-    first = run.record(4, header_line=6)
-    run.record(5)
-    for line in range(4, 6):
-        run.line(line, wait=first + line - 3, frame=3)
+    first = run.record(8, header_line=10)
+    run.record(9)
+    for line in range(8, 10):
+        run.line(line, wait=first + line - 7, frame=3)
     return run
 
 

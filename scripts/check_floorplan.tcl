@@ -119,8 +119,9 @@ proc microns {box} {
 
 # Regions
 # A partition is one region. At the top level the band lies west of the
-# partitions and the strip north of them, both read from where the
-# partitions are placed.
+# partitions, up to the east end of its rows, and the strip north of them,
+# both read from where the partitions and the rows are placed. The channel
+# between the band's rows and the partitions is no part of the band.
 set core [microns [$block getCoreArea]]
 lassign $core core_x0 core_y0 core_x1 core_y1
 set planes [lmap macro $macros {
@@ -132,8 +133,15 @@ if {[llength $planes] == 0} {
 } else {
     set planes_west [tcl::mathfunc::min {*}[lmap box $planes {lindex $box 0}]]
     set planes_north [tcl::mathfunc::max {*}[lmap box $planes {lindex $box 3}]]
+    set band_east $core_x0
+    foreach row [$block getRows] {
+        lassign [microns [$row getBBox]] x0 y0 x1 y1
+        if {$y1 <= $planes_north && $x0 < $planes_west} {
+            set band_east [expr {max($band_east, min($x1, $planes_west))}]
+        }
+    }
     set regions [list \
-        band [list $core_x0 $core_y0 $planes_west $planes_north] \
+        band [list $core_x0 $core_y0 $band_east $planes_north] \
         strip [list $core_x0 $planes_north $core_x1 $core_y1]]
 }
 

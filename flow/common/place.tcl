@@ -79,7 +79,7 @@ foreach row [[ord::get_db_block] getRows] {
     set row_area [expr {$row_area + ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin])}]
 }
 set utilization [expr {$cell_area / $row_area}]
-set density [expr {$utilization + $place_density_margin}]
+set density [expr {max($utilization, $place_utilization) + $place_density_margin}]
 puts [format "place: utilization %.3f, density %.3f" $utilization $density]
 
 # First placement
@@ -101,9 +101,24 @@ buffer_ports -inputs -outputs
 # Placement with the chains and the port buffers
 global_placement -density $density -timing_driven -incremental -keep_resize_below_overflow 0
 
+# Regions
+# Release the placement regions, so that the cells that the repairs add can
+# go beside the cells that they serve.
+foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# Reset trees
+if {[info exists reset_tree_min_sinks]} {
+    source flow/common/reset_tree.tcl
+    build_reset_trees $reset_tree_min_sinks 250.0 1000.0 sg13g2_buf_8
+    detailed_placement
+}
+
 # Electrical repair
+# Long wires get repeaters at most 400 um apart.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 400
 
 # Timing repair
 repair_timing -setup -setup_margin $setup_margin

@@ -10,6 +10,9 @@ set scan_column_width 40.0
 set scan_first_stage_pattern {*stage1*}
 
 # Placement
+# Cells are spread to the planned utilization at least, so that rows left
+# free for a region's logic do not thin out the rest.
+set place_utilization 0.62
 set place_density_margin 0.05
 
 # Cells the repair steps must not add

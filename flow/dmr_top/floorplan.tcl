@@ -62,32 +62,33 @@ set fifo_x1 [expr {$x - $fifo_gap}]
 # clock trunk.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Strip rows
-# Shorten the strip's rows to end at the east memory, since no logic of the
-# strip belongs further east.
+# Band rows
+# End the rows west of the partitions at the band's width, so that the
+# channel beside the partitions holds no cells.
 set block [ord::get_db_block]
-set strip_east [ord::microns_to_dbu $fifo_x1]
+set band_east [ord::microns_to_dbu $band_width]
+set plane_west [ord::microns_to_dbu $plane_x]
 set strip_south [ord::microns_to_dbu $strip_y]
-set removed 0
+set trimmed 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $strip_south || [$box xMax] <= $strip_east} {
+    if {[$box yMin] >= $strip_south || [$box xMax] <= $band_east || [$box xMin] >= $plane_west} {
         continue
     }
     set site [$row getSite]
     set site_width [$site getWidth]
-    set sites [expr {($strip_east - [$box xMin]) / $site_width}]
+    set sites [expr {($band_east - [$box xMin]) / $site_width}]
     set name [$row getName]
     set orient [$row getOrient]
     set x [$box xMin]
     set y [$box yMin]
     odb::dbRow_destroy $row
-    incr removed
+    incr trimmed
     if {$sites > 0} {
         odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $site_width
     }
 }
-puts "floorplan: $removed strip rows cut back to x $fifo_x1"
+puts "floorplan: $trimmed band rows end at x $band_width"
 
 # Core clock pin
 # The clock enters at the foot of the channel between the band and the
@@ -97,19 +98,21 @@ place_pin -pin_name core_clk -layer $clock_pin_layer -location [list $clock_x 0.
 
 # West pins
 # Pixel pins are grouped by plane at the height of their partition, with
-# valid, the syncs and the underflow flag at mid-height.
+# valid, the syncs and the underflow flag at mid-height. Each plane's height
+# is split into eight slices, the input and the output bits of each pixel,
+# so that the pins and their registers spread over the band's rows.
 foreach letter $plane_order plane_index {0 1 2 3} {
-    set names {}
+    set y [dict get $plane_y $letter]
+    set slice [expr {($plane_height - 40.0) / 8}]
     for {set pixel 0} {$pixel < 4} {incr pixel} {
-        for {set bit 0} {$bit < 10} {incr bit} {
-            lappend names "pix_in_data\[[expr {40 * $pixel + 10 * $plane_index + $bit}]\]"
-        }
-        for {set bit 0} {$bit < 12} {incr bit} {
-            lappend names "pix_out_data\[[expr {48 * $pixel + 12 * $plane_index + $bit}]\]"
+        set groups [list \
+            [lmap bit {0 1 2 3 4 5 6 7 8 9} {string cat "pix_in_data\[" [expr {40 * $pixel + 10 * $plane_index + $bit}] "\]"}] \
+            [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11} {string cat "pix_out_data\[" [expr {48 * $pixel + 12 * $plane_index + $bit}] "\]"}]]
+        foreach names $groups side {0 1} {
+            set bottom [expr {$y + 20.0 + (2 * $pixel + $side) * $slice}]
+            set_io_pin_constraint -pin_names [get_ports $names] -region left:$bottom-[expr {$bottom + $slice}]
         }
     }
-    set y [dict get $plane_y $letter]
-    set_io_pin_constraint -pin_names [get_ports $names] -region left:[expr {$y + 20}]-[expr {$y + $plane_height - 20}]
 }
 set middle [dict get $plane_y g]
 set_io_pin_constraint -pin_names [get_ports {pix_in_valid pix_in_hsync pix_in_vsync pix_out_valid pix_out_hsync pix_out_vsync pix_underflow}] \

@@ -27,17 +27,16 @@ source flow/common/setup.tcl
 
 # Partitions
 # They stack from south to north in plane order, east of the band (its
-# width counts from the die edge) and a channel of about 20 um. Their pitch
+# width counts from the die edge) and a channel of at most 25 um. Their pitch
 # is a whole number of rows, so that each origin is on the rows and on the
 # partition pins' 0.42 um tracks. Their west edge is on a multiple of
 # 9.12 um, which is on the cells' 0.48 um grid and on the 2.28 um pitch of
 # TopMetal1, so that each partition's clock pin lies on a top-level track.
-# The band is sized for its placed cells, about 185,000 um2, at 60% of its
-# rows over the 3,010 um that it runs beside the partitions. Narrower, its
-# upright layers overflow in global routing, since every partition's writer
-# and register wires run down it from the strip.
+# The band's rows end at its width, and the rest of the channel carries the
+# clock trunk and the wires into the partitions. The band is sized for the
+# cells placed in it, about 126,000 um2, at 62% of its 2,600 um height.
 set plane_order {w r g b}
-set band_width 105.0
+set band_width 87.36
 set plane_master [[ord::get_db] findMaster dmr_plane]
 set plane_width [ord::dbu_to_microns [$plane_master getWidth]]
 set plane_height [ord::dbu_to_microns [$plane_master getHeight]]
@@ -47,20 +46,25 @@ set plane_x [expr {ceil(($band_width + $channel) / 9.12) * 9.12}]
 set plane_y0 18.9
 set plane_pitch [expr {ceil(($plane_height + $channel) / $row_height - 1e-6) * $row_height}]
 
+# Reset tree
+# The core reset runs from the band's south end to the strip and reaches
+# about 2,800 registers, so it gets a scripted tree (flow/common/reset_tree.tcl).
+set reset_tree_min_sinks 500
+
 # Map FIFO strip
 # The strip above the B partition holds the two memories side by side, with
-# 20 um between them so that their halos close the gap, and a row of map
-# logic along the north edge, which the memories' pins face. The parser and
-# the credit counters take the strip's west end, 200 um beyond the band. The
-# row's depth gives the map logic that stays in the strip, about 65,000 um2
-# placed, 60% of the strip's rows. East of the memories the strip has no rows.
+# 20 um between them so that their halos close the gap, and the map logic
+# east of them, where place.tcl keeps it. The memories' pins face north, and
+# three rows above their halo hold the registers at those pins. The strip
+# is no taller than that, since every micron of its height is a micron of
+# the die's width that the map logic alone must fill.
 set fifo_master [[ord::get_db] findMaster [lindex $memory_cells 0]]
 set fifo_height [ord::dbu_to_microns [$fifo_master getHeight]]
 set fifo_x [expr {ceil(($plane_x + 200.0) / 0.48) * 0.48}]
 set fifo_gap 20.0
 set strip_y [expr {$plane_y0 + 3 * $plane_pitch + $plane_height + $channel}]
 set fifo_y [expr {ceil(($strip_y - 7.56) / $row_height) * $row_height + 7.56}]
-set map_row_depth 30.0
+set map_row_depth [expr {6 * $row_height}]
 set strip_top [expr {$fifo_y + $fifo_height + $macro_halo + $map_row_depth}]
 
 # Outline

@@ -32,10 +32,11 @@ set memory_clock_advance 0.2
 
 # Timing repair
 # Hold is repaired with 0.1 ns in hand, which the memories' input hold needs.
-# Setup is repaired with 0.45 ns in hand, because sign-off reads the worst
-# paths of both levels 0.39 to 0.43 ns later than the flow's own extraction.
+# Setup is repaired with 0.1 ns in hand. The routed stages read sign-off's
+# parasitics and agree with it within 2 ps on register paths, and read the
+# partition's output ports up to 0.1 ns worse than sign-off does.
 set hold_margin 0.1
-set setup_margin 0.45
+set setup_margin 0.1
 
 # Global route
 # Leave room on every layer for the detailed router, most on Metal2, whose

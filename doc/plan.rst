@@ -238,7 +238,8 @@ lane count.
 
 Inside the partition, the cycles between the port registers carry the symbol
 and the band selection, the interpolation, the slope scaling and the rounding
-and clamp, with one cycle for each of the two multiplies.
+and clamp, with one cycle for each of the two multiplies, and at two lanes the
+cycle in which pixels 0 and 1 wait for pixels 2 and 3.
 
 Memories
 --------
@@ -362,6 +363,31 @@ asks for (the plane tables and the lanes' buffers) are most of it, so the
 remedy is a change of the lane's buffering or of the tables' storage, which
 needs its own review.
 
+Outline at two lanes
+~~~~~~~~~~~~~~~~~~~~
+
+The two-lane partition synthesizes to 29,325 cells with 5,521 registers,
+1% over the 29,000-cell estimate, so the planned size stands
+(``runs/2026-12-21-two-lane-synthesis.rst``). Its outline follows the placed
+cell area at 62% and 3.5 to 1, and the die follows from the partitions, the
+band and the strip:
+
+==============================  =====================================
+item                            as laid out
+==============================  =====================================
+partition outline               2,216.16 x 634.02 um (3.50 to 1)
+partition pitch                 173 rows (653.94 um), 19.92 um channel
+band rows                       from the die edge to 87.36 um
+channel, band to partitions     22.08 um
+north strip                     six rows above the memories' halo
+die                             2,345.28 x 2,819.88 um, 6.61 mm2
+==============================  =====================================
+
+The floorplan check measures each region at placement. The partition's
+cells fill 61.8% of its free area, the band's 62.0% and the strip's 61.3%
+(flow of commit ``4d6d1d5``). The die is 1 to 1.20 and within the 7 mm2
+allowed.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -401,7 +427,7 @@ Placement
 ~~~~~~~~~
 
 Four partitions are stacked east of the band, W at the south, then R, G and B,
-with 19.92 um channels between the partitions and 22.68 um between the band
+with 19.92 um channels between the partitions and 22.08 um between the band
 and the partitions. The signal ports of a partition are all on its west edge, facing
 the band.
 
@@ -410,13 +436,20 @@ Band
     the pixel port registers form a column along the west edge. Each
     partition's boundary registers sit in the band's east rows, level with the
     partition's pins. The ring node, the reset synchronizers and the entry of
-    ``core_clk`` are at the south end.
+    ``core_clk`` are at the south end. The core reset reaches about 2,600
+    registers from the band's south end to the strip, so the flow builds a
+    two-level buffer tree on it (leaf buffers for each 250 um square of
+    loads, and branch buffers for each 1,000 um square of leaves) before
+    repair. Left to repair, the net became a chain of 70 buffers that missed
+    recovery by 2.2 ns.
 
 North strip
     The map pins are on the north edge. The two FIFO macros lie side by side,
-    mirrored (MX) so that their pins face north into a row of write-side and
-    read-side logic. The parser and the credit counters are at the strip's
-    west end, where the writer data turns south down the band. The macros are
+    mirrored (MX) so that their pins face north into six rows of logic above
+    them. The map logic (the FIFO's write and read sides, the parser and the
+    credit counters) is kept in the strip beside and above the memories, so
+    that no part of the strip lies empty. The flow finds its gates by
+    walking back from the inputs of the map's registers. The macros are
     not turned by 90 degrees, because a turned pair (137 x 1,406 um) would be
     longer than the band's north half and would put the G and B boundary
     registers about 170 um from their partition pins.
@@ -424,7 +457,8 @@ North strip
 Partition
     The four banks lie in the east 1,610 um, two along the north edge (R0) and
     two along the south edge (MX), so that their pins face the middle strip.
-    Each lane sits in that strip beside its bank's pins. The west 940 um holds
+    Lane 0 takes the two south banks and lane 1 the two north ones, and each
+    lane sits in the middle strip beside its banks' pins. The west 600 um holds
     the port registers, the plane registers and the pixel pipeline. The writer
     data runs east from the ports to the banks and the symbols run west from
     the lanes to the pixel pipeline.
@@ -432,14 +466,16 @@ Partition
 Pins
 ~~~~
 
-A partition has 234 signal ports on its 732 um west edge, about 3.1 um
-apart, or one on every seventh Metal3 track. ``core_clk`` enters on Metal5 at the
+A partition has 234 signal ports on its 634 um west edge, about 2.7 um
+apart, or one on every sixth Metal3 track. ``core_clk`` enters on Metal5 at the
 partition's centre, on the TopMetal1 track nearest it, which is the tap of the
 H-tree.
 
 The top level has 359 pixel pins on the west edge. Each plane's 88 data pins
-(40 in and 48 out) are spread over the 692 um beside its partition, about
-7.9 um apart, so that each group runs straight east to its boundary registers.
+(40 in and 48 out) lie beside its partition in eight slices of 74 um, the
+input and the output bits of each pixel, so that each group runs straight east
+to its boundary registers and their pin registers find room in the band's
+rows.
 The 70 map pins are on the north edge above the FIFO's logic row, and the
 clock, reset, ring and scan pins (64) are on the south edge.
 
@@ -572,47 +608,66 @@ Verification
 ------------
 
 The top-level testbench is built from :doc:`interface` and checks each
-output pixel and register read against it. The partition is tested where it
-stands, inside the top level. The bench has these runs:
+output pixel, the output valid and syncs at the latency, and each register
+read against it. The partition is tested where it stands, inside the top
+level. The bench has these runs, each at two lanes and 2,560-pixel lines
+unless said otherwise:
 
 ==============  =================================================================
 run             what it does
 ==============  =================================================================
-``workload``    sustained 4K traffic at 3 bits a subpixel, described below
-``dense``       one plane at 6 bits a subpixel, then 12-bit codes throughout,
-                with an assertion that the writer buffer never overflows
+``workload``    sustained traffic at 3 bits a subpixel, described below
+``dense``       2-bit lines followed by 4-bit ones with no underflow allowed,
+                then one plane at 6 bits and one with 12-bit codes, with an
+                assertion that the writer buffer never overflows
 ``reset_core``  core reset alone in mid-record and mid-frame, ring accesses
                 during it and in its first cycle after, then frame alignment
 ``reset_map``   map reset alone in mid-record and an access in the first cycle
                 after it
-``faults``      frame start in mid-line, short and long segments, bad header
-                lengths, cut records, records longer than their header, wrong
-                line indices and a missing record with full banks
+``faults``      frame start in mid-line, segments one code short, one code and
+                one word long, bad header lengths, a record made for four
+                lanes and one made for 3,840 pixels, cut records, records
+                longer than their header, wrong line indices and a missing
+                record with full buffers
 ``ring``        reads and writes of all registers, a ring reset in mid-frame
                 with an access in its first cycle after, and table writes in
                 vertical blanking and in active video
 ``underflow``   a starved map, an underflow in mid-line, a line of more than
-                960 beats, and the clearing of the sticky flag
-``codes``       code tables with lengths from 1 to 12 bits, including 1-bit
-                codes with 15-word segments
+                640 beats, and the clearing of the sticky flag
+``codes``       1-bit codes with 20-word segments that fill every segment list
+                (its assertion live), then 12-bit codes
+``credits``     a frame start with no line 0 segment, after which each lane
+                must return every credit of the records it drops
+``late``        records that reach the buffers as the line before them ends,
+                and frame starts swept across a segment's first word
+``wide``        ``LINE_WIDTH`` written to 3,840 with records of 2,560 in the
+                buffers, then 3,840-pixel lines at a beat every second cycle
+                with one plane at 360-word segments
+``overrun``     beats that come too soon in mid-line, at a line start and at
+                a frame start
+``four``        the four-lane build, 3,840-pixel lines at a beat every cycle
+                (``make bench-four``)
 ==============  =================================================================
 
 The ``workload`` run starts the pixels as soon as the first record is in the
-banks and drives at least 16 lines of 3,840 pixels back to back with the map
-at 3 bits a subpixel on average. Any underflow fails it. It prints two
-figures, as ``FIGURE line_cycles N`` and ``FIGURE latency_cycles N``:
+buffers and drives 20 lines of 2,560 pixels back to back, at a beat every
+second cycle, with the map at 3 bits a subpixel on average. Any underflow
+fails it, and a run that fails prints no figure. It prints
+``FIGURE line_cycles N`` and ``FIGURE latency_cycles N``, and beside them the
+smallest lead of the map over the pixels in whole lines:
 
 ==================  ==================================================  =====
 figure              meaning                                             limit
 ==================  ==================================================  =====
-``line_cycles``     mean core cycles between the last words of          960
-                    successive records written into the banks, over
-                    the last 8 lines
+``line_cycles``     mean core cycles between the first output beats     1,280
+                    of successive lines, over the last 8 lines
 ``latency_cycles``  pixel in to pixel out                               14
 ==================  ==================================================  =====
 
-The expected values are at most 960 and exactly 13. A run with the parser's
-rate halved must fail ``workload``.
+The expected values are 1,280 and 14. A lane planted to decode at half rate
+must fail ``workload``. The map link is only about 47% loaded at two lanes, so
+a parser at half its rate is planted in the four-lane run instead, where the
+link is 94% loaded, and must fail it (``make fault-four``).
 
 The later checks are a scan shift simulation through all chains of both
 levels, a short four-state simulation in which no control output is unknown

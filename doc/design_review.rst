@@ -7,7 +7,8 @@ of the engine, step by step, before design work began. Each fault is fixed in
 or the flow check that covers it. The testbench runs are described under
 Verification in :doc:`plan`. The flow checks (synthesis, floorplan, routed and
 flat timing, scan shift simulation and sign-off) run once the flow reaches
-them.
+them. Rows 17 to 21 come from a second round on the two-lane revision, after
+the sizing rule set ``LANES`` to 2. Row 2's fix, four lanes, gave way to it.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +186,72 @@ them.
        0.241 ns over the registers of both levels, with insertion delays of
        1.88 to 2.12 ns at the registers and 1.54 to 1.82 ns at the memories'
        clock pins (``make flat-timing``).
+   * - 17
+     - At two lanes pixels 2 and 3 of a beat enter the correction paths a
+       cycle after pixels 0 and 1, so the output beat leaves a cycle later:
+       13 cycles become 14, at the limit. If the top level's valid and sync
+       delay stays at its four-lane value, every output valid leaves a cycle
+       ahead of its data.
+     - serious
+     - The stages are counted again (:doc:`plan`, Latency) and the latency
+       is 14 at two lanes. The top level derives its valid and sync delay
+       from the partition's latency, 9 + 4 / ``LANES`` - 1 cycles.
+     - ``latency_cycles`` at two and four lanes; every run checks the output
+       valid and syncs against their data. Result: ``latency_cycles`` 14 at two lanes and 13 at four, and every run passes its valid and sync check (``make bench``, ``make bench-four``).
+   * - 18
+     - The segment list is bounded only by bank credits. At 2,560 pixels a
+       lane's segment is 60 words at 3 bits, 40 at 2 bits and 20 at 1 bit,
+       so the 512-word buffer holds 9, 13 or 26 segments, and it stays full
+       through every vertical blank. A list of 8 entries loses a line start in
+       ordinary operation.
+     - serious
+     - Each segment is charged at least 512 / 8 = 64 bank credits, the
+       four-lane rule scaled to the 512-word buffer.
+     - ``codes``, whose 1-bit codes in 20-word segments fill every lane's list,, and an assertion in the segment list that no segment is
+       allocated while the list is full. Result: passes, with the assertion live (a build with the minimum charge halved fires it).
+   * - 19
+     - The width changes from 2,560 to 3,840 in vertical blanking while
+       eight records made for 2,560 wait in the buffers. A lane that counts
+       width / ``LANES`` codes runs 640 codes into the next segment, whose
+       words may already be freed and written again, and nothing is flagged.
+       A segment one code short or one word long, and a record made for four
+       lanes (found only half way through, after eight segments went out to
+       the wrong planes), do the same.
+     - serious
+     - The header carries the width and the lane count, and the parser checks
+       both before any segment goes out. The writer records each segment's
+       end, and a lane never reads past it or returns to a freed word. Too few
+       codes is an underflow for the rest of the line, and extra words are
+       skipped. A new width takes effect at a frame start. These alone leave
+       the change from 3,840 to 2,560 silent: a lane would take the first
+       1,280 of a segment's 1,920 codes and correct the line with codes of
+       the wrong columns. Each segment therefore also carries the width it
+       was made for (``wr_wide``), and a line is corrected only from a
+       segment of the frame's width.
+     - ``faults`` (segments one code short, one code and one word long, a record made for four lanes, one made for 3,840 pixels) and ``wide`` (``LINE_WIDTH`` written to 3,840 with records of 2,560 in the buffers). Result: both pass. The old-width lines underflow and none is corrected with the wrong codes.
+   * - 20
+     - The figure ``line_cycles``, taken at the bank writes, does not measure
+       the line rate at two lanes. The map link is about 47% loaded, so a
+       16-line run reads about 690 cycles and a parser at half rate still
+       passes, and once the buffers are full a dense stretch of the map (4-bit
+       lines after 2-bit ones) slows the writes to about 2,560 cycles a
+       record with no harm to the pixels.
+     - serious
+     - ``line_cycles`` is taken at the output, between the first beats of
+       successive lines over the last 8 lines, in a run that fails on any
+       underflow, with the map's smallest lead in lines printed beside it. A
+       lane at half rate is the planted fault at two lanes. The parser at
+       half rate stays as the fault of the four-lane run, where the link is
+       94% loaded.
+     - ``workload`` with the half-rate lane fault; the four-lane run with the
+       half-rate parser fault. Result: ``line_cycles`` 1,280 with a lead of 6 lines; the half-rate lane fails ``workload``, and the half-rate parser fails the four-lane run (``make fault-four``) and also the two-lane ``workload``.
+   * - 21
+     - The north port table left out ``map_tuser``. The table-write window
+       was the 4K60 blank (0.67 ms), which is 0.46 ms at 2,560 x 1,440 and
+       60 Hz. The hold-buffer share of 2% now divides a cell area about 40%
+       smaller, while the 16 banks' input hold (1.0 ns on data and mask)
+       stays as it was.
+     - minor
+     - The port table and the blank are corrected. The hold-buffer share is
+       counted at the first placement of the two-lane partition.
+     - :doc:`interface` port tables; ``make hold-share``. Result: 0.51% in the partition and 1.45% in the top level on the routed layouts (``make hold-share``).

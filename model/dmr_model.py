@@ -383,7 +383,8 @@ class LaneModel:
                 outcome.counted = True
             return outcome
 
-        # Retire older segments and restart behind the line's own one
+        # Retire older segments, then restart at the head, or behind it when
+        # the head is the line's own segment
         if frame_start:
             while self.segments and self.segments[0].index != 0:
                 self.segments.pop(0)
@@ -393,7 +394,7 @@ class LaneModel:
         else:
             while self.segments and self.segments[0].index < line:
                 self.segments.pop(0)
-        own = next((segment for segment in self.segments if segment.index == line), None)
+        own = self.segments[0] if self.segments and self.segments[0].index == line else None
         self.next_after = own
         return LaneOutcome(None, 0, 0, True)
 

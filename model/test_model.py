@@ -158,6 +158,17 @@ lane.arrive(m.Segment(4, [0] * 1280, 4, 2560))
 outcome = lane.line_start(4, False, 640, 2560)
 check(outcome.block == 4, "recovery")
 
+# A wrongly labelled segment at the head is not skipped: the lane restarts at
+# the head, not behind the line's own segment further down the list
+lane = m.LaneModel(2)
+lane.arrive(m.Segment(0, [0] * 1280, 0, 2560))
+check(lane.line_start(0, True, 640, 2560).block == 0, "line 0 before the wrong label")
+lane.arrive(m.Segment(5, [0] * 1280, 1, 2560))
+lane.arrive(m.Segment(1, [0] * 1280, 2, 2560))
+lane.arrive(m.Segment(2, [0] * 1280, 3, 2560))
+check(lane.line_start(1, False, 640, 2560).block is None, "line 1 behind a wrong label")
+check(lane.line_start(2, False, 640, 2560).block is None, "restart at the wrong label")
+
 # Segments made for the old width underflow after a width change
 lane = m.LaneModel(2)
 lane.arrive(m.Segment(0, [0] * 1280, 0, 2560))

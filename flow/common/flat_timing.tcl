@@ -60,6 +60,56 @@ foreach {name value} [list setup $setup hold_slow $hold_slow hold_fast $hold_fas
     }
 }
 
+# Report setup at the fast corner too
+set setup_fast [worst_slack -max -corner fast]
+puts [format "flat: %s setup slack %.3f ns (fast)" $mode $setup_fast]
+if {$setup_fast < 0} {
+    puts "flat: FAIL setup_fast slack $setup_fast ns"
+    incr failures
+}
+
+proc filter_objs_by_direction {pins direction} {
+    return [lmap pin $pins {
+        if {[get_property $pin direction] ne $direction} continue
+        set pin
+    }]
+}
+
+# Worst path of a set of pins, or of paths between ports and registers
+proc worst_through {delay corner args} {
+    set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 {*}$args]
+    if {[llength $ends] == 0} {
+        return [list none "" ""]
+    }
+    set end [lindex $ends 0]
+    return [list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+
+# Worst paths across each partition's data ports, into it and out of it
+foreach plane $planes {
+    set ports [get_pins [lmap prefix {px_ wr_ cr_ cfg_ st_} {string cat $plane / $prefix *}]]
+    set inputs [filter_objs_by_direction $ports input]
+    set outputs [filter_objs_by_direction $ports output]
+    foreach {side pins} [list in $inputs out $outputs] {
+        foreach {delay corner} {max slow min fast} {
+            lassign [worst_through $delay $corner -through $pins] slack from to
+            if {$delay eq "max" && $side eq "in"} {
+                report_checks -path_delay max -corner slow -through $pins -format full_clock_expanded -digits 3
+            }
+            puts [format "flat: %s %s %s %s %s slack %s ns, %s to %s" $mode $plane $side \
+                [expr {$delay eq "max" ? "setup" : "hold"}] $corner \
+                [expr {$slack eq "none" ? "none" : [format %.3f $slack]}] $from $to]
+        }
+    }
+}
+
+# Pixel interface at the pins, with the clock paths in full
+foreach {name option ports} [list input -from [get_ports {pix_in_*}] output -to [get_ports {pix_out_* pix_underflow}]] {
+    lassign [worst_through max slow $option $ports] slack from to
+    puts [format "flat: %s pixel %s setup slack %.3f ns (slow), %s to %s" $mode $name $slack $from $to]
+    report_checks -path_delay max -corner slow $option $ports -format full_clock_expanded -digits 3
+}
+
 # Measure insertion delay and skew of the core clock over both levels
 if {$mode eq "func"} {
     set arrivals {}

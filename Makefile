@@ -68,9 +68,10 @@ hold-share: $(PLANE)/6_eco.odb $(TOP)/6_eco.odb
 	@grep '^hold:' $(TOP)/hold_share.log
 
 # Arrivals at the five taps of the H-tree, every corner
-tap-report: $(TOP)/6_eco.odb $(TOP)/6_eco_slow.spef $(TOP)/6_eco_fast.spef
+tap-report: $(TOP)/6_eco.odb $(TOP)/6_eco_slow.spef $(TOP)/6_eco_typ.spef $(TOP)/6_eco_fast.spef flat-timing
 	$(call layout,flow/dmr_top/tap_report.tcl,$(TOP)/tap_report.log)
 	@grep '^htree:' $(TOP)/tap_report.log
+	python3 scripts/clock_excerpt.py $(TOP)/tap_report.log $(BUILD)/flat_func.log runs/clock-arrivals.rst
 
 # Read paths out of every memory, slow corner
 .PHONY: memory-paths
@@ -114,15 +115,38 @@ $(TOP_VIEW_DIR)/dmr_top.lef: $(TOP)/6_eco.odb flow/dmr_top/abstract.tcl
 $(TOP_VIEW_DIR)/dmr_top_%.lib: $(TOP)/6_eco.odb $(TOP)/6_eco_%.spef flow/dmr_top/abstract.tcl constraints/dmr_top.sdc
 	$(call layout,flow/dmr_top/abstract.tcl,$(TOP)/abstract_$*.log,FLOW_VIEW=$*)
 
-.PHONY: handoff
-handoff: gds-top $(TOP_VIEWS) $(PLANE)/6_eco.v $(TOP)/6_eco.v $(foreach corner,$(CORNER_NAMES),$(PLANE)/6_eco_$(corner).spef $(TOP)/6_eco_$(corner).spef)
-	mkdir -p $(BUILD)/handoff
-	cp $(TOP)/dmr_top.gds $(TOP_VIEWS) $(BUILD)/handoff/
-	cp $(TOP)/6_eco.v $(BUILD)/handoff/dmr_top.v
-	cp $(PLANE)/6_eco.v $(BUILD)/handoff/dmr_plane.v
+# Plain SDC of each level, one file a mode and corner, with the mean-arrival
+# references measured on the final tree
+HANDOFF = $(BUILD)/handoff
+HANDOFF_SDC = $(foreach level,dmr_plane dmr_top,$(foreach mode,func shift,$(foreach corner,$(CORNER_NAMES),$(HANDOFF)/$(level)_$(mode)_$(corner).sdc)))
+
+$(HANDOFF)/dmr_plane_%.sdc: $(PLANE)/6_eco.odb $(foreach corner,$(CORNER_NAMES),$(PLANE)/6_eco_$(corner).spef) constraints/dmr_plane.sdc constraints/dmr_plane.func.sdc constraints/dmr_plane.shift.sdc scripts/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF)
+	$(call layout,scripts/handoff_sdc.tcl,$(PLANE)/handoff_$*.log,FLOW_LEVEL=dmr_plane FLOW_VIEW=$* FLOW_SDC=$@)
+	@grep '^handoff: dmr' $(PLANE)/handoff_$*.log
+
+$(HANDOFF)/dmr_top_%.sdc: $(TOP)/6_eco.odb $(foreach corner,$(CORNER_NAMES),$(TOP)/6_eco_$(corner).spef) $(PLANE_VIEWS) constraints/dmr_top.sdc constraints/dmr_top.func.sdc constraints/dmr_top.shift.sdc scripts/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF)
+	$(call layout,scripts/handoff_sdc.tcl,$(TOP)/handoff_$*.log,FLOW_LEVEL=dmr_top FLOW_VIEW=$* FLOW_SDC=$@)
+	@grep '^handoff: dmr' $(TOP)/handoff_$*.log
+
+.PHONY: handoff handoff-check
+handoff: gds-plane gds-top $(PLANE_VIEWS) $(TOP_VIEWS) $(PLANE)/6_eco.v $(TOP)/6_eco.v $(foreach corner,$(CORNER_NAMES),$(PLANE)/6_eco_$(corner).spef $(TOP)/6_eco_$(corner).spef) $(HANDOFF_SDC)
+	mkdir -p $(HANDOFF)
+	cp $(PLANE)/dmr_plane.gds $(TOP)/dmr_top.gds $(PLANE_VIEWS) $(TOP_VIEWS) $(HANDOFF)/
+	cp $(PLANE)/6_eco.v $(HANDOFF)/dmr_plane.v
+	cp $(TOP)/6_eco.v $(HANDOFF)/dmr_top.v
 	for corner in $(CORNER_NAMES); do \
-		cp $(TOP)/6_eco_$$corner.spef $(BUILD)/handoff/dmr_top_$$corner.spef; \
-		cp $(PLANE)/6_eco_$$corner.spef $(BUILD)/handoff/dmr_plane_$$corner.spef; \
+		cp $(PLANE)/6_eco_$$corner.spef $(HANDOFF)/dmr_plane_$$corner.spef; \
+		cp $(TOP)/6_eco_$$corner.spef $(HANDOFF)/dmr_top_$$corner.spef; \
 	done
-	cp constraints/dmr_top.sdc constraints/dmr_top.func.sdc constraints/dmr_top.shift.sdc $(BUILD)/handoff/
-	ls $(BUILD)/handoff
+	ls $(HANDOFF)
+
+# Read every view back: the SDC alone with its netlist and SPEF in OpenSTA,
+# against the flow's own slack, and the partition's LEF, Liberty and GDS.
+# HANDOFF_CASE names a script that spoils a copy of each SDC, for a run that
+# must fail, and HANDOFF_ONLY picks SDC files by name.
+HANDOFF_CASE ?=
+HANDOFF_ONLY ?= *
+handoff-check: handoff
+	python3 scripts/handoff_check.py --build $(BUILD) --only '$(HANDOFF_ONLY)' $(if $(HANDOFF_CASE),--case $(HANDOFF_CASE))

@@ -1,6 +1,6 @@
 # Tap arrival report of the routed H-tree
 
-set timing_corners {slow fast}
+set timing_corners {slow typ fast}
 set ::clock_tree_built 1
 source flow/dmr_top/setup.tcl
 load_stage 6_eco

@@ -76,8 +76,9 @@ the sizing rule set ``LANES`` to 2. Row 2's fix, four lanes, gave way to it.
        reset.
      - serious
      - The core reset is synchronized into ``ring_clk``. While it is asserted
-       the node issues no access and answers not done, and either reset
-       clears the handshake.
+       the node issues no access and answers not done. Each reset clears its
+       own side of the handshake, and the other side takes the level it finds
+       as answered.
      - ``reset_core`` and ``ring``
    * - 6
      - Registering all partition ports puts ``scan_en``, ``test_mode`` and

@@ -518,10 +518,14 @@ is done well before the bytes that carry its answer leave. A frame shorter than
 While the core domain is in reset, as seen through a synchronizer in the ring
 domain, the node issues no access and answers not done with read data 0. An
 access decided within the synchronizer's delay of the core reset's release
-may be answered either way, and its effect always agrees with its answer. A
-ring reset clears the node, its delay line and the handshake on both sides; an
-access in flight then still completes in the core domain, and its answer is
-dropped. A core reset clears the core side of the handshake.
+may be answered either way, and its effect always agrees with its answer. A ring reset clears the node, its delay line and the ring side of the
+handshake. An access in flight then still completes in the core domain and its
+answer is dropped, and the core side returns to the reset level through one
+more access that reaches no register. A core reset clears the core side of
+the handshake, which then takes the level of the ring's request as answered.
+The handshake is a two-phase one (the request and the acknowledge each change
+once an access), so an access completes within about four ``ring_clk`` cycles
+and never waits for the one before it.
 
 A register write takes effect at once. A pixel beat uses each table entry as it
 stands when the beat reads it, so a write during active video splits the line

@@ -41,7 +41,7 @@ name               what it is
 
 Each clock has its own reset pin, asserted asynchronously and released by a
 two-stage synchronizer in its own domain. The clock-domain crossings are the
-map FIFO (Gray-coded pointers) and the request and acknowledge handshake of the
+map FIFO (Gray-coded pointers) and the two-phase request and acknowledge handshake of the
 ring node.
 
 The sizing parameter ``LANES`` is 2 in the signed-off build. It was planned at
@@ -385,7 +385,7 @@ die                             2,345.28 x 2,819.88 um, 6.61 mm2
 
 The floorplan check measures each region at placement. The partition's
 cells fill 61.8% of its free area, the band's 62.0% and the strip's 61.3%
-(flow of commit ``4d6d1d5``). The die is 1 to 1.20 and within the 7 mm2
+(flow of commit ``27d942f``). The die is 1 to 1.20 and within the 7 mm2
 allowed.
 
 RTL freeze

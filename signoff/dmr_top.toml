@@ -84,7 +84,7 @@ reason = "the partitions synchronize the core reset themselves; their own sign-o
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_map.u_fifo_read.read_pointer_gray", "u_map.u_fifo_write.write_pointer_gray", "u_ring.u_handshake.request", "u_config_access.acknowledge"]
-reason = "Gray-coded pointers of the map FIFO, and the four-phase request and acknowledge of the ring node's register access"
+reason = "Gray-coded pointers of the map FIFO, and the two-phase (toggle) request and acknowledge of the ring node's register access"
 
 [[crossing]]
 scheme = "reset"

@@ -484,6 +484,26 @@ module dmr_tb #(
     env.host.access(1'b0, 16'h0066, 0, status, value, 3, 8'h7E);
     if (status != 1 || value != 16'h0123)
       env.state.error($sformatf("long read frame answered %02h with %04h", status, value));
+
+    // A short write, a short read and a write frame, each one idle byte behind the frame before. The read and
+    // the last write are issued in the first ring cycle after the access before them has ended, while its
+    // acknowledge is still seen high, so both wait a cycle to start.
+    for (int i = 0; i < 4; i++) begin
+      int address = 'h0067 + i;
+      int data = pattern(address, 3);
+      int tag;
+      bytes = '{8'h20, 8'h01, 8'h00, 8'h66, 8'(data >> 8), 8'(data)};
+      env.host.post_raw(bytes);
+      env.shadow.write(16'h0066, data);
+      bytes = '{8'h20, 8'h00, 8'h00, 8'h66};
+      env.host.post_raw(bytes);
+      tag = env.host.post(1'b1, 16'(address), 16'(data ^ 16'hFFFF));
+      env.host.collect(tag, 60, status, value);
+      $display("[%0t ns] ring: write behind a short read answered %02h", $realtime, status);
+      if (status != 1)
+        env.state.error($sformatf("write to %04h behind a short read answered %02h, expected 01", address, status));
+    end
+    env.check_all('{'h0066, 'h0067, 'h0068, 'h0069, 'h006A});
   endtask
 
   // Ring accesses during a core reset and in the first ring cycle after it

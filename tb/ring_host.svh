@@ -153,14 +153,19 @@ class ring_host;
 
   // Frames for other nodes and short frames, forwarded unchanged
   task send_raw(bit [7:0] bytes[$], input int wait_after = 12);
-    transmit.push_back(idle_entry($urandom_range(0, 255)));
-    foreach (bytes[i])
-      transmit.push_back(frame_byte(bytes[i], 0, -1));
-    frames_sent++;
+    post_raw(bytes);
     while (transmit.size() != 0)
       @(negedge vif.clk);
     repeat (wait_after) @(negedge vif.clk);
   endtask
+
+  // Queue such a frame behind the others without waiting
+  function void post_raw(bit [7:0] bytes[$]);
+    transmit.push_back(idle_entry($urandom_range(0, 255)));
+    foreach (bytes[i])
+      transmit.push_back(frame_byte(bytes[i], 0, -1));
+    frames_sent++;
+  endfunction
 
   task cycles(int count);
     repeat (count) @(negedge vif.clk);

@@ -26,10 +26,10 @@ module ring_handshake (
 
   logic core_ready;
   logic acknowledge_seen;
-  logic idle;
+  logic busy;
   logic load;
+  logic waiting;
   logic complete;
-  logic pending;
   logic access_current;
 
   // See the core reset in ring_clk
@@ -45,8 +45,8 @@ module ring_handshake (
   );
 
   // Bring the acknowledge into ring_clk
-  // Both stages reset to 1, so after a ring reset no request is raised until
-  // the acknowledge of an access still in flight has fallen.
+  // Both stages reset to 1 against a request that resets to 0, so after a
+  // ring reset nothing is issued until the core has come back to that level.
   sync_bit #(
     .RESET_VALUE (1'b1)
   ) u_acknowledge_sync (
@@ -56,17 +56,19 @@ module ring_handshake (
     .q     (acknowledge_seen)
   );
 
-  // Load a new access whenever the request is low
-  // The core reads address and data only at the rising request, so they may
-  // change while the previous acknowledge is still falling.
-  assign idle     = ~request & ~acknowledge_seen;
-  assign load     = issue & core_ready & ~request;
-  assign complete = request & acknowledge_seen;
+  // Issue once the acknowledge has caught up with the request
+  assign busy     = request ^ acknowledge_seen;
+  assign load     = issue & core_ready & ~busy;
+  assign complete = waiting & ~busy;
 
+  // Hold the access while the request crosses
+  // A ring reset moves the address outside the register space. The core
+  // takes the request's fall at that reset for one more access, which then
+  // reaches no target.
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_write   <= 1'b0;
-      request_address <= '0;
+      request_address <= 16'hFFFF;
       request_wdata   <= '0;
     end else if (load) begin
       request_write   <= issue_write;
@@ -75,25 +77,16 @@ module ring_handshake (
     end
   end
 
-  // Run the four-phase handshake
+  // Toggle the request for each access
+  // A core reset leaves the request as it stands. The core starts again from
+  // its level, and no access is issued until core_ready is back.
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
-      pending <= 1'b0;
-    end else if (!core_ready) begin
-      request <= 1'b0;
-      pending <= 1'b0;
-    end else if (request) begin
-      request <= ~acknowledge_seen;
-      pending <= 1'b0;
-    end else if (load) begin
-      request <= idle;
-      pending <= ~idle;
-    end else if (reply_taken) begin
-      pending <= 1'b0;
-    end else if (idle) begin
-      request <= pending;
-      pending <= 1'b0;
+      waiting <= 1'b0;
+    end else begin
+      request <= request ^ load;
+      waiting <= load | (waiting & busy);
     end
   end
 

@@ -22,6 +22,8 @@ module top_config_access (
 
   logic        request_seen;
   logic        request_before;
+  logic [1:0]  settle;
+  logic        joined;
   logic        start;
   logic        in_space;
   logic [2:0]  target;
@@ -30,10 +32,8 @@ module top_config_access (
   logic [15:0] plane_data;
 
   // Bring the request into core_clk
-  // Both stages reset to 1, so a request still high from before a core
-  // reset reads as old and is dropped instead of starting an access.
   sync_bit #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk   (core_clk),
     .rst_n (rst_n),
@@ -43,14 +43,29 @@ module top_config_access (
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_before <= 1'b1;
+      request_before <= 1'b0;
     end else begin
       request_before <= request_seen;
     end
   end
 
-  // Start on the rising request
-  assign start    = request_seen & ~request_before;
+  // Join the ring's phase after a reset
+  // The request keeps its level through a core reset, so the level found once
+  // the synchronizer has refilled is taken as answered, not as an access. The
+  // ring issues nothing until it has seen the reset end, two ring_clk edges
+  // later, which is well after the third core_clk edge.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else if (!joined) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  assign joined = settle == 2'd3;
+
+  // Start on every change of the request
+  assign start    = joined & (request_seen ^ request_before);
   assign in_space = request_address[15:13] == 3'd0;
   assign target   = request_address[12:10];
 
@@ -74,15 +89,17 @@ module top_config_access (
     end
   end
 
-  // Hold the response until the request falls
-  // An access that finishes after its request was withdrawn by a ring reset
-  // raises no acknowledge.
+  // Return the request's level as the acknowledge
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge   <= 1'b0;
       response_data <= '0;
     end else begin
-      acknowledge <= request_seen & (acknowledge | local_done | plane_done);
+      if (!joined || local_done) begin
+        acknowledge <= request_seen;
+      end else if (plane_done) begin
+        acknowledge <= request_before;
+      end
       if (local_done) begin
         response_data <= register_access ? register_rdata : 16'd0;
       end else if (plane_done) begin

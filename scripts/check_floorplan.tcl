@@ -118,10 +118,11 @@ proc microns {box} {
 }
 
 # Regions
-# A partition is one region. At the top level the band lies west of the
-# partitions, up to the east end of its rows, and the strip north of them,
-# both read from where the partitions and the rows are placed. The channel
-# between the band's rows and the partitions is no part of the band.
+# A partition is one region. At the top level the band runs the full height
+# west of the partitions, up to the east end of its rows, and the strip lies
+# north of the partitions, from their west edge to the core's east edge. Both
+# are read from where the partitions and the rows are placed. The channel
+# between the band's rows and the partitions is part of neither.
 set core [microns [$block getCoreArea]]
 lassign $core core_x0 core_y0 core_x1 core_y1
 set planes [lmap macro $macros {
@@ -141,8 +142,8 @@ if {[llength $planes] == 0} {
         }
     }
     set regions [list \
-        band [list $core_x0 $core_y0 $band_east $planes_north] \
-        strip [list $core_x0 $planes_north $core_x1 $core_y1]]
+        band [list $core_x0 $core_y0 $band_east $core_y1] \
+        strip [list $planes_west $planes_north $core_x1 $core_y1]]
 }
 
 # Keep-outs: each macro with its halo, within the core

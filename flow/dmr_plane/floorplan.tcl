@@ -79,7 +79,9 @@ place_pin -pin_name core_clk -layer $clock_pin_layer -location [list $clock_x $c
 # Signal pins
 # Every signal pin is on the west edge, facing the band. The writer's pins
 # take the north third, the pixels the middle beside the pipeline, and the
-# registers, reset and test pins the south third.
+# registers, reset and test pins the south third. Pins stand at least five
+# tracks apart, which spreads each group over its third, so that the band's
+# boundary registers in front of them find room within reach.
 set third [expr {($die_y1 - $die_y0) / 3}]
 set writer_pins [get_ports {wr_* cr_*}]
 set pixel_pins [get_ports {px_*}]
@@ -88,7 +90,7 @@ set_io_pin_constraint -pin_names $writer_pins -region left:[expr {$die_y0 + 2 * 
 set_io_pin_constraint -pin_names $pixel_pins -region left:[expr {$die_y0 + $third}]-[expr {$die_y0 + 2 * $third}]
 set_io_pin_constraint -pin_names $control_pins -region left:[expr {$die_y0 + 10}]-[expr {$die_y0 + $third}]
 place_pins -hor_layers $pin_layer -ver_layers Metal2 \
-    -exclude top:* -exclude bottom:* -exclude right:* -min_distance 2 -min_distance_in_tracks
+    -exclude top:* -exclude bottom:* -exclude right:* -min_distance 5 -min_distance_in_tracks
 
 # Scan flops
 source flow/common/scan.tcl

@@ -63,32 +63,38 @@ set fifo_x1 [expr {$x - $fifo_gap}]
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Band rows
-# End the rows west of the partitions at the band's width, so that the
-# channel beside the partitions holds no cells.
+# The band runs the die's full height. Its rows end at the band's width, and
+# the channel between it and the partitions holds no rows up to the die's
+# north edge, so that the strip above the partitions starts at their west
+# edge.
 set block [ord::get_db_block]
 set band_east [ord::microns_to_dbu $band_width]
 set plane_west [ord::microns_to_dbu $plane_x]
-set strip_south [ord::microns_to_dbu $strip_y]
 set trimmed 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $strip_south || [$box xMax] <= $band_east || [$box xMin] >= $plane_west} {
+    if {[$box xMax] <= $band_east || [$box xMin] >= $plane_west} {
         continue
     }
     set site [$row getSite]
     set site_width [$site getWidth]
-    set sites [expr {($band_east - [$box xMin]) / $site_width}]
     set name [$row getName]
     set orient [$row getOrient]
-    set x [$box xMin]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
     set y [$box yMin]
     odb::dbRow_destroy $row
     incr trimmed
-    if {$sites > 0} {
-        odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $site_width
+    set west_sites [expr {($band_east - $x0) / $site_width}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block $name $site $x0 $y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_sites [expr {($x1 - $plane_west) / $site_width}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $plane_west $y $orient HORIZONTAL $east_sites $site_width
     }
 }
-puts "floorplan: $trimmed band rows end at x $band_width"
+puts "floorplan: $trimmed rows cut between the band's width at x $band_width and the partitions at x $plane_x"
 
 # Core clock pin
 # The clock enters at the foot of the channel between the band and the

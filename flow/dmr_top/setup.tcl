@@ -34,9 +34,9 @@ source flow/common/setup.tcl
 # TopMetal1, so that each partition's clock pin lies on a top-level track.
 # The band's rows end at its width, and the rest of the channel carries the
 # clock trunk and the wires into the partitions. The band is sized for the
-# cells placed in it, about 126,000 um2, at 62% of its 2,600 um height.
+# cells placed in it, about 130,000 um2, at 62% of the die's height.
 set plane_order {w r g b}
-set band_width 87.36
+set band_width 84.48
 set plane_master [[ord::get_db] findMaster dmr_plane]
 set plane_width [ord::dbu_to_microns [$plane_master getWidth]]
 set plane_height [ord::dbu_to_microns [$plane_master getHeight]]
@@ -54,17 +54,17 @@ set reset_tree_min_sinks 500
 # Map FIFO strip
 # The strip above the B partition holds the two memories side by side, with
 # 20 um between them so that their halos close the gap, and the map logic
-# east of them, where place.tcl keeps it. The memories' pins face north, and
-# three rows above their halo hold the registers at those pins. The strip
-# is no taller than that, since every micron of its height is a micron of
-# the die's width that the map logic alone must fill.
+# beside and above them, where place.tcl keeps it. The memories' pins face
+# north into seven rows above their halo. Each row is about 8,400 um2 of the
+# strip, 4% of its free area, and seven rows bring the map logic to about 62%
+# of it.
 set fifo_master [[ord::get_db] findMaster [lindex $memory_cells 0]]
 set fifo_height [ord::dbu_to_microns [$fifo_master getHeight]]
 set fifo_x [expr {ceil(($plane_x + 200.0) / 0.48) * 0.48}]
 set fifo_gap 20.0
 set strip_y [expr {$plane_y0 + 3 * $plane_pitch + $plane_height + $channel}]
 set fifo_y [expr {ceil(($strip_y - 7.56) / $row_height) * $row_height + 7.56}]
-set map_row_depth [expr {6 * $row_height}]
+set map_row_depth [expr {7 * $row_height}]
 set strip_top [expr {$fifo_y + $fifo_height + $macro_halo + $map_row_depth}]
 
 # Outline

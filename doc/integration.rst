@@ -10,33 +10,63 @@ specified in :doc:`interface`, and the floorplan and budgets in :doc:`plan`.
 Hand-off views
 --------------
 
-=========  ==========================================================  ================
-view       contents                                                    make target
-=========  ==========================================================  ================
-GDS        layout of ``dmr_top`` with the partitions merged            ``handoff``
-LEF        abstract of ``dmr_top``: outline, pins, routing blockages   ``handoff``
-           and the TopMetal2 supply straps
-Liberty    timing model of ``dmr_top``, one file for each corner:      ``handoff``
-           slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-           (1.32 V, -40 C)
-netlist    gate-level netlist of both levels, with the scan chains     ``handoff``
-           stitched
-SPEF       extracted parasitics of both levels, one file a corner      ``handoff``
-SDC        ``constraints/dmr_top.func.sdc`` and                        in the
-           ``constraints/dmr_top.shift.sdc``                           repository
-=========  ==========================================================  ================
+``make handoff`` builds every view from the routed databases of the ECO stage
+and collects them in ``build/handoff/``. ``make handoff-check`` reads them
+back. It times each SDC alone with its netlist and SPEF in OpenSTA, without
+the sign-off installation, and fails if a line of the SDC is refused, if a
+path is left unconstrained, or if the worst setup or hold slack differs from
+the flow's own timing of the same database, mode and corner by more than
+3 ps.
 
-``make handoff`` builds every view from the repository and collects them in
-``build/handoff/``. The parasitics are extracted once with the kit's rules
-and written for each corner with the capacitance scaled as sign-off scales
-it: 1.12 at slow, 1.0 at typical and 0.88 at fast, with the resistance
-unchanged.
+======================================  ============================================  ===========  ==============================================
+file                                    contents                                      built by     read by
+======================================  ============================================  ===========  ==============================================
+``dmr_plane.gds``                       layout of the partition with its memories     ``handoff``  ``handoff-check`` (top cell, outline, memory),
+                                                                                                   the top's GDS merge and sign-off
+``dmr_plane.lef``                       abstract of the partition: outline, pins,     ``handoff``  ``handoff-check`` (pins against the netlist,
+                                        blockages with the clock pin opened from                   outline against the GDS), the top level's
+                                        above                                                      layout flow and sign-off
+``dmr_plane_slow.lib``,                 timing model of the partition, one file a     ``handoff``  ``handoff-check`` (supply, pins, delays that
+``dmr_plane_typ.lib``,                  corner, each written in a run with only that               fall from slow to fast, and the top's timing
+``dmr_plane_fast.lib``                  corner loaded and without driving cells                    at each corner), the top level's synthesis,
+                                                                                                   layout flow and sign-off
+``dmr_plane.v``                         gate-level netlist, scan chains stitched      ``handoff``  ``handoff-check`` (timing)
+``dmr_plane_CORNER.spef``               parasitics at slow, typ and fast              ``handoff``  ``handoff-check`` (timing)
+``dmr_plane_MODE_CORNER.sdc``           plain SDC for ``func`` and ``shift`` at each  ``handoff``  ``handoff-check`` (timing)
+                                        corner
+``dmr_top.gds``                         layout of ``dmr_top`` with the partitions     ``handoff``  ``handoff-check`` (top cell, outline,
+                                        and memories merged                                        partition and memory), sign-off
+``dmr_top.lef``                         abstract of ``dmr_top``: outline, pins,       ``handoff``  ``handoff-check`` (pins against the netlist,
+                                        routing blockages and the TopMetal2 supply                 outline against the GDS)
+                                        straps
+``dmr_top_slow.lib``,                   timing model of ``dmr_top``, one file a       ``handoff``  ``handoff-check`` (supply, pins, delays that
+``dmr_top_typ.lib``,                    corner                                                     fall from slow to fast); not timed
+``dmr_top_fast.lib``
+``dmr_top.v``                           gate-level netlist with the partitions as     ``handoff``  ``handoff-check`` (timing)
+                                        instances of ``dmr_plane``
+``dmr_top_CORNER.spef``                 parasitics at slow, typ and fast              ``handoff``  ``handoff-check`` (timing)
+``dmr_top_MODE_CORNER.sdc``             plain SDC for ``func`` and ``shift`` at each  ``handoff``  ``handoff-check`` (timing)
+                                        corner
+======================================  ============================================  ===========  ==============================================
 
-The SDC files take all budgets except the ring's from the mean clock arrival
-of the block's registers, through a procedure of the sign-off installation
-that finds the register nearest that mean. If your flow does not have it,
-replace the reference with the register clock pin that the block's timing
-report names.
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
+-40 C). The parasitics are extracted once with the kit's rules and written
+for each corner with the capacitance scaled as sign-off scales it: 1.12 at
+slow, 1.0 at typ and 0.88 at fast, with the resistance unchanged.
+
+The SDC files are written by ``scripts/handoff_sdc.tcl`` from the project's
+constraints in ``constraints/``, which count most port budgets from the mean
+clock arrival of the block's registers through a procedure of the sign-off
+installation. The hand-off files source nothing. Each budget is written as a
+number measured on the final clock tree, and the comment lines at the top of
+each file name the database, the corner, the register count, the mean and
+the register nearest it, from which the budgets count. Because the arrival
+differs by corner, you must read each file only with the netlist and SPEF
+of its own corner. An input arrives its budget after the late arrival of
+that register (for setup) or the early one (for hold). An output is required
+its budget before the early arrival for setup and the late one for hold,
+less the clock reconvergence credit that the flow's timer gives the port's
+path, whose range each file lists. Note that the Liberty and LEF of the top are checked as text only.
 
 Clocks and resets
 -----------------

@@ -396,32 +396,35 @@ lifted for the two-lane revision, for one reason: the die-area report of the
 signed-off four-lane layout (8.70 mm2 against the 7 mm2 allowed, held in
 ``signoff/pending``). The sizing rule then sets ``LANES`` to 2, and the
 revision changes the lanes' buffering (two banks a lane), the record header
-and the correction paths to suit it. The freeze of the two-lane RTL is
-declared below, once both levels are signed off.
+and the correction paths to suit it.
 
-The routed databases of the first frozen RTL (four lanes, flow of commit
-``087cf97``) give the areas below. Clock tree, scan, hold and timing repair have added
-about a fifth to the synthesized cells, so both levels are routed above the
-planned 62% of their rows.
+The two-lane RTL is frozen at commit ``b7fcce2``, the last commit that
+changed a file under ``rtl/`` (it moved the ring's register access to a
+two-phase handshake, for a failing ``ring`` case). From here on an RTL change
+needs a reason from a report, a review or a failing test, and the commit that
+makes it names that reason. The routed databases of the frozen RTL (flow of
+commit ``d1e8fe2``, after the ECO stage) give these areas:
 
 ==============================  ==================  ==================
 item                            ``dmr_plane``       ``dmr_top``
 ==============================  ==================  ==================
-core                            2,551.68 x 721.98   2,681.76 x 3,205.44
-core area                       1.842 mm2           8.596 mm2
-standard cells (fill aside)     56,765              13,737
-standard-cell area              921,249 um2         281,130 um2
-row area                        1,416,785 um2       446,054 um2
-utilization of the rows         65.0%               63.0%
-rows needed at 62%              1,485,885 um2       453,435 um2
+die                             2,216.16 x 634.02   2,345.28 x 2,823.66
+core area                       1.381 mm2           6.533 mm2
+standard cells (fill aside)     34,674              13,070
+standard-cell area              615,987 um2         267,965 um2
+row area                        955,545 um2         406,925 um2
+utilization of the rows         64.5%               65.9%
 ==============================  ==================  ==================
 
-At 62%, the partition's rows need 69,100 um2 more, which is 27 um of
-height at its 2,552 um core width, so the partition becomes about
-2,554 x 759 um. The top level's band needs 7,400 um2 more, about 2.5 um of
-width over its 3,000 um of rows. The die is then about 2,703 x 3,329 um,
-or 9.0 mm2, against the 7 mm2 allowed. The layout keeps its present
-outline, because both levels route with no violations at 65% and 63%.
+The floorplan check counts utilization over each region's free area, the
+core less the macros and their halos, at placement, which gives the 62% of
+the regions above. The clock tree, hold repair and the ECO add cells after
+placement, and the top level's channels hold no rows, so the routed rows read
+64.5% and 65.9%.
+
+The first frozen RTL (four lanes, flow of commit ``087cf97``) routed in a
+partition core of 2,551.68 x 721.98 um (1.842 mm2) and a top core of
+2,681.76 x 3,205.44 um (8.596 mm2), with rows at 65.0% and 63.0%.
 
 Placement
 ~~~~~~~~~

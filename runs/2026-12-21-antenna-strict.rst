@@ -48,3 +48,15 @@ now makes its paths absolute.
 Not run: the kit's own antenna deck, which the sign-off command's checks
 stand for. The strict deck is not part of CI, because it takes about half an
 hour; ``make scripts`` runs it.
+
+Two-lane layout
+---------------
+
+The strict deck ran again on the merged top GDS of the two-lane layouts
+(flow of commit ``d1e8fe2``, ``make antenna-strict ANTENNA_THREADS=2``, 28
+minutes): 0 violations and no rule over its bar of 220.
+
+::
+
+   antenna: 0 violations, 0 rules over their bar
+   antenna: PASS

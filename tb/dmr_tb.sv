@@ -55,8 +55,6 @@ module dmr_tb #(
     .scan_out       (scan_out)
   );
 
-  `include "port_monitor.svh"
-
   // Clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -102,7 +100,6 @@ module dmr_tb #(
   // Watchdog at about one and a half times the longest run
   initial begin
     #1600us;
-    report_contention();
     $display("BENCH FAIL watchdog: run %s did not finish in 1.6 ms of simulated time", test);
     $finish;
   end
@@ -752,7 +749,6 @@ module dmr_tb #(
     $display("[%0t ns] %0d ring frames sent, %0d ring bytes checked", $realtime, env.host.frames_sent,
              env.host.bytes_checked);
     env.output_check.summary();
-    report_contention();
     if (env.state.errors != 0) begin
       $display("BENCH FAIL %s: %0d errors", test, env.state.errors);
     end else begin

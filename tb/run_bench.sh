@@ -64,7 +64,7 @@ for seed in "${seeds[@]:-}"; do
     seconds=$(echo "$(date +%s.%N) - $began" | bc)
     result=$(grep -v '^- ' "$log" | tail -1)
     printf '%-12s %-8s %6.2f s  %s\n' "$run" "${seed:+seed $seed}" "$seconds" "$result"
-    grep -h '^FIGURE\|^lead_lines\|^contention' "$log" || true
+    grep -h '^FIGURE\|^lead_lines' "$log" || true
     if [ "$result" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
       status=1
     fi

@@ -26,6 +26,11 @@ model:
 bench:
 	bash tb/run_bench.sh
 
+# Contention at the lanes' bank ports, every run, in a bench build of its own
+.PHONY: bench-ports
+bench-ports:
+	bash tb/ports/run_ports.sh
+
 # The four-lane derivative's run, and the planted parser fault that must fail it
 .PHONY: bench-four fault-four
 bench-four:

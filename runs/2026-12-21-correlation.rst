@@ -4,8 +4,8 @@ Routed timing against sign-off
 The flow repaired setup to 0.45 ns of slack at every stage, because
 sign-off read the worst routed paths about 0.4 ns later than the flow's own
 routed timing. This record compares the two endpoint by endpoint and
-corrects the flow. The layouts are those that ``make`` builds from commit
-``e79d239``, and the sign-off figures are ``signoff run
+corrects the flow. The layouts are those that ``make`` builds from the four-lane RTL of commit
+``e79d239`` with the flow of commit ``f4b1fdc``, and the sign-off figures are ``signoff run
 signoff/LEVEL.toml --only slack`` on them, functional mode at the slow
 corner (``timing/func/slow_1p08V_125C/sta.tsv`` in each run's folder).
 
@@ -350,3 +350,21 @@ the partition's cell area and 1.24% of the top level's, against 0.38% and
 Not checked: the whole sign-off runs of the new layouts, the shift mode
 and the fast corner endpoint by endpoint, and a flow run with the lower
 setup margin.
+
+Two-lane layouts
+----------------
+
+On the final two-lane layouts (flow of commit ``d1e8fe2``) the flow repairs
+setup with 0.1 ns in hand. The comparison with the whole sign-off runs
+(``runs/2026-12-21-two-lane-signoff.rst``) over the 100 worst endpoints:
+
+.. code-block:: text
+
+   python3 scripts/correlate_slack.py --label plane build/dmr_plane/6_eco_worst.rpt \
+       build/signoff/dmr_plane/timing/func/slow_1p08V_125C/sta.tsv
+   correlate: plane: 100 paths, mean difference -0.043 ns, largest -0.101 ns, worst flow +0.468 ns, worst sign-off +0.468 ns
+   correlate: top: 100 paths, mean difference -0.000 ns, largest -0.003 ns, worst flow +0.222 ns, worst sign-off +0.221 ns
+
+The 43 partition endpoints that differ by more than 50 ps are again its
+output ports, read up to 0.101 ns worse in the flow than at sign-off, on the
+safe side. Every register path lies within 3 ps.

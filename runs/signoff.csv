@@ -1,31 +1,31 @@
 name,figure,value
-dmr_plane,bench_latency_cycles,13
-dmr_plane,bench_line_cycles,897
-dmr_plane,cell_area_um2,921249
-dmr_plane,core_area_um2,1.84226e+06
-dmr_plane,die_area_um2,1.87e+06
+dmr_plane,bench_latency_cycles,14
+dmr_plane,bench_line_cycles,1280
+dmr_plane,cell_area_um2,615987
+dmr_plane,core_area_um2,1.38102e+06
+dmr_plane,die_area_um2,1.40509e+06
 dmr_plane,excepted_endpoints,8
 dmr_plane,exceptions,6
-dmr_plane,hold_slack_ns,0.117462
+dmr_plane,hold_slack_ns,0.101926
 dmr_plane,max_delays_ns,6
 dmr_plane,period_ns,6.45
-dmr_plane,power_mw,57.5696
-dmr_plane,setup_slack_ns,0.315541
-dmr_plane,synth_cells,47921
-dmr_plane,timed_endpoints,38130
-dmr_plane,wire_length_um,3.0332e+06
-dmr_top,bench_latency_cycles,13
-dmr_top,bench_line_cycles,897
-dmr_top,cell_area_um2,281130
-dmr_top,core_area_um2,8.59622e+06
-dmr_top,die_area_um2,8.6986e+06
-dmr_top,excepted_endpoints,806
+dmr_plane,power_mw,37.445
+dmr_plane,setup_slack_ns,0.468358
+dmr_plane,synth_cells,29321
+dmr_plane,timed_endpoints,28381
+dmr_plane,wire_length_um,2.05715e+06
+dmr_top,bench_latency_cycles,14
+dmr_top,bench_line_cycles,1280
+dmr_top,cell_area_um2,267965
+dmr_top,core_area_um2,6.53289e+06
+dmr_top,die_area_um2,6.62227e+06
+dmr_top,excepted_endpoints,814
 dmr_top,exceptions,14
-dmr_top,hold_slack_ns,0.118401
+dmr_top,hold_slack_ns,0.111023
 dmr_top,max_delays_ns,6
 dmr_top,period_ns,6.45
-dmr_top,power_mw,260.32
-dmr_top,setup_slack_ns,0.123474
-dmr_top,synth_cells,9522
-dmr_top,timed_endpoints,16282
-dmr_top,wire_length_um,1.38717e+06
+dmr_top,power_mw,177.998
+dmr_top,setup_slack_ns,0.221358
+dmr_top,synth_cells,8932
+dmr_top,timed_endpoints,15745
+dmr_top,wire_length_um,1.21535e+06

@@ -2,10 +2,36 @@ Askeaton-DMR integration
 ========================
 
 You place Askeaton-DMR as one hard macro, ``dmr_top``, with its four
-``dmr_plane`` partitions inside it. It is 2,700.96 x 3,220.56 um as laid out now. The pixel
-pins are on the west edge, the map stream on the north edge, and the clock,
-reset, ring and scan pins on the south edge. Ports, formats and registers are
-specified in :doc:`interface`, and the floorplan and budgets in :doc:`plan`.
+``dmr_plane`` partitions inside it. The block is 2,345.28 x 2,823.66 um
+(6.62 mm2) in the layouts of commit ``d1e8fe2`` (``build/dmr_top/6_eco.def``).
+The pixel pins are on the west edge, the map stream on the north edge, and
+the clock, reset, ring and scan pins on the south edge. Ports, formats and
+registers are specified in :doc:`interface`, the floorplan in :doc:`plan` and
+the partitions' port and clock budgets in :doc:`budgets`.
+
+Served formats
+--------------
+
+The signed-off build has two decoder lanes in each partition (``LANES`` = 2)
+and serves 2,560 x 1,440 at 60 Hz. A line of 2,560 pixels, at a beat of four
+pixels every second cycle, takes 1,280 cycles (8.26 us at 155 MHz) of a line
+period of about 1,740 core cycles.
+
+=============================  ================================  ==========================================
+format                         build                             status
+=============================  ================================  ==========================================
+2,560 x 1,440 at 60 Hz         ``LANES`` = 2                     laid out and signed off
+lines of 3,840 pixels          ``LANES`` = 2                     accepted at a beat every second cycle,
+                                                                 1,920 cycles a line, half the rate of 4K60
+3,840 x 2,160 at 60 Hz (4K60)  ``LANES`` = 4 in                  RTL and its own bench run
+                               ``rtl/common/dmr_config_pkg.sv``  (``make bench-four``), not laid out or
+                                                                 signed off
+=============================  ================================  ==========================================
+
+The four-lane derivative takes a beat every cycle, has a latency of 13
+cycles instead of 14, and loads the 125 MHz map link to about 94%. Only the
+two-lane block is delivered as a hard macro, and its register ``LANES``
+reads 2.
 
 Hand-off views
 --------------
@@ -68,6 +94,100 @@ its budget before the early arrival for setup and the late one for hold,
 less the clock reconvergence credit that the flow's timer gives the port's
 path, whose range each file lists. Note that the Liberty and LEF of the top are checked as text only.
 
+Placement
+---------
+
+Place the block in its own orientation (N). Its LEF declares no symmetry,
+and its timing views, parasitics and sign-off all come from that
+orientation. The origin is the outline's lower-left corner. Put it on a
+multiple of 0.48 um in x and 0.42 um in y, because the block's Metal2 and
+Metal3 tracks start at its origin with those pitches, which are the kit's.
+Its pins then lie on the chip's tracks of those layers, as long as the chip
+keeps them at the kit's pitch from its own origin. The abstract
+blocks every layer from Metal1 to TopMetal2 over the whole outline apart
+from the pins, so no chip wire may cross the block.
+
+Inside the outline the parts lie as follows, in um from the origin:
+
+==========================================================  ===============================================
+part                                                        place
+==========================================================  ===============================================
+band of shared logic                                        x 0 to 84.48, the whole height
+``u_plane_w``, ``u_plane_r``, ``u_plane_g``, ``u_plane_b``  x 109.44, y 18.90, 672.84, 1,326.78 and
+                                                            1,980.72, each 2,216.16 x 634.02, R0
+map FIFO memories                                           (309.68, 2,634.66) and (1,032.56, 2,634.66),
+                                                            mirrored (MX), in the strip above ``u_plane_b``
+``core_clk`` trunk                                          the channel between the band and the
+                                                            partitions, from the south edge
+==========================================================  ===============================================
+
+Pins
+----
+
+The pins were placed by ``flow/dmr_top/floorplan.tcl`` with the layers of
+``flow/dmr_top/setup.tcl``, at least two tracks apart. The floorplan check
+finds all 493 signal ports on their planned edge
+(``build/dmr_top/floorplan_check.log``).
+
+=============  =========  ================================================================  ==========
+edge           layer      ports                                                             count
+=============  =========  ================================================================  ==========
+west           Metal3     ``pix_in_*``, ``pix_out_*``, ``pix_underflow``                    359
+north          Metal2     ``map_clk``, ``map_rst_n``, ``map_tdata[63:0]``, ``map_tvalid``,  70
+                          ``map_tlast``, ``map_tuser``, ``map_tready``
+south          Metal2     ``core_rst_n``, ``ring_*``, ``test_mode``, ``scan_en``,           63
+                          ``scan_in[19:0]``, ``scan_out[19:0]``
+south          TopMetal1  ``core_clk``, 2 x 4 um at x 98.68 to 100.68                       1
+west and east  TopMetal2  ``VDD`` and ``VSS``, the ends of the supply straps                103 straps
+=============  =========  ================================================================  ==========
+
+Each plane's 88 data pins (40 in and 48 out) lie beside its own partition in
+eight slices, the input and the output bits of each pixel.
+``pix_in_valid``, the syncs, ``pix_out_valid`` and ``pix_underflow`` sit at
+the south edge of ``u_plane_g``. The map pins lie above the FIFO memories,
+and the south pins lie between x 19.6 and 259.44 um, which reaches 150 um
+under ``u_plane_w``.
+The LEF's pins carry their antenna gate and diffusion areas for the chip's
+own antenna check.
+
+Power
+-----
+
+The block has one supply (``VDD``) and one ground (``VSS``). Its supply pins
+are its TopMetal2 straps, 10 um wide, which run east to west over the whole
+outline at a pitch of 54.495 um: 51 ``VDD`` and 52 ``VSS`` straps, each with
+a pin shape at the west and at the east edge. You must feed both ends of
+every strap from the chip's grid, and the chip's grid must hold them at the
+nominal supply. Inside, upright TopMetal1 straps feed the rails of the band
+and the strip, and each partition's TopMetal1 supply pins join the
+TopMetal2 straps above it (``flow/dmr_top/pdn.tcl``). The SRAM macros' array
+and periphery supplies are tied to ``VDD`` inside the block.
+
+The specification limits the static drop to 2.5% a rail, counted from the
+strap ends. The limit is split between the levels, because a cell in a
+partition sees the drop in the top level's grid down to the partition's
+supply pins plus the drop in the partition's own grid:
+
+==================================================================  =====================  =================================
+grid                                                                specification's limit  given in
+==================================================================  =====================  =================================
+top level, strap ends to the partitions' pins and the band's rails  1.0%                   ``signoff/dmr_top.limits.toml``
+partition, its TopMetal1 pins to its rows                           1.5%                   ``signoff/dmr_plane.limits.toml``
+each rail in all                                                    2.5%                   both limits files
+==================================================================  =====================  =================================
+
+Sign-off feeds each supply at both ends of every TopMetal2 strap, 2 um
+inside the die's west and east edges (``power.sources`` in
+``signoff/dmr_top.toml``, written by ``scripts/power_sources.py`` from the
+routed DEF), so the drop along the straps is counted. Your grid must reach
+each strap at both ends. The drop in the chip's own grid up to the block's
+edges is not part of the 2.5%.
+
+The whole sign-off runs of the final layouts (``runs/signoff.csv``) read a
+static drop of 0.207% (2.48 mV) in the top level, fed at the strap ends, and
+0.111% (1.33 mV) in each partition, at the workload's power of 178 mW for the
+block and 37.4 mW for each partition.
+
 Clocks and resets
 -----------------
 
@@ -79,9 +199,34 @@ clock          period   source and use
 ``ring_clk``   50 ns    ring node, asynchronous to the others
 =============  =======  =========================================================
 
-In scan shift all clock pins run at 40 MHz. The expected insertion delay of
-``core_clk`` is 3 to 3.5 ns at the slow corner, and the Liberty view gives the
-measured figure.
+In scan shift all clock pins run at 40 MHz. The constraints assume that a
+``sg13g2_buf_4`` drives every input, the clock pins included, and carry
+0.19 ns of setup and 0.05 ns of hold uncertainty on every clock.
+
+``core_clk`` enters on TopMetal1 at the south edge, at the foot of the
+channel between the band and the partitions, where the H-tree's trunk
+starts. The tree runs up the channel to a root at mid-height and out to five
+matched taps, one at the centre of each partition and one for the band.
+``map_clk`` and ``ring_clk`` have ordinary trees. The final layouts give, at
+the slow corner (``make flat-timing`` and ``make tap-report``,
+``runs/clock-arrivals.rst``):
+
+====================================================================  ======  ======================
+figure                                                                limit   layouts of ``d1e8fe2``
+====================================================================  ======  ======================
+insertion delay of ``core_clk``, pin to the registers of both levels  5.1 ns  1.923 to 2.188 ns
+skew across the core domain, both levels                              0.6 ns  0.265 ns
+tap arrival, five taps                                                        0.801 to 0.811 ns
+tap spread                                                            100 ps  10 ps (8 typ, 9 fast)
+====================================================================  ======  ======================
+
+The pixel, map and scan budgets count from the mean clock arrival of the
+block's registers, not from the clock pin (see Port timing), so balance the
+chip's clock at the logic beside the block to that mean. Any skew left
+between the two is the chip's to budget within each port budget. At setup it
+comes out of the chip's share of the period, and at hold, whose budget is
+0 ns, the chip's data must not change before the block's mean arrival. The
+ring's data pins count from the clock pin.
 
 Each clock has its own reset pin (``core_rst_n``, ``map_rst_n``,
 ``ring_rst_n``). You may assert a reset at any time and in any order, without a
@@ -104,61 +249,95 @@ Each budget is the part of the period that the chip's logic may use outside
 the pin. The block closes its own paths within the rest. Inputs are
 assumed to be driven by a ``sg13g2_buf_4`` and outputs to drive 20 fF.
 
-====================================================  ==========  =========  ==========================
-ports                                                 clock       max (ns)   taken from
-====================================================  ==========  =========  ==========================
-``pix_in_*``, ``pix_out_*``, ``pix_underflow``        core_clk    4.2        mean arrival
-``map_tdata``, ``map_tvalid``, ``map_tlast``,         map_clk     3.6        mean arrival
-``map_tuser``, ``map_tready``
-``ring_in_*``, ``ring_out_*``                         ring_clk    20.0       clock pin
-``scan_in[17:0]``, ``scan_out[17:0]``,                core_clk    2.58       mean arrival
-``scan_en``, ``test_mode``
-``scan_in[18]``, ``scan_out[18]``                     map_clk     3.2        mean arrival
-``scan_in[19]``, ``scan_out[19]``                     ring_clk    20.0       clock pin
-all ports, shift mode                                 own clock   10.0       mean arrival
-====================================================  ==========  =========  ==========================
+============================================================  ============  ========  ========  ============
+ports                                                         clock         max (ns)  min (ns)  taken from
+============================================================  ============  ========  ========  ============
+``pix_in_*``, ``pix_out_*``, ``pix_underflow``                ``core_clk``  4.2       0         mean arrival
+``map_tdata``, ``map_tvalid``, ``map_tlast``, ``map_tuser``,  ``map_clk``   3.6       0         mean arrival
+``map_tready``
+``ring_in_*``, ``ring_out_*``                                 ``ring_clk``  20.0      0         clock pin
+``scan_in[17:0]``, ``scan_out[17:0]``, ``scan_en``,           ``core_clk``  2.58      0         mean arrival
+``test_mode``
+``scan_in[18]``, ``scan_out[18]``                             ``map_clk``   3.2       0         mean arrival
+``scan_in[19]``, ``scan_out[19]``                             ``ring_clk``  20.0      0         mean arrival
+every port, ``shift``                                         own clock     10.0      0         mean arrival
+============================================================  ============  ========  ========  ============
 
-The minimum is 0 ns throughout. Because the pixel and map budgets count
-from the mean arrival inside the block and not from the clock pin, balance the
-chip's clock to the neighbouring logic against the block's insertion delay.
-The reset pins have no port budget. Their assertion reaches the registers
-within 6.0 ns, and they have no hold relation to any clock.
+The scan and test pins are timed in ``func`` at the 40% share of each period
+that ``shift`` gives them, so that closing the functional clocks also closes
+shift. The reset pins have no port budget. Their assertion reaches the
+registers within 6.0 ns, and they have no hold relation to any clock.
 
-Scan
-----
+The mean arrivals of the block's own registers in the final tree are, in ns
+from the clock pin (comment lines of ``build/handoff/dmr_top_func_CORNER.sdc``):
 
-The block has 20 scan chains, and no chain mixes clocks. Chains 0 to 15 run
-through the partitions (four each, W, R, G, B from chain 0), chains 16 and 17
-hold the top level's ``core_clk`` flip-flops, chain 18 its ``map_clk``
-flip-flops and chain 19 its ``ring_clk`` flip-flops. Shift with ``test_mode``
-and ``scan_en`` at 1. ``test_mode`` holds the reset synchronizers released
-and the clock gates open. The chains are stitched in the netlist, and their lengths are
-known only once it is built. In the RTL ``scan_out`` is low.
+============  =========  ======  ======  ======
+clock         registers  slow    typ     fast
+============  =========  ======  ======  ======
+``core_clk``  1,989      1.9117  1.2480  0.8731
+``map_clk``   631        0.6187  0.3964  0.2710
+``ring_clk``  149        0.5805  0.3718  0.2580
+============  =========  ======  ======  ======
 
-Power
------
-
-The block has one supply (``VDD``) and one ground (``VSS``). They are the top
-level's horizontal TopMetal2 straps, which reach the west and east edges of
-the die outline, and you must connect both ends of each strap. The block's
-static drop limit of 2.5% a rail is counted from those ends, and the chip's
-grid must hold them at the nominal supply. The SRAM macros' array and periphery
-supplies are tied to ``VDD`` inside the block.
+The ``core_clk`` figure counts the top level's own registers, the pixel pin
+registers among them. The tightest pins are the pixel pins. In the flat run of
+the final layouts the worst pixel input keeps +0.705 ns of setup slack
+(``pix_in_data[27]``) and the worst pixel output +1.206 ns
+(``pix_out_data[47]``), at the slow corner. The top level timed alone against
+all its budgets keeps +0.222 ns of setup (slow) and +0.101 ns of hold
+(fast), and ``make handoff-check`` reproduces both from the plain SDC.
 
 Programming
 -----------
 
-The host reaches the registers through the configuration ring. The node
-address is 0x20 unless the ``RING_NODE`` parameter is set otherwise. After a
-core reset all tables are zero and pixels pass uncorrected as ``4g``.
+The host reaches the registers through the configuration ring. A frame
+addressed to the engine starts with the node address, 0x20 unless the
+``RING_NODE`` parameter is set otherwise, and has seven bytes:
+
+====  ===============================  =========================================
+byte  in                               out
+====  ===============================  =========================================
+0     node address                     unchanged
+1     command, bit 0 is 1 for a write  unchanged
+2, 3  address 15:8, 7:0                unchanged
+4, 5  data 15:8, 7:0                   read data on a read, unchanged on a write
+6     any                              status, 0x01 done or 0x02 not done
+====  ===============================  =========================================
+
+Every byte leaves on ``ring_out_*`` exactly 8 ``ring_clk`` cycles after it
+arrives, whatever it holds. Address bits 12:10 select the target: 0 to 3 the
+plane registers of W, R, G and B (addresses 0x0000, 0x0400, 0x0800 and
+0x0C00 onwards) and 4 the top registers (0x1000 onwards). The plane
+registers (``OFFSET``, ``ANCHOR``, ``RECIP``, ``SLOPE``, ``CODE_LIMIT``,
+``CODE_OFFSET`` and ``CODE_SYM``) and every bit are given in
+:doc:`interface`. The top registers are:
+
+=======  ===================  ======  =========================================================
+address  name                 reset   function
+=======  ===================  ======  =========================================================
+0x1000   ``STATUS``           0       bit 0 underflow (sticky), bit 1 vertical blanking,
+                                      bit 2 overrun (sticky), bits 0 and 2 cleared by any write
+0x1001   ``UNDERFLOW_PLANE``  0       bit p set when plane p underflowed (sticky), cleared
+                                      with ``STATUS`` bit 0
+0x1002   ``FRAME_COUNT``      0       frame starts since reset, wraps
+0x1003   ``LINE``             0       index of the current pixel line
+0x1004   ``ACTIVE_LINES``     1,440   lines in a frame
+0x1005   ``ID``               0xD3A1  constant
+0x1006   ``LINE_WIDTH``       2,560   line width in pixels, 2,560 or 3,840, and a write of
+                                      any other value is ignored
+0x1007   ``LANES``            2       lanes per partition, read only
+=======  ===================  ======  =========================================================
+
+After a core reset all tables are zero and pixels pass uncorrected as
+``4g``. To start the block:
 
 1. Read ``ID`` (0xD3A1) until the status byte reads 0x01 done, which shows
    that the core domain is out of reset.
 2. Write the code registers of each plane (``CODE_LIMIT``, ``CODE_OFFSET``
    and ``CODE_SYM``).
 3. Write the correction tables of each plane (``OFFSET``, ``ANCHOR``,
-   ``RECIP`` and ``SLOPE``), and ``ACTIVE_LINES`` if the frame does not have
-   2,160 lines.
+   ``RECIP`` and ``SLOPE``), ``ACTIVE_LINES`` if the frame does not have
+   1,440 lines, and ``LINE_WIDTH`` if its lines are not 2,560 pixels.
 4. Release ``map_rst_n`` and start the map stream at line 0 of a frame, then
    the pixels. Correction begins at the first frame start for which a line 0
    segment is in the banks.
@@ -174,10 +353,98 @@ write them in vertical blanking:
 1. Read ``STATUS`` until bit 1 (vertical blanking) is 1, and read
    ``FRAME_COUNT``.
 2. Write the tables. The four planes' correction tables are about 420 writes.
-   At 8 ``ring_clk`` cycles a frame they take about 0.17 ms of the 0.67 ms
-   blank at 4K60.
+   At 8 ``ring_clk`` cycles a frame they take about 0.17 ms, against about
+   0.46 ms of vertical blanking at 2,560 x 1,440 and 60 Hz (41 of about
+   1,481 lines of 11.3 us).
 3. Read ``STATUS`` and ``FRAME_COUNT`` again. If bit 1 is still 1 and the count
    has not changed, all writes took effect within the same blank.
 
 Clear the sticky underflow flag (``STATUS`` bit 0 and ``UNDERFLOW_PLANE``) by
 writing ``STATUS``.
+
+Map records
+-----------
+
+The map stream carries one record for each pixel line of each frame, as
+64-bit words, the first marked by ``map_tuser`` and the last by
+``map_tlast``. A record is made for one line width W and one lane count N,
+and N must equal ``LANES``, which is 2 in the delivered block:
+
+=============  ===================================================================
+word           contents
+=============  ===================================================================
+0              bits 11:0 line index, bits 27:16 line width W in pixels (2,560 or
+               3,840), bits 35:32 lane count N, other bits ignored
+1 to N         four segment lengths in words, segment 4j + i in bits 16i+15:16i of
+               word 1 + j
+N + 1 onwards  the 4N segments in order, plane-major and lane-minor
+=============  ===================================================================
+
+At two lanes a record has 3 header words and 8 segments. Segment s holds the
+codes of plane s / 2 (0 W, 1 R, 2 G, 3 B) for the columns c with
+c mod 2 = s mod 2, one code a subpixel, packed from bit 63 of its first word.
+A segment of a 2,560-pixel line holds 1,280 codes and must be 20 to 240
+words long, and one of a 3,840-pixel line 1,920 codes in 30 to 360 words.
+At 3 bits a subpixel a 2,560-pixel record is about 483 words, which loads
+the map link to about 47% when lines come back to back.
+
+The block refuses a record whose lane count differs from ``LANES`` or whose
+width differs from ``LINE_WIDTH`` before any of it is forwarded. Records made
+for the four-lane derivative (N = 4, 5 header words and 16 segments) are
+therefore dropped by the delivered block, and the map must be compressed for
+the lane count that ``LANES`` reads. The canonical code, the record checks
+and the credit rules are given in :doc:`interface`.
+
+Scan and test
+-------------
+
+The block has 20 scan chains, and no chain mixes clocks. Shift with
+``test_mode`` and ``scan_en`` at 1 and every clock pin at 40 MHz.
+``test_mode`` holds the reset synchronizers released and the clock gates
+open. The chains are stitched in the netlist, and the floorplan checks count
+them on the placed layouts (``build/dmr_plane/floorplan_check.log`` and
+``build/dmr_top/floorplan_check.log``):
+
+========  =============================  ============  =============
+chains    flip-flops                     clock         held in
+========  =============================  ============  =============
+0 to 3    1,380, 1,380, 1,380 and 1,381  ``core_clk``  ``u_plane_w``
+4 to 7    1,380, 1,380, 1,380 and 1,381  ``core_clk``  ``u_plane_r``
+8 to 11   1,380, 1,380, 1,380 and 1,381  ``core_clk``  ``u_plane_g``
+12 to 15  1,380, 1,380, 1,380 and 1,381  ``core_clk``  ``u_plane_b``
+16        993                            ``core_clk``  top level
+17        994                            ``core_clk``  top level
+18        629                            ``map_clk``   top level
+19        149                            ``ring_clk``  top level
+========  =============================  ============  =============
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The longest chain has
+1,381 flip-flops, which sets the shift length of a pattern. The test pins
+are all on the south edge.
+
+Physical checks
+---------------
+
+The strict antenna check (``make antenna-strict``) runs a copy of the kit's
+antenna deck on the top level's GDS merged with the partitions, in which a
+layer's area counts only while no diode is joined up to that layer, and
+fails on any ratio above 220. It finds what neither level's router sees on
+the nets that cross a partition's edge. Its result on the final GDS of the
+layouts of commit ``d1e8fe2`` is recorded in
+``runs/2026-12-21-antenna-strict.rst``, with the earlier runs. The router's
+antenna reports of both levels after the ECO stage are empty
+(``build/dmr_plane/eco_antennas.rpt`` and ``build/dmr_top/eco_antennas.rpt``).
+
+Some checks were not run on the block, and you must cover them at chip
+level:
+
+==========================  ==================================================================
+check                       reason
+==========================  ==================================================================
+metal density               No metal fill is drawn in the block, and the kit's density rules
+                            apply after fill. Sign-off's DRC notes that density was not
+                            checked. Draw the fill of the block's area in the chip's fill step
+                            and check density on the chip's GDS.
+the kit's own antenna deck  The router's antenna check and the strict deck stand for it.
+inside the SRAM macros      The kit's memories are black boxes in DRC and LVS.
+==========================  ==================================================================

@@ -25,8 +25,15 @@ sign-off, whole          04d435a   dmr_top      sign-off   +0.106  0       +0.08
 flat timing              087cf97   both         routed     +0.506  -       +0.078    -      -      -
 sign-off, whole          087cf97   dmr_plane    sign-off   +0.316  0       +0.117    -      0      0.921
 sign-off, whole          087cf97   dmr_top      sign-off   +0.123  0       +0.118    -      0      0.281
-corrected flow, ECO      e79d239+  dmr_plane    routed     +0.473  0       +0.137    -      0      0.923
-corrected flow, ECO      e79d239+  dmr_top      routed     +0.468  0       +0.129    -      0      0.286
-sign-off, slack          e79d239+  dmr_plane    sign-off   +0.479  0       +0.137    -      -      0.923
-sign-off, slack          e79d239+  dmr_top      sign-off   +0.468  0       +0.130    -      -      0.286
+corrected flow, ECO      f4b1fdc   dmr_plane    routed     +0.473  0       +0.137    -      0      0.923
+corrected flow, ECO      f4b1fdc   dmr_top      routed     +0.468  0       +0.129    -      0      0.286
+sign-off, slack          f4b1fdc   dmr_plane    sign-off   +0.479  0       +0.137    -      -      0.923
+sign-off, slack          f4b1fdc   dmr_top      sign-off   +0.468  0       +0.130    -      -      0.286
+two-lane placement       a34465e   dmr_plane    routed     +0.487  0       +0.102    1      0      0.617
+reset chain              f4b1fdc   dmr_top      placed     -2.169  -       -0.648    -      -      -
+two lanes, final         d1e8fe2   dmr_plane    ECO        +0.468  0       +0.102    16     0      0.616
+two lanes, final         d1e8fe2   dmr_top      ECO        +0.222  0       +0.104    12     0      0.268
+flat timing              d1e8fe2   both         ECO        +0.222  -       +0.078    -      -      -
+sign-off, whole          70597af   dmr_plane    sign-off   +0.468  0       +0.102    -      0      0.616
+sign-off, whole          41e7809   dmr_top      sign-off   +0.221  0       +0.111    -      0      0.268
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========

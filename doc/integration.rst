@@ -429,9 +429,9 @@ The strict antenna check (``make antenna-strict``) runs a copy of the kit's
 antenna deck on the top level's GDS merged with the partitions, in which a
 layer's area counts only while no diode is joined up to that layer, and
 fails on any ratio above 220. It finds what neither level's router sees on
-the nets that cross a partition's edge. Its result on the final GDS of the
-layouts of commit ``d1e8fe2`` is recorded in
-``runs/2026-12-21-antenna-strict.rst``, with the earlier runs. The router's
+the nets that cross a partition's edge. On the final GDS of the layouts of
+commit ``d1e8fe2`` it finds 0 violations and no rule over its bar
+(``runs/2026-12-21-antenna-strict.rst``). The router's
 antenna reports of both levels after the ECO stage are empty
 (``build/dmr_plane/eco_antennas.rpt`` and ``build/dmr_top/eco_antennas.rpt``).
 

@@ -71,3 +71,16 @@ differed where a code fired.
 
 Not run: the kit's own antenna deck, metal density and fill (the DRC notes
 ``density was not checked``).
+
+Release runs
+------------
+
+With the figures recorded, both levels were run again with the release bars,
+which compare every main figure with ``runs/signoff.csv`` and allow nothing
+open: the partition at commit ``126b077`` (20 minutes) and the top level at
+commit ``2ee04c7`` (19 minutes), on the same layouts.
+
+::
+
+   SIGNOFF PASS dmr_plane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS dmr_top: 32 passed; not applicable: frozen, rebuilt

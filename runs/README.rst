@@ -36,4 +36,6 @@ two lanes, final         d1e8fe2   dmr_top      ECO        +0.222  0       +0.10
 flat timing              d1e8fe2   both         ECO        +0.222  -       +0.078    -      -      -
 sign-off, whole          70597af   dmr_plane    sign-off   +0.468  0       +0.102    -      0      0.616
 sign-off, whole          41e7809   dmr_top      sign-off   +0.221  0       +0.111    -      0      0.268
+sign-off, release        126b077   dmr_plane    sign-off   +0.468  0       +0.102    -      0      0.616
+sign-off, release        2ee04c7   dmr_top      sign-off   +0.221  0       +0.111    -      0      0.268
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========

@@ -30,6 +30,17 @@ four partitions, two 256 x 32 FIFO memories and the H-tree. Both levels pass
 their whole sign-off runs (``runs/2026-12-21-two-lane-signoff.rst``) and the
 project's own checks on the same layouts.
 
+Known risks
+-----------
+
+The requirements name two risks, each answered on the final runs. The pixel
+interface leaves +0.705 ns of setup at its worst input and +1.206 ns at its
+worst output, at the slow corner with 5% OCV on the whole clock path and no
+credit for the trunk that the reference and the capture share
+(``runs/2026-12-21-flat-timing.rst``). At the lanes' bank ports a writer
+beat waits at most 4 cycles, the writer buffer holds at most 7 of its 8
+beats, and a prefetch never waits (``runs/2026-12-21-bank-contention.rst``).
+
 Known limits
 ------------
 

@@ -1,9 +1,8 @@
 Askeaton-DMR release 1.0
 ========================
 
-Release 1.0 of Askeaton-DMR is the commit tagged ``v1.0``, the one that
-adds this page. It
-holds the engine at two decoder lanes a partition, which serves 2,560 x 1,440
+Release 1.0 of Askeaton-DMR is the commit tagged ``v1.0``. It holds the
+engine at two decoder lanes a partition, which serves 2,560 x 1,440
 at 60 Hz, laid out and signed off at both levels, and the hand-off views for
 chip integration.
 

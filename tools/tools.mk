@@ -17,8 +17,9 @@ synthesize = \
 
 # Place and route steps with laypnr
 # $(call layout,script,log,extra environment)
+# The layout scripts call the router's own commands through tools/hooks.tcl.
 layout = \
-	$(3) laypnr -no_init -no_splash -exit -threads $(PNR_THREADS) $(1) > $(2) 2>&1 \
+	$(3) FLOW_HOOKS=tools/hooks.tcl laypnr -no_init -no_splash -exit -threads $(PNR_THREADS) $(1) > $(2) 2>&1 \
 	|| { tail -30 $(2); exit 1; }
 
 # Equivalence of the routed levels with their RTL, with eqcheck

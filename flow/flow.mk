@@ -19,7 +19,7 @@ FLOW_FLOORPLAN = $(FLOW_SETUP) flow/common/tracks.tcl flow/common/scan.tcl
 FLOW_PLACE = $(FLOW_SETUP) flow/common/place.tcl flow/common/pin_registers.tcl flow/common/scan.tcl
 FLOW_GROUTE = $(FLOW_SETUP) flow/common/global_route.tcl
 FLOW_CTS = $(FLOW_SETUP) flow/common/clock_tree.tcl flow/common/clock_repair.tcl flow/common/memory_clocks.tcl
-FLOW_ROUTE = $(FLOW_SETUP) flow/common/route.tcl
+FLOW_ROUTE = $(FLOW_SETUP) flow/common/route.tcl tools/hooks.tcl
 FLOW_EXTRACT = $(FLOW_SETUP) flow/common/extract.tcl
 FLOW_ECO = $(FLOW_SETUP) flow/common/eco.tcl
 FLOW_TIMING = $(FLOW_SETUP) flow/common/routed_timing.tcl
@@ -166,7 +166,7 @@ $(TOP)/3_groute.odb: $(call stamp,$(TOP)/3_place.odb constraints/dmr_top.sdc $(F
 	@grep -A11 'GRT-0096' $(TOP)/3_groute.log | grep '^Total' | sed 's/^/groute: /'
 	@grep '^groute:' $(TOP)/3_groute.log
 
-$(TOP)/4_cts.odb: $(call stamp,$(TOP)/3_place.odb constraints/dmr_top.sdc $(FLOW_CTS) flow/dmr_top/setup.tcl flow/dmr_top/htree.tcl flow/dmr_top/band_branch.tcl flow/dmr_top/tap_arrivals.tcl flow/dmr_top/trunk_layers.tcl flow/dmr_top/cts.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
+$(TOP)/4_cts.odb: $(call stamp,$(TOP)/3_place.odb constraints/dmr_top.sdc $(FLOW_CTS) flow/dmr_top/setup.tcl flow/dmr_top/htree.tcl flow/dmr_top/band_branch.tcl flow/dmr_top/tap_arrivals.tcl flow/dmr_top/trunk_layers.tcl tools/hooks.tcl flow/dmr_top/cts.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
 	$(call layout,flow/dmr_top/cts.tcl,$(TOP)/4_cts.log)
 	@grep '^htree:.*spread\|^worst slack\|^tns' $(TOP)/4_cts.log
 
@@ -176,7 +176,7 @@ $(TOP)/5_route.odb: $(call stamp,$(TOP)/4_cts.odb constraints/dmr_top.sdc $(FLOW
 $(TOP)/5_route_slow.spef $(TOP)/5_route_typ.spef $(TOP)/5_route_fast.spef &: $(call stamp,$(TOP)/5_route.odb $(PLANE_VIEW_DIR)/dmr_plane.lef $(FLOW_EXTRACT))
 	$(call extract,dmr_top,5_route)
 
-$(TOP)/6_eco.odb $(TOP)/6_eco.def $(TOP)/6_eco.v &: $(call stamp,$(TOP)/5_route.odb $(TOP)/5_route_slow.spef $(TOP)/5_route_fast.spef constraints/dmr_top.sdc $(FLOW_ECO) flow/dmr_top/setup.tcl flow/dmr_top/trunk_layers.tcl flow/dmr_top/eco.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
+$(TOP)/6_eco.odb $(TOP)/6_eco.def $(TOP)/6_eco.v &: $(call stamp,$(TOP)/5_route.odb $(TOP)/5_route_slow.spef $(TOP)/5_route_fast.spef constraints/dmr_top.sdc $(FLOW_ECO) flow/dmr_top/setup.tcl flow/dmr_top/trunk_layers.tcl tools/hooks.tcl flow/dmr_top/eco.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
 	$(call layout,flow/dmr_top/eco.tcl,$(TOP)/6_eco.log)
 	@grep '^eco:' $(TOP)/6_eco.log
 

@@ -26,7 +26,7 @@ detailed_route -output_drc [file join $build_dir route_drc.rpt] -verbose 1
 # The repair extracts with the slow corner's capacitance, as sign-off times
 # setup there.
 set extraction_rules [extraction_rules slow]
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules]
+repair_routed_wires $setup_margin $hold_margin $extraction_rules
 check_antennas -report_file [file join $build_dir route_antennas.rpt]
 
 # Fill

@@ -3,6 +3,12 @@
 # Settings
 source flow/common/settings.tcl
 
+# Router hooks
+# The make include names the file that holds the router's own commands.
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}
+
 # Kit
 set kit_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
 set memory_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]

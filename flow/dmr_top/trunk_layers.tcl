@@ -17,9 +17,9 @@ foreach net [[ord::get_db_block] getNets] {
         lappend other_clock_nets $name
     }
 }
-set_net_routing -layers TopMetal1 [get_nets [concat $trunk_nets $band_nets]]
-set_net_routing -layers TopMetal2 -match_length 5.0 [get_nets $leaf_nets]
+route_nets_on_layers TopMetal1 [concat $trunk_nets $band_nets]
+route_nets_on_layers TopMetal2 $leaf_nets 5.0
 if {[llength $other_clock_nets]} {
-    set_net_routing -layers $min_routing_layer-$max_routing_layer [get_nets $other_clock_nets]
+    route_nets_on_layers $min_routing_layer-$max_routing_layer $other_clock_nets
 }
 puts "trunk layers: [llength $trunk_nets] trunk nets, [llength $band_nets] band branch nets, [llength $leaf_nets] leaves, [llength $other_clock_nets] other clock nets"

@@ -29,3 +29,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 25.0
 uncertainty_ns = [0.05, 0.19]
+
+# metal density after fill: the block arrives filled, because the chip's fill cannot enter it
+[decks]
+density = true

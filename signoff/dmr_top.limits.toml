@@ -97,3 +97,7 @@ max = 14
 [[goal]]
 figure = "die_area_um2"
 max = 7000000
+
+# metal density after fill: the block arrives filled, because the chip's fill cannot enter it
+[decks]
+density = true

@@ -17,3 +17,16 @@ proc route_nets_on_layers {layers nets {match_length {}}} {
         set_net_routing -layers $layers -match_length $match_length [get_nets $nets]
     }
 }
+
+# Fill one layer with metal tied to the supplies
+# laypnr ties each piece by vias to the supply metal on the layer below or
+# above, so fill a level from the bottom up. Returns the layer's density in
+# percent over the area that its obstructions leave.
+proc fill_tied_layer {layer density spacing width length via_pitch avoid_nets avoid_space} {
+    set options {}
+    if {[llength $avoid_nets]} {
+        set options [list -avoid_nets $avoid_nets -avoid_space $avoid_space]
+    }
+    return [tied_fill -layer $layer -density $density -spaces [list $spacing] -max_width $width \
+        -max_length $length -via_pitch $via_pitch {*}$options]
+}

@@ -28,7 +28,7 @@ EQUIV_WALL_S ?= 1800
 
 # $(call equivalence_level,top,level folder,rtl files,macro and block libraries,clocks,x of the reference,case)
 equivalence_level = \
-	EQUIV_TOP='$(1)' EQUIV_NETLIST='$(2)/6_eco.v' EQUIV_STAGES='$(2)/synth_stages' \
+	EQUIV_TOP='$(1)' EQUIV_NETLIST='$(2)/7_fill.v' EQUIV_STAGES='$(2)/synth_stages' \
 	EQUIV_WORK='$(BUILD)/equivalence/$(1)' EQUIV_RTL='$(3)' \
 	EQUIV_CELL_LIB='$(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib' EQUIV_MACRO_LIBS='$(4)' \
 	EQUIV_CLOCKS='$(5)' EQUIV_GOLDEN_X='$(6)' EQUIV_CASE='$(7)' \

@@ -55,32 +55,32 @@ four-state:
 
 # Shift a pattern through every scan chain of both routed levels
 .PHONY: scan-shift flat-timing hold-share tap-report scripts
-scan-shift: $(PLANE)/6_eco.v $(TOP)/6_eco.v floorplan-check
-	BUILD=$(BUILD) SCAN_PLANE_NETLIST=$(PLANE)/6_eco.v SCAN_TOP_NETLIST=$(TOP)/6_eco.v bash tools/scan_shift.sh
+scan-shift: $(PLANE)/7_fill.v $(TOP)/7_fill.v floorplan-check
+	BUILD=$(BUILD) SCAN_PLANE_NETLIST=$(PLANE)/7_fill.v SCAN_TOP_NETLIST=$(TOP)/7_fill.v bash tools/scan_shift.sh
 
 # Time both levels flat in both modes, with insertion delay and skew
-flat-timing: $(PLANE)/6_eco.v $(PLANE)/6_eco_slow.spef $(PLANE)/6_eco_fast.spef $(TOP)/6_eco.v $(TOP)/6_eco_slow.spef $(TOP)/6_eco_fast.spef
-	$(call layout,flow/common/flat_timing.tcl,$(BUILD)/flat_func.log,FLOW_MODE=func FLOW_STAGE=6_eco)
+flat-timing: $(PLANE)/7_fill.v $(PLANE)/7_fill_slow.spef $(PLANE)/7_fill_fast.spef $(TOP)/7_fill.v $(TOP)/7_fill_slow.spef $(TOP)/7_fill_fast.spef
+	$(call layout,flow/common/flat_timing.tcl,$(BUILD)/flat_func.log,FLOW_MODE=func FLOW_STAGE=7_fill)
 	@grep '^flat:' $(BUILD)/flat_func.log
-	$(call layout,flow/common/flat_timing.tcl,$(BUILD)/flat_shift.log,FLOW_MODE=shift FLOW_STAGE=6_eco)
+	$(call layout,flow/common/flat_timing.tcl,$(BUILD)/flat_shift.log,FLOW_MODE=shift FLOW_STAGE=7_fill)
 	@grep '^flat:' $(BUILD)/flat_shift.log
 
 # Hold buffers as a share of each level's cell area
-hold-share: $(PLANE)/6_eco.odb $(TOP)/6_eco.odb
-	$(call layout,flow/common/hold_share.tcl,$(PLANE)/hold_share.log,FLOW_LEVEL=dmr_plane FLOW_STAGE=6_eco)
+hold-share: $(PLANE)/7_fill.odb $(TOP)/7_fill.odb
+	$(call layout,flow/common/hold_share.tcl,$(PLANE)/hold_share.log,FLOW_LEVEL=dmr_plane FLOW_STAGE=7_fill)
 	@grep '^hold:' $(PLANE)/hold_share.log
-	$(call layout,flow/common/hold_share.tcl,$(TOP)/hold_share.log,FLOW_LEVEL=dmr_top FLOW_STAGE=6_eco)
+	$(call layout,flow/common/hold_share.tcl,$(TOP)/hold_share.log,FLOW_LEVEL=dmr_top FLOW_STAGE=7_fill)
 	@grep '^hold:' $(TOP)/hold_share.log
 
 # Arrivals at the five taps of the H-tree, every corner
-tap-report: $(TOP)/6_eco.odb $(TOP)/6_eco_slow.spef $(TOP)/6_eco_typ.spef $(TOP)/6_eco_fast.spef flat-timing
+tap-report: $(TOP)/7_fill.odb $(TOP)/7_fill_slow.spef $(TOP)/7_fill_typ.spef $(TOP)/7_fill_fast.spef flat-timing
 	$(call layout,flow/dmr_top/tap_report.tcl,$(TOP)/tap_report.log)
 	@grep '^htree:' $(TOP)/tap_report.log
 	python3 scripts/clock_excerpt.py $(TOP)/tap_report.log $(BUILD)/flat_func.log runs/clock-arrivals.rst
 
 # Read paths out of every memory, slow corner
 .PHONY: memory-paths
-memory-paths: $(PLANE)/6_eco.odb $(PLANE)/6_eco_slow.spef $(PLANE)/6_eco_fast.spef $(TOP)/6_eco.odb $(TOP)/6_eco_slow.spef $(TOP)/6_eco_fast.spef
+memory-paths: $(PLANE)/7_fill.odb $(PLANE)/7_fill_slow.spef $(PLANE)/7_fill_fast.spef $(TOP)/7_fill.odb $(TOP)/7_fill_slow.spef $(TOP)/7_fill_fast.spef
 	$(call layout,flow/common/macro_paths.tcl,$(PLANE)/memory_paths.log,FLOW_LEVEL=dmr_plane)
 	@grep '^memory:' $(PLANE)/memory_paths.log
 	$(call layout,flow/common/macro_paths.tcl,$(TOP)/memory_paths.log,FLOW_LEVEL=dmr_top)
@@ -98,7 +98,7 @@ antenna-strict-test:
 
 # Prove both routed levels equal to the RTL
 .PHONY: equivalence
-equivalence: $(PLANE)/6_eco.v $(TOP)/6_eco.v
+equivalence: $(PLANE)/7_fill.v $(TOP)/7_fill.v
 	@$(equivalence)
 
 # The project's own checks beside the sign-off command
@@ -114,10 +114,10 @@ signoff: all scripts
 TOP_VIEW_DIR = $(TOP)/views
 TOP_VIEWS = $(TOP_VIEW_DIR)/dmr_top.lef $(TOP_VIEW_DIR)/dmr_top_slow.lib $(TOP_VIEW_DIR)/dmr_top_typ.lib $(TOP_VIEW_DIR)/dmr_top_fast.lib
 
-$(TOP_VIEW_DIR)/dmr_top.lef: $(TOP)/6_eco.odb flow/dmr_top/abstract.tcl
+$(TOP_VIEW_DIR)/dmr_top.lef: $(TOP)/7_fill.odb flow/dmr_top/abstract.tcl
 	$(call layout,flow/dmr_top/abstract.tcl,$(TOP)/abstract_lef.log,FLOW_VIEW=lef)
 
-$(TOP_VIEW_DIR)/dmr_top_%.lib: $(TOP)/6_eco.odb $(TOP)/6_eco_%.spef flow/dmr_top/abstract.tcl constraints/dmr_top.sdc
+$(TOP_VIEW_DIR)/dmr_top_%.lib: $(TOP)/7_fill.odb $(TOP)/7_fill_%.spef flow/dmr_top/abstract.tcl constraints/dmr_top.sdc
 	$(call layout,flow/dmr_top/abstract.tcl,$(TOP)/abstract_$*.log,FLOW_VIEW=$*)
 
 # Plain SDC of each level, one file a mode and corner, with the mean-arrival
@@ -125,25 +125,25 @@ $(TOP_VIEW_DIR)/dmr_top_%.lib: $(TOP)/6_eco.odb $(TOP)/6_eco_%.spef flow/dmr_top
 HANDOFF = $(BUILD)/handoff
 HANDOFF_SDC = $(foreach level,dmr_plane dmr_top,$(foreach mode,func shift,$(foreach corner,$(CORNER_NAMES),$(HANDOFF)/$(level)_$(mode)_$(corner).sdc)))
 
-$(HANDOFF)/dmr_plane_%.sdc: $(PLANE)/6_eco.odb $(foreach corner,$(CORNER_NAMES),$(PLANE)/6_eco_$(corner).spef) constraints/dmr_plane.sdc constraints/dmr_plane.func.sdc constraints/dmr_plane.shift.sdc scripts/handoff_sdc.tcl
+$(HANDOFF)/dmr_plane_%.sdc: $(PLANE)/7_fill.odb $(foreach corner,$(CORNER_NAMES),$(PLANE)/7_fill_$(corner).spef) constraints/dmr_plane.sdc constraints/dmr_plane.func.sdc constraints/dmr_plane.shift.sdc scripts/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)
 	$(call layout,scripts/handoff_sdc.tcl,$(PLANE)/handoff_$*.log,FLOW_LEVEL=dmr_plane FLOW_VIEW=$* FLOW_SDC=$@)
 	@grep '^handoff: dmr' $(PLANE)/handoff_$*.log
 
-$(HANDOFF)/dmr_top_%.sdc: $(TOP)/6_eco.odb $(foreach corner,$(CORNER_NAMES),$(TOP)/6_eco_$(corner).spef) $(PLANE_VIEWS) constraints/dmr_top.sdc constraints/dmr_top.func.sdc constraints/dmr_top.shift.sdc scripts/handoff_sdc.tcl
+$(HANDOFF)/dmr_top_%.sdc: $(TOP)/7_fill.odb $(foreach corner,$(CORNER_NAMES),$(TOP)/7_fill_$(corner).spef) $(PLANE_VIEWS) constraints/dmr_top.sdc constraints/dmr_top.func.sdc constraints/dmr_top.shift.sdc scripts/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)
 	$(call layout,scripts/handoff_sdc.tcl,$(TOP)/handoff_$*.log,FLOW_LEVEL=dmr_top FLOW_VIEW=$* FLOW_SDC=$@)
 	@grep '^handoff: dmr' $(TOP)/handoff_$*.log
 
 .PHONY: handoff handoff-check
-handoff: gds-plane gds-top $(PLANE_VIEWS) $(TOP_VIEWS) $(PLANE)/6_eco.v $(TOP)/6_eco.v $(foreach corner,$(CORNER_NAMES),$(PLANE)/6_eco_$(corner).spef $(TOP)/6_eco_$(corner).spef) $(HANDOFF_SDC)
+handoff: gds-plane gds-top $(PLANE_VIEWS) $(TOP_VIEWS) $(PLANE)/7_fill.v $(TOP)/7_fill.v $(foreach corner,$(CORNER_NAMES),$(PLANE)/7_fill_$(corner).spef $(TOP)/7_fill_$(corner).spef) $(HANDOFF_SDC)
 	mkdir -p $(HANDOFF)
 	cp $(PLANE)/dmr_plane.gds $(TOP)/dmr_top.gds $(PLANE_VIEWS) $(TOP_VIEWS) $(HANDOFF)/
-	cp $(PLANE)/6_eco.v $(HANDOFF)/dmr_plane.v
-	cp $(TOP)/6_eco.v $(HANDOFF)/dmr_top.v
+	cp $(PLANE)/7_fill.v $(HANDOFF)/dmr_plane.v
+	cp $(TOP)/7_fill.v $(HANDOFF)/dmr_top.v
 	for corner in $(CORNER_NAMES); do \
-		cp $(PLANE)/6_eco_$$corner.spef $(HANDOFF)/dmr_plane_$$corner.spef; \
-		cp $(TOP)/6_eco_$$corner.spef $(HANDOFF)/dmr_top_$$corner.spef; \
+		cp $(PLANE)/7_fill_$$corner.spef $(HANDOFF)/dmr_plane_$$corner.spef; \
+		cp $(TOP)/7_fill_$$corner.spef $(HANDOFF)/dmr_top_$$corner.spef; \
 	done
 	ls $(HANDOFF)
 

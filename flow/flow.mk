@@ -23,6 +23,7 @@ FLOW_ROUTE = $(FLOW_SETUP) flow/common/route.tcl tools/hooks.tcl
 FLOW_EXTRACT = $(FLOW_SETUP) flow/common/extract.tcl
 FLOW_ECO = $(FLOW_SETUP) flow/common/eco.tcl
 FLOW_TIMING = $(FLOW_SETUP) flow/common/routed_timing.tcl
+FLOW_FILL = $(FLOW_SETUP) flow/common/fill.tcl tools/hooks.tcl scripts/fill_rules.py
 
 # GDS, streamed from a routed DEF by KLayout with the layouts of its cells
 # $(call stream,def,gds,lef files,layout files)
@@ -57,9 +58,9 @@ FORCE:
 .PRECIOUS: $(STAMPS)/%.md5
 
 .PHONY: synth-plane floorplan-plane pdn-plane place-plane groute-plane
-.PHONY: cts-plane route-plane eco-plane timing-plane gds-plane views-plane
+.PHONY: cts-plane route-plane eco-plane fill-plane timing-plane gds-plane views-plane
 .PHONY: synth-top floorplan-top pdn-top place-top groute-top
-.PHONY: cts-top route-top eco-top timing-top gds-top
+.PHONY: cts-top route-top eco-top fill-top timing-top gds-top
 .PHONY: layout-images floorplan-check flow-plane flow-top
 
 # Plane partition
@@ -104,26 +105,33 @@ $(PLANE)/6_eco.odb $(PLANE)/6_eco.def $(PLANE)/6_eco.v &: $(call stamp,$(PLANE)/
 	$(call layout,flow/dmr_plane/eco.tcl,$(PLANE)/6_eco.log)
 	@grep '^eco:' $(PLANE)/6_eco.log
 
-$(PLANE)/6_eco_slow.spef $(PLANE)/6_eco_typ.spef $(PLANE)/6_eco_fast.spef &: $(call stamp,$(PLANE)/6_eco.odb $(FLOW_EXTRACT))
-	$(call extract,dmr_plane,6_eco)
+# Metal fill after the ECO, tied to the supplies on Metal1 to Metal5,
+# floating on TopMetal1 and TopMetal2. The GDS, with Activ fill, the views
+# and sign-off read its result.
+$(PLANE)/7_fill.odb $(PLANE)/7_fill.def $(PLANE)/7_fill.v &: $(call stamp,$(PLANE)/6_eco.odb $(FLOW_FILL) flow/dmr_plane/setup.tcl flow/dmr_plane/fill.tcl)
+	$(call layout,flow/dmr_plane/fill.tcl,$(PLANE)/7_fill.log)
+	@grep '^fill:' $(PLANE)/7_fill.log
 
-$(PLANE)/6_eco_timing.log: $(call stamp,$(PLANE)/6_eco.odb $(PLANE)/6_eco_slow.spef $(PLANE)/6_eco_fast.spef constraints/dmr_plane.sdc $(FLOW_TIMING))
-	$(call layout,flow/common/routed_timing.tcl,$@.new,FLOW_LEVEL=dmr_plane FLOW_STAGE=6_eco)
+$(PLANE)/7_fill_slow.spef $(PLANE)/7_fill_typ.spef $(PLANE)/7_fill_fast.spef &: $(call stamp,$(PLANE)/7_fill.odb $(FLOW_EXTRACT))
+	$(call extract,dmr_plane,7_fill)
+
+$(PLANE)/7_fill_timing.log: $(call stamp,$(PLANE)/7_fill.odb $(PLANE)/7_fill_slow.spef $(PLANE)/7_fill_fast.spef constraints/dmr_plane.sdc $(FLOW_TIMING))
+	$(call layout,flow/common/routed_timing.tcl,$@.new,FLOW_LEVEL=dmr_plane FLOW_STAGE=7_fill)
 	@mv $@.new $@
 	@grep '^worst slack\|^tns' $@
 
-$(PLANE)/dmr_plane.gds: $(call stamp,$(PLANE)/6_eco.odb flow/common/stream_gds.py)
-	$(call stream,$(PLANE)/6_eco.def,$@,$(PLANE_LEFS),$(PLANE_LAYOUTS))
+$(PLANE)/dmr_plane.gds: $(call stamp,$(PLANE)/7_fill.odb flow/common/stream_gds.py)
+	$(call stream,$(PLANE)/7_fill.def,$@,$(PLANE_LEFS),$(PLANE_LAYOUTS))
 
 # The partition's views for the top level, from the routed database: LEF,
 # and one timing view a corner, each written by a run of its own
 PLANE_VIEW_DIR = $(PLANE)/views
 PLANE_VIEWS = $(PLANE_VIEW_DIR)/dmr_plane.lef $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_typ.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib
 
-$(PLANE_VIEW_DIR)/dmr_plane.lef: $(call stamp,$(PLANE)/6_eco.odb $(FLOW_SETUP) constraints/dmr_plane.sdc flow/dmr_plane/abstract.tcl)
+$(PLANE_VIEW_DIR)/dmr_plane.lef: $(call stamp,$(PLANE)/7_fill.odb $(FLOW_SETUP) constraints/dmr_plane.sdc flow/dmr_plane/abstract.tcl)
 	$(call layout,flow/dmr_plane/abstract.tcl,$(PLANE)/abstract_lef.log,FLOW_VIEW=lef)
 
-$(PLANE_VIEW_DIR)/dmr_plane_%.lib: $(call stamp,$(PLANE)/6_eco.odb $(PLANE)/6_eco_%.spef $(FLOW_SETUP) constraints/dmr_plane.sdc flow/dmr_plane/abstract.tcl)
+$(PLANE_VIEW_DIR)/dmr_plane_%.lib: $(call stamp,$(PLANE)/7_fill.odb $(PLANE)/7_fill_%.spef $(FLOW_SETUP) constraints/dmr_plane.sdc flow/dmr_plane/abstract.tcl)
 	$(call layout,flow/dmr_plane/abstract.tcl,$(PLANE)/abstract_$*.log,FLOW_VIEW=$*)
 
 synth-plane: $(PLANE)/1_synth.v
@@ -134,7 +142,8 @@ groute-plane: $(PLANE)/3_groute.odb
 cts-plane: $(PLANE)/4_cts.odb
 route-plane: $(PLANE)/5_route.odb
 eco-plane: $(PLANE)/6_eco.odb
-timing-plane: $(PLANE)/6_eco_timing.log
+fill-plane: $(PLANE)/7_fill.odb
+timing-plane: $(PLANE)/7_fill_timing.log
 gds-plane: $(PLANE)/dmr_plane.gds
 views-plane: $(PLANE_VIEWS)
 flow-plane: gds-plane views-plane timing-plane
@@ -180,16 +189,21 @@ $(TOP)/6_eco.odb $(TOP)/6_eco.def $(TOP)/6_eco.v &: $(call stamp,$(TOP)/5_route.
 	$(call layout,flow/dmr_top/eco.tcl,$(TOP)/6_eco.log)
 	@grep '^eco:' $(TOP)/6_eco.log
 
-$(TOP)/6_eco_slow.spef $(TOP)/6_eco_typ.spef $(TOP)/6_eco_fast.spef &: $(call stamp,$(TOP)/6_eco.odb $(PLANE_VIEW_DIR)/dmr_plane.lef $(FLOW_EXTRACT))
-	$(call extract,dmr_top,6_eco)
+# Metal fill after the ECO, tied to the supplies outside the partitions
+$(TOP)/7_fill.odb $(TOP)/7_fill.def $(TOP)/7_fill.v &: $(call stamp,$(TOP)/6_eco.odb $(PLANE_VIEW_DIR)/dmr_plane.lef $(FLOW_FILL) flow/dmr_top/setup.tcl flow/dmr_top/fill.tcl)
+	$(call layout,flow/dmr_top/fill.tcl,$(TOP)/7_fill.log)
+	@grep '^fill:' $(TOP)/7_fill.log
 
-$(TOP)/6_eco_timing.log: $(call stamp,$(TOP)/6_eco.odb $(TOP)/6_eco_slow.spef $(TOP)/6_eco_fast.spef constraints/dmr_top.sdc $(FLOW_TIMING) flow/dmr_top/tap_arrivals.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
-	$(call layout,flow/common/routed_timing.tcl,$@.new,FLOW_LEVEL=dmr_top FLOW_STAGE=6_eco)
+$(TOP)/7_fill_slow.spef $(TOP)/7_fill_typ.spef $(TOP)/7_fill_fast.spef &: $(call stamp,$(TOP)/7_fill.odb $(PLANE_VIEW_DIR)/dmr_plane.lef $(FLOW_EXTRACT))
+	$(call extract,dmr_top,7_fill)
+
+$(TOP)/7_fill_timing.log: $(call stamp,$(TOP)/7_fill.odb $(TOP)/7_fill_slow.spef $(TOP)/7_fill_fast.spef constraints/dmr_top.sdc $(FLOW_TIMING) flow/dmr_top/tap_arrivals.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
+	$(call layout,flow/common/routed_timing.tcl,$@.new,FLOW_LEVEL=dmr_top FLOW_STAGE=7_fill)
 	@mv $@.new $@
 	@grep '^htree:.*spread\|^worst slack\|^tns' $@
 
-$(TOP)/dmr_top.gds: $(call stamp,$(TOP)/6_eco.odb $(PLANE)/dmr_plane.gds flow/common/stream_gds.py)
-	$(call stream,$(TOP)/6_eco.def,$@,$(TOP_LEFS),$(TOP_LAYOUTS))
+$(TOP)/dmr_top.gds: $(call stamp,$(TOP)/7_fill.odb $(PLANE)/dmr_plane.gds flow/common/stream_gds.py)
+	$(call stream,$(TOP)/7_fill.def,$@,$(TOP_LEFS),$(TOP_LAYOUTS))
 
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
@@ -199,7 +213,8 @@ groute-top: $(TOP)/3_groute.odb
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
 eco-top: $(TOP)/6_eco.odb
-timing-top: $(TOP)/6_eco_timing.log
+fill-top: $(TOP)/7_fill.odb
+timing-top: $(TOP)/7_fill_timing.log
 gds-top: $(TOP)/dmr_top.gds
 flow-top: gds-top timing-top
 

@@ -7,8 +7,8 @@ set ::clock_tree_built 1
 source flow/$level/setup.tcl
 
 # Read the final database and the corner's parasitics
-read_db [file join $build_dir 6_eco.odb]
-read_spef [file join $build_dir 6_eco_$corner.spef]
+read_db [file join $build_dir 7_fill.odb]
+read_spef [file join $build_dir 7_fill_$corner.spef]
 
 # Constrain the mode as sign-off does, with the mean-arrival references
 set constraints constraints/$design.$mode.sdc
@@ -113,7 +113,7 @@ foreach line $lines {
 # Write the plain SDC with the origin of every number
 set channel [open $output.new w]
 puts $channel "# Written by scripts/handoff_sdc.tcl from $constraints"
-puts $channel "# Clock arrivals of $design in [file tail $build_dir]/6_eco.odb with 6_eco_$corner.spef, $corner corner:"
+puts $channel "# Clock arrivals of $design in [file tail $build_dir]/7_fill.odb with 7_fill_$corner.spef, $corner corner:"
 dict for {pin_name arrival} $arrivals {
     lassign $arrival clock early late
     # Count the registers as the sign-off helper does in this tool

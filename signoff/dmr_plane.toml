@@ -3,7 +3,7 @@ design = "designs/dmr_plane.json"
 
 [files]
 synth = "build/dmr_plane/1_synth.v"
-def = "build/dmr_plane/6_eco.def"
+def = "build/dmr_plane/7_fill.def"
 gds = "build/dmr_plane/dmr_plane.gds"
 
 [[macro]]

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/dmr_top/1_synth.v"
-def = "build/dmr_top/6_eco.def"
+def = "build/dmr_top/7_fill.def"
 gds = "build/dmr_top/dmr_top.gds"
 
 [[macro]]
@@ -127,6 +127,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # grid feeds them at both ends on the die's east and west edges
 [power]
 # Feed points at both ends of each TopMetal2 strap, 2.0 um inside the die,
-# written by scripts/power_sources.py from build/dmr_top/6_eco.def
-sources.VDD = [["TopMetal2", 2.00, 46.185], ["TopMetal2", 2343.28, 46.185], ["TopMetal2", 2.00, 100.680], ["TopMetal2", 2343.28, 100.680], ["TopMetal2", 2.00, 155.175], ["TopMetal2", 2343.28, 155.175], ["TopMetal2", 2.00, 209.670], ["TopMetal2", 2343.28, 209.670], ["TopMetal2", 2.00, 264.165], ["TopMetal2", 2343.28, 264.165], ["TopMetal2", 2.00, 318.660], ["TopMetal2", 2343.28, 318.660], ["TopMetal2", 2.00, 373.155], ["TopMetal2", 2343.28, 373.155], ["TopMetal2", 2.00, 427.650], ["TopMetal2", 2343.28, 427.650], ["TopMetal2", 2.00, 482.145], ["TopMetal2", 2343.28, 482.145], ["TopMetal2", 2.00, 536.640], ["TopMetal2", 2343.28, 536.640], ["TopMetal2", 2.00, 591.135], ["TopMetal2", 2343.28, 591.135], ["TopMetal2", 2.00, 645.630], ["TopMetal2", 2343.28, 645.630], ["TopMetal2", 2.00, 700.125], ["TopMetal2", 2343.28, 700.125], ["TopMetal2", 2.00, 754.620], ["TopMetal2", 2343.28, 754.620], ["TopMetal2", 2.00, 809.115], ["TopMetal2", 2343.28, 809.115], ["TopMetal2", 2.00, 863.610], ["TopMetal2", 2343.28, 863.610], ["TopMetal2", 2.00, 918.105], ["TopMetal2", 2343.28, 918.105], ["TopMetal2", 2.00, 972.600], ["TopMetal2", 2343.28, 972.600], ["TopMetal2", 2.00, 1027.095], ["TopMetal2", 2343.28, 1027.095], ["TopMetal2", 2.00, 1081.590], ["TopMetal2", 2343.28, 1081.590], ["TopMetal2", 2.00, 1136.085], ["TopMetal2", 2343.28, 1136.085], ["TopMetal2", 2.00, 1190.580], ["TopMetal2", 2343.28, 1190.580], ["TopMetal2", 2.00, 1245.075], ["TopMetal2", 2343.28, 1245.075], ["TopMetal2", 2.00, 1299.570], ["TopMetal2", 2343.28, 1299.570], ["TopMetal2", 2.00, 1354.065], ["TopMetal2", 2343.28, 1354.065], ["TopMetal2", 2.00, 1408.560], ["TopMetal2", 2343.28, 1408.560], ["TopMetal2", 2.00, 1463.055], ["TopMetal2", 2343.28, 1463.055], ["TopMetal2", 2.00, 1517.550], ["TopMetal2", 2343.28, 1517.550], ["TopMetal2", 2.00, 1572.045], ["TopMetal2", 2343.28, 1572.045], ["TopMetal2", 2.00, 1626.540], ["TopMetal2", 2343.28, 1626.540], ["TopMetal2", 2.00, 1681.035], ["TopMetal2", 2343.28, 1681.035], ["TopMetal2", 2.00, 1735.530], ["TopMetal2", 2343.28, 1735.530], ["TopMetal2", 2.00, 1790.025], ["TopMetal2", 2343.28, 1790.025], ["TopMetal2", 2.00, 1844.520], ["TopMetal2", 2343.28, 1844.520], ["TopMetal2", 2.00, 1899.015], ["TopMetal2", 2343.28, 1899.015], ["TopMetal2", 2.00, 1953.510], ["TopMetal2", 2343.28, 1953.510], ["TopMetal2", 2.00, 2008.005], ["TopMetal2", 2343.28, 2008.005], ["TopMetal2", 2.00, 2062.500], ["TopMetal2", 2343.28, 2062.500], ["TopMetal2", 2.00, 2116.995], ["TopMetal2", 2343.28, 2116.995], ["TopMetal2", 2.00, 2171.490], ["TopMetal2", 2343.28, 2171.490], ["TopMetal2", 2.00, 2225.985], ["TopMetal2", 2343.28, 2225.985], ["TopMetal2", 2.00, 2280.480], ["TopMetal2", 2343.28, 2280.480], ["TopMetal2", 2.00, 2334.975], ["TopMetal2", 2343.28, 2334.975], ["TopMetal2", 2.00, 2389.470], ["TopMetal2", 2343.28, 2389.470], ["TopMetal2", 2.00, 2443.965], ["TopMetal2", 2343.28, 2443.965], ["TopMetal2", 2.00, 2498.460], ["TopMetal2", 2343.28, 2498.460], ["TopMetal2", 2.00, 2552.955], ["TopMetal2", 2343.28, 2552.955], ["TopMetal2", 2.00, 2607.450], ["TopMetal2", 2343.28, 2607.450], ["TopMetal2", 2.00, 2661.945], ["TopMetal2", 2343.28, 2661.945], ["TopMetal2", 2.00, 2716.440], ["TopMetal2", 2343.28, 2716.440], ["TopMetal2", 2.00, 2770.935], ["TopMetal2", 2343.28, 2770.935]]
-sources.VSS = [["TopMetal2", 2.00, 26.185], ["TopMetal2", 2343.28, 26.185], ["TopMetal2", 2.00, 80.680], ["TopMetal2", 2343.28, 80.680], ["TopMetal2", 2.00, 135.175], ["TopMetal2", 2343.28, 135.175], ["TopMetal2", 2.00, 189.670], ["TopMetal2", 2343.28, 189.670], ["TopMetal2", 2.00, 244.165], ["TopMetal2", 2343.28, 244.165], ["TopMetal2", 2.00, 298.660], ["TopMetal2", 2343.28, 298.660], ["TopMetal2", 2.00, 353.155], ["TopMetal2", 2343.28, 353.155], ["TopMetal2", 2.00, 407.650], ["TopMetal2", 2343.28, 407.650], ["TopMetal2", 2.00, 462.145], ["TopMetal2", 2343.28, 462.145], ["TopMetal2", 2.00, 516.640], ["TopMetal2", 2343.28, 516.640], ["TopMetal2", 2.00, 571.135], ["TopMetal2", 2343.28, 571.135], ["TopMetal2", 2.00, 625.630], ["TopMetal2", 2343.28, 625.630], ["TopMetal2", 2.00, 680.125], ["TopMetal2", 2343.28, 680.125], ["TopMetal2", 2.00, 734.620], ["TopMetal2", 2343.28, 734.620], ["TopMetal2", 2.00, 789.115], ["TopMetal2", 2343.28, 789.115], ["TopMetal2", 2.00, 843.610], ["TopMetal2", 2343.28, 843.610], ["TopMetal2", 2.00, 898.105], ["TopMetal2", 2343.28, 898.105], ["TopMetal2", 2.00, 952.600], ["TopMetal2", 2343.28, 952.600], ["TopMetal2", 2.00, 1007.095], ["TopMetal2", 2343.28, 1007.095], ["TopMetal2", 2.00, 1061.590], ["TopMetal2", 2343.28, 1061.590], ["TopMetal2", 2.00, 1116.085], ["TopMetal2", 2343.28, 1116.085], ["TopMetal2", 2.00, 1170.580], ["TopMetal2", 2343.28, 1170.580], ["TopMetal2", 2.00, 1225.075], ["TopMetal2", 2343.28, 1225.075], ["TopMetal2", 2.00, 1279.570], ["TopMetal2", 2343.28, 1279.570], ["TopMetal2", 2.00, 1334.065], ["TopMetal2", 2343.28, 1334.065], ["TopMetal2", 2.00, 1388.560], ["TopMetal2", 2343.28, 1388.560], ["TopMetal2", 2.00, 1443.055], ["TopMetal2", 2343.28, 1443.055], ["TopMetal2", 2.00, 1497.550], ["TopMetal2", 2343.28, 1497.550], ["TopMetal2", 2.00, 1552.045], ["TopMetal2", 2343.28, 1552.045], ["TopMetal2", 2.00, 1606.540], ["TopMetal2", 2343.28, 1606.540], ["TopMetal2", 2.00, 1661.035], ["TopMetal2", 2343.28, 1661.035], ["TopMetal2", 2.00, 1715.530], ["TopMetal2", 2343.28, 1715.530], ["TopMetal2", 2.00, 1770.025], ["TopMetal2", 2343.28, 1770.025], ["TopMetal2", 2.00, 1824.520], ["TopMetal2", 2343.28, 1824.520], ["TopMetal2", 2.00, 1879.015], ["TopMetal2", 2343.28, 1879.015], ["TopMetal2", 2.00, 1933.510], ["TopMetal2", 2343.28, 1933.510], ["TopMetal2", 2.00, 1988.005], ["TopMetal2", 2343.28, 1988.005], ["TopMetal2", 2.00, 2042.500], ["TopMetal2", 2343.28, 2042.500], ["TopMetal2", 2.00, 2096.995], ["TopMetal2", 2343.28, 2096.995], ["TopMetal2", 2.00, 2151.490], ["TopMetal2", 2343.28, 2151.490], ["TopMetal2", 2.00, 2205.985], ["TopMetal2", 2343.28, 2205.985], ["TopMetal2", 2.00, 2260.480], ["TopMetal2", 2343.28, 2260.480], ["TopMetal2", 2.00, 2314.975], ["TopMetal2", 2343.28, 2314.975], ["TopMetal2", 2.00, 2369.470], ["TopMetal2", 2343.28, 2369.470], ["TopMetal2", 2.00, 2423.965], ["TopMetal2", 2343.28, 2423.965], ["TopMetal2", 2.00, 2478.460], ["TopMetal2", 2343.28, 2478.460], ["TopMetal2", 2.00, 2532.955], ["TopMetal2", 2343.28, 2532.955], ["TopMetal2", 2.00, 2587.450], ["TopMetal2", 2343.28, 2587.450], ["TopMetal2", 2.00, 2641.945], ["TopMetal2", 2343.28, 2641.945], ["TopMetal2", 2.00, 2696.440], ["TopMetal2", 2343.28, 2696.440], ["TopMetal2", 2.00, 2750.935], ["TopMetal2", 2343.28, 2750.935], ["TopMetal2", 2.00, 2805.430], ["TopMetal2", 2343.28, 2805.430]]
+# written by scripts/power_sources.py from build/dmr_top/7_fill.def
+sources.VDD = [["TopMetal2", 2.00, 73.435], ["TopMetal2", 2343.28, 73.435], ["TopMetal2", 2.00, 182.425], ["TopMetal2", 2343.28, 182.425], ["TopMetal2", 2.00, 291.415], ["TopMetal2", 2343.28, 291.415], ["TopMetal2", 2.00, 400.405], ["TopMetal2", 2343.28, 400.405], ["TopMetal2", 2.00, 509.395], ["TopMetal2", 2343.28, 509.395], ["TopMetal2", 2.00, 618.385], ["TopMetal2", 2343.28, 618.385], ["TopMetal2", 2.00, 727.375], ["TopMetal2", 2343.28, 727.375], ["TopMetal2", 2.00, 836.365], ["TopMetal2", 2343.28, 836.365], ["TopMetal2", 2.00, 945.355], ["TopMetal2", 2343.28, 945.355], ["TopMetal2", 2.00, 1054.345], ["TopMetal2", 2343.28, 1054.345], ["TopMetal2", 2.00, 1163.335], ["TopMetal2", 2343.28, 1163.335], ["TopMetal2", 2.00, 1272.325], ["TopMetal2", 2343.28, 1272.325], ["TopMetal2", 2.00, 1381.315], ["TopMetal2", 2343.28, 1381.315], ["TopMetal2", 2.00, 1490.305], ["TopMetal2", 2343.28, 1490.305], ["TopMetal2", 2.00, 1599.295], ["TopMetal2", 2343.28, 1599.295], ["TopMetal2", 2.00, 1708.285], ["TopMetal2", 2343.28, 1708.285], ["TopMetal2", 2.00, 1817.275], ["TopMetal2", 2343.28, 1817.275], ["TopMetal2", 2.00, 1926.265], ["TopMetal2", 2343.28, 1926.265], ["TopMetal2", 2.00, 2035.255], ["TopMetal2", 2343.28, 2035.255], ["TopMetal2", 2.00, 2144.245], ["TopMetal2", 2343.28, 2144.245], ["TopMetal2", 2.00, 2253.235], ["TopMetal2", 2343.28, 2253.235], ["TopMetal2", 2.00, 2362.225], ["TopMetal2", 2343.28, 2362.225], ["TopMetal2", 2.00, 2471.215], ["TopMetal2", 2343.28, 2471.215], ["TopMetal2", 2.00, 2580.205], ["TopMetal2", 2343.28, 2580.205], ["TopMetal2", 2.00, 2689.195], ["TopMetal2", 2343.28, 2689.195], ["TopMetal2", 2.00, 2798.185], ["TopMetal2", 2343.28, 2798.185]]
+sources.VSS = [["TopMetal2", 2.00, 53.435], ["TopMetal2", 2343.28, 53.435], ["TopMetal2", 2.00, 162.425], ["TopMetal2", 2343.28, 162.425], ["TopMetal2", 2.00, 271.415], ["TopMetal2", 2343.28, 271.415], ["TopMetal2", 2.00, 380.405], ["TopMetal2", 2343.28, 380.405], ["TopMetal2", 2.00, 489.395], ["TopMetal2", 2343.28, 489.395], ["TopMetal2", 2.00, 598.385], ["TopMetal2", 2343.28, 598.385], ["TopMetal2", 2.00, 707.375], ["TopMetal2", 2343.28, 707.375], ["TopMetal2", 2.00, 816.365], ["TopMetal2", 2343.28, 816.365], ["TopMetal2", 2.00, 925.355], ["TopMetal2", 2343.28, 925.355], ["TopMetal2", 2.00, 1034.345], ["TopMetal2", 2343.28, 1034.345], ["TopMetal2", 2.00, 1143.335], ["TopMetal2", 2343.28, 1143.335], ["TopMetal2", 2.00, 1252.325], ["TopMetal2", 2343.28, 1252.325], ["TopMetal2", 2.00, 1361.315], ["TopMetal2", 2343.28, 1361.315], ["TopMetal2", 2.00, 1470.305], ["TopMetal2", 2343.28, 1470.305], ["TopMetal2", 2.00, 1579.295], ["TopMetal2", 2343.28, 1579.295], ["TopMetal2", 2.00, 1688.285], ["TopMetal2", 2343.28, 1688.285], ["TopMetal2", 2.00, 1797.275], ["TopMetal2", 2343.28, 1797.275], ["TopMetal2", 2.00, 1906.265], ["TopMetal2", 2343.28, 1906.265], ["TopMetal2", 2.00, 2015.255], ["TopMetal2", 2343.28, 2015.255], ["TopMetal2", 2.00, 2124.245], ["TopMetal2", 2343.28, 2124.245], ["TopMetal2", 2.00, 2233.235], ["TopMetal2", 2343.28, 2233.235], ["TopMetal2", 2.00, 2342.225], ["TopMetal2", 2343.28, 2342.225], ["TopMetal2", 2.00, 2451.215], ["TopMetal2", 2343.28, 2451.215], ["TopMetal2", 2.00, 2560.205], ["TopMetal2", 2343.28, 2560.205], ["TopMetal2", 2.00, 2669.195], ["TopMetal2", 2343.28, 2669.195], ["TopMetal2", 2.00, 2778.185], ["TopMetal2", 2343.28, 2778.185]]

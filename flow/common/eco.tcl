@@ -59,6 +59,7 @@ proc cell_changes {before after} {
 }
 
 # Repair in an incremental session of the global router
+set eco_setup_margin [expr {$setup_margin + $fill_setup_margin}]
 global_route -start_incremental
 remove_fillers
 set start_places [cell_places]
@@ -67,11 +68,11 @@ set places $start_places
 set changed 0
 foreach {kind command} [list \
     "slew and capacitance" [list repair_design] \
-    setup [list repair_timing -setup -setup_margin $setup_margin] \
+    setup [list repair_timing -setup -setup_margin $eco_setup_margin] \
     hold [list repair_timing -hold -hold_margin $hold_margin]] {
     # Leave timing that meets its margin as it is, since the repairs would
     # otherwise pad ends that already meet it.
-    if {($kind eq "setup" && [worst_slack -max] >= $setup_margin)
+    if {($kind eq "setup" && [worst_slack -max] >= $eco_setup_margin)
         || ($kind eq "hold" && [worst_slack -min] >= $hold_margin)} {
         puts "eco: $kind meets its margin, no repair"
         continue

@@ -3,8 +3,8 @@
 set timing_corners {slow fast}
 set ::clock_tree_built 1
 source flow/$::env(FLOW_LEVEL)/setup.tcl
-load_stage 6_eco
-read_parasitics 6_eco
+load_stage 7_fill
+read_parasitics 7_fill
 
 # Report the worst read path out of every memory at the slow corner
 foreach memory [get_cells -hierarchical *u_macro] {

@@ -2,7 +2,19 @@
 
 # Floorplan
 set row_site CoreSite
+set row_height 3.78
 set macro_halo 10.0
+# The partitions stack with this channel between them, on a pitch of whole
+# rows.
+set plane_channel 19.92
+
+# Power grid
+# The top level's TopMetal2 straps come in pairs of VSS and VDD, a pair every
+# sixth of the partition pitch (about 109 um). The room between pairs holds
+# the partitions' own TopMetal2 fill.
+set top_strap_width 10.0
+set top_strap_spacing 10.0
+set top_strap_division 6
 
 # Scan
 set scan_column_width 40.0
@@ -37,6 +49,10 @@ set memory_clock_advance 0.2
 # partition's output ports up to 0.1 ns worse than sign-off does.
 set hold_margin 0.1
 set setup_margin 0.1
+# The metal fill comes after the ECO and takes up to 0.13 ns from setup
+# paths of the top level's north strip, so the ECO repairs setup with
+# 0.15 ns more in hand.
+set fill_setup_margin 0.15
 
 # Global route
 # Leave room on every layer for the detailed router, most on Metal2, whose
@@ -49,6 +65,44 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 # Fill with plain fill cells, since the decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Metal fill
+# The fill aims at the kit's density rules over the whole level: 35% to 60%
+# on Metal1 to Metal5 (M1.j, M1.k, Mn.j, Mn.k), 25% to 70% on TopMetal1 and
+# TopMetal2 (TM1.c to TM2.d), and 25% to 75% in every 800 um window that fits
+# in the level (MnFil.h, MnFil.k). Metal1 to Metal5 get fill tied to the
+# supplies by vias, which the extraction counts. Each piece ties to supply
+# metal on the layer below or above, so the layers are filled from Metal2 up
+# and then once more, when the fill on both sides is in place. TopMetal1
+# gets floating fill, since a tie would need a via into a Metal5 strap wider
+# than 1.4 um, which takes two cuts, and so does the partition's TopMetal2,
+# which may carry no supply.
+set fill_density 50
+set fill_via_pitch 2.0
+# Tied fill keeps the kit's fill spacing from other metal, 0.42 um. Pieces are
+# at most 1.2 um wide, since a via into metal wider than 1.4 um needs two cuts
+# (MINIMUMCUT), and at most 20 um long.
+set fill_tied_order {Metal2 Metal1 Metal3 Metal2 Metal4 Metal3 Metal5 Metal4}
+set fill_tied_shapes {
+    Metal1 {0.42 1.2 20.0} Metal2 {0.42 1.2 20.0} Metal3 {0.42 1.2 20.0} Metal4 {0.42 1.2 20.0}
+    Metal5 {0.42 1.2 20.0} TopMetal2 {3.05 10.0 20.0}
+}
+# Keep-outs, in plan view on every fill layer
+# A partition's fill stays 2 um from its pins, where the top level's wires
+# land after the partition is filled. Fill stays 1 um from pins whose wires
+# are routed already, the memories' and the top level's. The top level's
+# clock trunk, leaves, band branch and taps keep 4 um, ten times the
+# spacing elsewhere, so that the tree's wires keep the capacitance that the
+# tree was balanced with.
+set fill_open_pin_space 2.0
+set fill_pin_space 1.0
+set fill_clock_space 4.0
+# A partition keeps its TopMetal2 fill 3.5 um from the rows of the top
+# level's straps (3 um from metal in the kit's rules, and room for rounding),
+# and keeps TopMetal1 and TopMetal2 fill out of a 24 um corridor along the
+# path of the top level's leaf, from the west edge to the clock pin.
+set fill_strap_space 3.5
+set fill_leaf_corridor 24.0
 
 # Extraction
 # Sign-off times the slow corner with 12% more wire capacitance than the

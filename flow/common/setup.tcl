@@ -83,6 +83,31 @@ if {![info exists physical_only]} {
 set supply_power {^VDD$ ^VDD!$ ^VDDARRAY!$}
 set supply_ground {^VSS$ ^VSS!$}
 
+# Rows of the top level's TopMetal2 straps over a partition
+# The pairs are centred half a strap pitch to either side of the partition's
+# middle, where its clock tap is, and a pitch apart. Each row is a pair's span
+# in the partition's own coordinates.
+proc top_strap_pitch {plane_height} {
+    global row_height plane_channel top_strap_division
+    set plane_pitch [expr {ceil(($plane_height + $plane_channel) / $row_height - 1e-6) * $row_height}]
+    return [expr {$plane_pitch / $top_strap_division}]
+}
+
+proc top_strap_rows {plane_height} {
+    global top_strap_width top_strap_spacing
+    set pitch [top_strap_pitch $plane_height]
+    set half [expr {$top_strap_width + $top_strap_spacing / 2.0}]
+    set count [expr {int(ceil($plane_height / $pitch)) + 1}]
+    set rows {}
+    for {set k [expr {-$count}]} {$k < $count} {incr k} {
+        set centre [expr {$plane_height / 2.0 + ($k + 0.5) * $pitch}]
+        if {$centre + $half > 0 && $centre - $half < $plane_height} {
+            lappend rows [list [expr {$centre - $half}] [expr {$centre + $half}]]
+        }
+    }
+    return $rows
+}
+
 # Save a stage as a database and as DEF
 proc save_stage {name} {
     global build_dir

@@ -8,7 +8,7 @@ if {$view ne "lef"} {
 }
 set ::clock_tree_built 1
 source flow/dmr_plane/setup.tcl
-read_db [file join $build_dir 6_eco.odb]
+read_db [file join $build_dir 7_fill.odb]
 set views_dir [file join $build_dir views]
 file mkdir $views_dir
 
@@ -57,15 +57,39 @@ if {$view eq "lef"} {
         }
         lappend patched $line
     }
+
+    # Free TopMetal2
+    # The written view blocks TopMetal2 over the whole die, because of the
+    # partition's TopMetal2 fill. The top level's straps and leaf cross the
+    # partition on TopMetal2 in the rows and the corridor that the fill keeps
+    # free, and the power grid refuses a block over the supply pins, so the
+    # view leaves TopMetal2 open. The top level's fill stage checks that its
+    # TopMetal2 over each partition keeps to those rows and that corridor.
+    set blocked {}
+    set in_obstruction 0
+    set skip 0
+    foreach line $patched {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+            set skip 0
+        } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set skip [expr {$layer eq "TopMetal2"}]
+        }
+        if {!$skip} {
+            lappend blocked $line
+        }
+    }
     set channel [open $lef_file w]
-    puts -nonewline $channel [join $patched "\n"]
+    puts -nonewline $channel [join $blocked "\n"]
     close $channel
     puts "abstract: wrote $lef_file"
 } else {
     # Leave out the drivers, whose cell on the clock port would be counted
     # into every arc of the view.
     set ::sdc_no_drivers 1
-    read_parasitics 6_eco
+    read_parasitics 7_fill
     write_timing_model [file join $views_dir ${design}_$corner.lib]
     puts "abstract: wrote $views_dir/${design}_$corner.lib"
 }

@@ -8,7 +8,7 @@ if {$view ne "lef"} {
 }
 set ::clock_tree_built 1
 source flow/dmr_top/setup.tcl
-read_db [file join $build_dir 6_eco.odb]
+read_db [file join $build_dir 7_fill.odb]
 set views_dir [file join $build_dir views]
 file mkdir $views_dir
 
@@ -19,7 +19,7 @@ if {$view eq "lef"} {
     # Leave out the drivers, whose cell on the clock port would be counted
     # into every arc of the view.
     set ::sdc_no_drivers 1
-    read_parasitics 6_eco
+    read_parasitics 7_fill
     write_timing_model [file join $views_dir ${design}_$corner.lib]
     puts "abstract: wrote $views_dir/${design}_$corner.lib"
 }

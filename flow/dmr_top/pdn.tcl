@@ -18,25 +18,19 @@ set_voltage_domain -power VDD -ground VSS
 # supply pins. Under them, upright TopMetal1 straps feed the rails of the
 # band and the north strip. They stop at the partitions, whose views block
 # TopMetal1, since they would short the partitions' own straps.
-# The TopMetal2 pitch divides the partitions' pitch into about 60 um, and a
-# pair of straps sits half a pitch to either side of every partition's tap,
-# which leaves the gap that the clock comes down through. The division must
-# fall on the 5 nm manufacturing grid, so the nearest one that does is taken.
+# The TopMetal2 pitch is a sixth of the partitions' pitch, and a pair of
+# straps sits half a pitch to either side of every partition's tap, which
+# leaves the gap that the clock comes down through. Between the pairs each
+# partition carries its own TopMetal2 fill, so the pitch must fall on the
+# 5 nm manufacturing grid exactly where the partition expects it.
 lassign $core_area core_x0 core_y0
-set top_pitch 0.0
-for {set segments 8} {$segments <= 20} {incr segments} {
-    set pitch [expr {$plane_pitch / $segments}]
-    set steps [expr {$pitch / 0.005}]
-    if {abs($steps - round($steps)) < 1e-6 && abs($pitch - 60.0) < abs($top_pitch - 60.0)} {
-        set top_pitch $pitch
-    }
-}
-if {$top_pitch == 0.0} {
-    error "pdn: no division of the $plane_pitch um partition pitch falls on the grid"
+set top_pitch [top_strap_pitch $plane_height]
+if {abs($top_pitch / 0.005 - round($top_pitch / 0.005)) > 1e-6} {
+    error "pdn: the TopMetal2 pitch $top_pitch um is off the 5 nm grid"
 }
 puts "pdn: TopMetal2 pitch $top_pitch um"
-set top_width 10.0
-set top_spacing 10.0
+set top_width $top_strap_width
+set top_spacing $top_strap_spacing
 set tap_y [expr {$plane_y0 + $plane_height / 2}]
 set pair_centre [expr {$tap_y - $top_pitch / 2}]
 set top_offset [expr {fmod($pair_centre - ($top_width + $top_spacing) / 2 - $core_y0, $top_pitch)}]

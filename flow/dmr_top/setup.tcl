@@ -40,8 +40,7 @@ set band_width 84.48
 set plane_master [[ord::get_db] findMaster dmr_plane]
 set plane_width [ord::dbu_to_microns [$plane_master getWidth]]
 set plane_height [ord::dbu_to_microns [$plane_master getHeight]]
-set row_height 3.78
-set channel 19.92
+set channel $plane_channel
 set plane_x [expr {ceil(($band_width + $channel) / 9.12) * 9.12}]
 set plane_y0 18.9
 set plane_pitch [expr {ceil(($plane_height + $channel) / $row_height - 1e-6) * $row_height}]

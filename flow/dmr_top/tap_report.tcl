@@ -3,8 +3,8 @@
 set timing_corners {slow typ fast}
 set ::clock_tree_built 1
 source flow/dmr_top/setup.tcl
-load_stage 6_eco
-read_parasitics 6_eco
+load_stage 7_fill
+read_parasitics 7_fill
 source flow/dmr_top/tap_arrivals.tcl
 if {[info exists ::env(FLOW_CASE)] && $::env(FLOW_CASE) ne ""} {
     puts "htree: case $::env(FLOW_CASE)"

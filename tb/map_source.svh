@@ -116,16 +116,28 @@ class map_source;
   endtask
 
   // Watch that no word is taken while a domain behind the port is in reset, and note the first time that
-  // the port holds a word back for 100 cycles, which happens once the lane buffers are full
+  // the port holds a word back for 100 cycles, which happens once the lane buffers are full. Until then
+  // the port must take every word in the cycle it is offered.
   task monitor();
     int refused = 0;
+    int settled = 0;
+    bit holding;
     forever begin
       @(negedge vif.clk);
       #1;
-      refused = (vif.tvalid === 1'b1 && vif.tready !== 1'b1 && vif.rst_n === 1'b1) ? refused + 1 : 0;
+
+      // Skip the cycles in and just after a reset, where map_tready follows the reset
+      settled = (vif.rst_n === 1'b1 && core.rst_n === 1'b1) ? settled + 1 : 0;
+      holding = vif.tvalid === 1'b1 && vif.tready !== 1'b1 && settled > 8;
+      if (!holding && refused != 0 && !state.map_stopped) begin
+        state.error($sformatf("map_tready held a word for %0d cycles after %0d words, before the lane buffers filled (bound 0)",
+                              refused, words_sent));
+      end
+      refused = holding ? refused + 1 : 0;
       if (refused == 100 && !state.map_stopped) begin
         state.map_stopped = 1'b1;
         $display("[%0t ns] map: port first held a word for 100 cycles after %0d records", $realtime, state.records_done);
+        $display("[%0t ns] map: %0d words taken before it, none of them held (bound 0 cycles)", $realtime, words_sent);
       end
       if ((vif.rst_n !== 1'b1 || core.rst_n !== 1'b1) && vif.tready !== 1'b0)
         state.error($sformatf("map_tready is %b during a reset (map_rst_n %b, core_rst_n %b)",

@@ -73,7 +73,7 @@
       "+test=ring",
       "+test=codes",
       "+test=credits",
-      "+test=late",
+      "+test=abort",
       "+test=wide",
       "+test=overrun"
     ],

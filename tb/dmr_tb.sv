@@ -637,6 +637,12 @@ module dmr_tb #(
     wait_all_lines();
   endtask
 
+  // The late run's lines, then records cut in plane W lane 1 as its lanes restart
+  task automatic run_abort();
+    common_start();
+    wait_all_lines();
+  endtask
+
   // Long and short codes, clamping and special grays
   task automatic run_codes();
     common_start();
@@ -735,6 +741,7 @@ module dmr_tb #(
       "codes": run_codes();
       "credits": run_credits();
       "late": run_late();
+      "abort": run_abort();
       "wide": run_wide();
       "overrun": run_overrun();
       "four": run_four();

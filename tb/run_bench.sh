@@ -12,7 +12,7 @@ kit=/opt/pdk/ihp-sg13g2/libs.ref
 
 # The four-lane derivative has one run of its own, and every other run is made for two lanes
 if [ "$lanes" = 2 ]; then
-  runs=(${RUNS:-workload dense reset_core reset_map faults underflow ring codes credits late wide overrun})
+  runs=(${RUNS:-workload dense reset_core reset_map faults underflow ring codes credits abort wide overrun})
 else
   runs=(${RUNS:-four})
 fi

@@ -6,7 +6,7 @@ root="$(cd "$(dirname "$0")/../.." && pwd)"
 cd "$root"
 build="${PORTS_BUILD:-build/bench/ports}"
 period="${PERIOD_NS:-6.45}"
-runs=(${RUNS:-workload dense reset_core reset_map faults underflow ring codes credits late wide overrun})
+runs=(${RUNS:-workload dense reset_core reset_map faults underflow ring codes credits abort wide overrun})
 kit=/opt/pdk/ihp-sg13g2/libs.ref
 
 # Collect the sources

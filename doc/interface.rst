@@ -308,6 +308,51 @@ number of segments in a lane's buffer to 8, which is the depth of each lane's
 segment list, whatever the code lengths. A credit returned and a credit taken
 in the same cycle both count.
 
+Map ingress rate
+----------------
+
+The map FIFO takes a word in every ``map_clk`` cycle in which it holds fewer
+than 256 words, so ``map_tready`` falls outside a reset only when the FIFO is
+full. Its read side and the parser forward at most one word a ``core_clk``
+cycle, which is 1.24 words for each ``map_clk`` cycle. The FIFO can therefore
+fill only while the parser stops, for a bank credit or for a buffer credit.
+
+A buffer credit holds the parser only while a writer beat waits at its lane's
+port, which the prefetch wins. After a segment change the prefetch already
+holds the next segment's two lead words, so it reads at most four words back
+to back (two body words and the two lead words of the segment after), and a
+writer beat waits at most 4 cycles. After that the prefetch reads one word for
+each 64 bits decoded. In the sustained workload (3 bits a code, lines back to
+back) that is one read in about 21 cycles for each lane, so a partition's
+writer takes at least 0.9 beats a cycle, while the map brings 0.81 words a
+cycle. A wait of 4 cycles adds at most 4 words to the FIFO, and the parser
+takes them back within about 20 cycles, long before the next segment change
+of that lane. Writer contention alone never fills the FIFO.
+
+Until a lane first runs out of bank credits the map stream is thus taken at
+its full rate. Once the lane buffers are full the stream follows the lines,
+one record a line on average, and ``map_tready`` stays low for as long as the
+parser waits for a lane to retire a segment.
+
+=============================================  ================  ============
+figure                                         bound             workload run
+=============================================  ================  ============
+cycles with ``map_tvalid`` high and            0                 0
+``map_tready`` low, before the lane buffers
+first fill
+longest writer wait at a lane's port           4 cycles          4 cycles
+writer buffer fill                             8 of 8 beats      4 of 8
+=============================================  ================  ============
+
+The testbench takes the first time that the port holds a word for 100 cycles
+as the moment the lane buffers fill, and fails any run in which the port holds
+a word before it. The cycles during a reset of either domain and the 8
+``map_clk`` cycles after it are not counted, since ``map_tready`` then follows
+the reset. After the lanes fill, the hold lasts from 280 to 549 cycles in the
+workload run, set by the line time and the segment lengths, and the testbench
+checks only where the port stops (256 to 259 words past the word that the
+parser waits at).
+
 Partition behaviour
 -------------------
 

@@ -78,6 +78,78 @@ tap-report: $(TOP)/7_fill.odb $(TOP)/7_fill_slow.spef $(TOP)/7_fill_typ.spef $(T
 	@grep '^htree:' $(TOP)/tap_report.log
 	python3 scripts/clock_excerpt.py $(TOP)/tap_report.log $(BUILD)/flat_func.log runs/clock-arrivals.rst
 
+# Slack of each level's worst endpoints before the fill, with it, and with
+# the floating fill drawn as grounded metal, which the extraction can see
+.PHONY: fill-timing
+fill_timing_level = \
+	$(call extract,$(1),6_eco) && \
+	$(call layout,flow/common/routed_timing.tcl,$(BUILD)/$(1)/6_eco_timing.log,FLOW_LEVEL=$(1) FLOW_STAGE=6_eco) && \
+	FLOW_LEVEL=$(1) openroad -no_init -no_splash -exit flow/common/fill_grounded.tcl > $(BUILD)/$(1)/7_fill_grounded.log 2>&1 && \
+	grep '^grounded:' $(BUILD)/$(1)/7_fill_grounded.log && \
+	$(call extract,$(1),7_fill_grounded) && \
+	$(call layout,flow/common/routed_timing.tcl,$(BUILD)/$(1)/7_fill_grounded_timing.log,FLOW_LEVEL=$(1) FLOW_STAGE=7_fill FLOW_PARASITICS=7_fill_grounded) && \
+	python3 scripts/fill_slack.py --label "$(1) setup" $(BUILD)/$(1)/6_eco_worst.rpt $(BUILD)/$(1)/7_fill_worst.rpt $(BUILD)/$(1)/7_fill_grounded_worst.rpt && \
+	python3 scripts/fill_slack.py --label "$(1) hold" $(BUILD)/$(1)/6_eco_hold_worst.rpt $(BUILD)/$(1)/7_fill_hold_worst.rpt $(BUILD)/$(1)/7_fill_grounded_hold_worst.rpt
+
+fill-timing: $(PLANE)/7_fill_timing.log $(TOP)/7_fill_timing.log flow/common/fill_grounded.tcl scripts/fill_slack.py
+	$(call fill_timing_level,dmr_plane)
+	$(call fill_timing_level,dmr_top)
+
+# The fill stage on a copy of the partition with ties too wide for one via,
+# which must stop on the router's markers
+.PHONY: fill-rules-test
+fill-rules-test: $(PLANE)/6_eco.odb
+	rm -rf $(BUILD)/fill_case
+	mkdir -p $(BUILD)/fill_case/dmr_plane
+	cp $(PLANE)/6_eco.odb $(BUILD)/fill_case/dmr_plane/
+	if ( $(call layout,flow/dmr_plane/fill.tcl,$(BUILD)/fill_case/fill.log,FLOW_BUILD=$(BUILD)/fill_case FLOW_CASE=tests/cases/fill_wide_ties.tcl) ) > /dev/null; \
+	then echo "fill-rules-test: FAIL the fill stage passed with ties too wide"; exit 1; fi
+	grep '^fill: case\|router markers' $(BUILD)/fill_case/fill.log
+	grep -q 'router markers on the filled level' $(BUILD)/fill_case/fill.log
+
+# The top level's fill stage on copies of the top level whose partitions
+# expect other strap rows or a narrower leaf corridor, which must stop it
+.PHONY: fill-top-test
+fill-top-test: $(TOP)/6_eco.odb $(PLANE_VIEWS)
+	for case in fill_strap_rows fill_leaf_corridor; do \
+		rm -rf $(BUILD)/fill_case_top; mkdir -p $(BUILD)/fill_case_top/dmr_top; \
+		cp $(TOP)/6_eco.odb $(BUILD)/fill_case_top/dmr_top/; \
+		ln -s $(abspath $(PLANE)) $(BUILD)/fill_case_top/dmr_plane; \
+		if ( $(call layout,flow/dmr_top/fill.tcl,$(BUILD)/fill_case_top/$$case.log,FLOW_BUILD=$(BUILD)/fill_case_top FLOW_CASE=tests/cases/$$case.tcl) ) > /dev/null; \
+		then echo "fill-top-test: FAIL the fill stage passed with $$case"; exit 1; fi; \
+		grep '^fill: case\|outside' $(BUILD)/fill_case_top/$$case.log; \
+		grep -q 'outside' $(BUILD)/fill_case_top/$$case.log || exit 1; \
+	done
+
+# The fill slack script on two listings whose second goes below zero
+.PHONY: fill-slack-test
+fill-slack-test:
+	python3 scripts/fill_slack.py --label case tests/cases/fill_slack/before.rpt tests/cases/fill_slack/after.rpt \
+		> $(BUILD)/fill_slack_case.log || true
+	cat $(BUILD)/fill_slack_case.log
+	grep -q 'FAIL case, after.rpt: worst slack -0.030' $(BUILD)/fill_slack_case.log
+
+# Density of each level's GDS by layer, from the kit's density deck
+DENSITY_THREADS ?= 4
+.PHONY: density
+density: gds-plane gds-top
+	python3 scripts/density_report.py $(PLANE)/dmr_plane.gds dmr_plane --work $(BUILD)/density/dmr_plane --threads $(DENSITY_THREADS) --csv $(BUILD)/density/dmr_plane.csv
+	python3 scripts/density_report.py $(TOP)/dmr_top.gds dmr_top --work $(BUILD)/density/dmr_top --threads $(DENSITY_THREADS) --csv $(BUILD)/density/dmr_top.csv
+
+# Density of both levels as they were before the fill, which fails the
+# kit's rules: the ECO's layouts, streamed without Activ fill
+DENSITY_BEFORE = $(BUILD)/density_before
+.PHONY: density-before
+density-before: $(PLANE)/6_eco.odb $(TOP)/6_eco.odb
+	mkdir -p $(DENSITY_BEFORE)
+	$(call stream,$(PLANE)/6_eco.def,$(DENSITY_BEFORE)/dmr_plane.gds,$(PLANE_LEFS),$(PLANE_LAYOUTS),0)
+	$(call stream,$(TOP)/6_eco.def,$(DENSITY_BEFORE)/dmr_top.gds,$(TOP_LEFS),$(filter-out $(PLANE)/dmr_plane.gds,$(TOP_LAYOUTS)) $(DENSITY_BEFORE)/dmr_plane.gds,0)
+	for level in dmr_plane dmr_top; do \
+		python3 scripts/density_report.py $(DENSITY_BEFORE)/$$level.gds $$level --work $(DENSITY_BEFORE)/$$level \
+			--threads $(DENSITY_THREADS) --csv $(DENSITY_BEFORE)/$$level.csv | tee $(DENSITY_BEFORE)/$$level.txt; \
+		grep -q 'layers outside the kit' $(DENSITY_BEFORE)/$$level.txt || exit 1; \
+	done
+
 # Read paths out of every memory, slow corner
 .PHONY: memory-paths
 memory-paths: $(PLANE)/7_fill.odb $(PLANE)/7_fill_slow.spef $(PLANE)/7_fill_fast.spef $(TOP)/7_fill.odb $(TOP)/7_fill_slow.spef $(TOP)/7_fill_fast.spef

@@ -26,11 +26,11 @@ FLOW_TIMING = $(FLOW_SETUP) flow/common/routed_timing.tcl
 FLOW_FILL = $(FLOW_SETUP) flow/common/fill.tcl tools/hooks.tcl scripts/fill_rules.py
 
 # GDS, streamed from a routed DEF by KLayout with the layouts of its cells
-# $(call stream,def,gds,lef files,layout files)
+# $(call stream,def,gds,lef files,layout files[,activ fill 0 or 1])
 CELL_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef
 stream = \
 	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(1) -rd gds_file=$(2) \
-		-rd tech_file=$(KIT_DIR)/sg13g2.lyt -rd lef_files="$(3)" -rd layout_files="$(4)" \
+		-rd tech_file=$(KIT_DIR)/sg13g2.lyt -rd lef_files="$(3)" -rd layout_files="$(4)" -rd activ_fill=$(or $(5),1) \
 		> $(2:.gds=_gds.log) 2>&1 || { tail -20 $(2:.gds=_gds.log); exit 1; }
 
 # Parasitics of a routed stage, one SPEF a corner, extracted by OpenROAD as

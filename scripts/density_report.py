@@ -107,6 +107,8 @@ def main():
     parser.add_argument("--csv", help="write the table here too")
     parser.add_argument("--report", help="read this report of an earlier run instead of running the deck")
     arguments = parser.parse_args()
+    # The deck resolves a relative report path against the GDS's folder
+    arguments.work = os.path.abspath(arguments.work)
     os.makedirs(arguments.work, exist_ok=True)
 
     rules = kit_rules()

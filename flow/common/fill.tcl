@@ -118,3 +118,18 @@ proc remove_fill_keepouts {} {
     puts "fill: removed [llength $fill_keepouts] keep-outs"
     set fill_keepouts {}
 }
+
+# Check the router's rules on the filled level
+# The fill must leave no marker, since sign-off's routing check allows none.
+proc check_fill_rules {} {
+    global build_dir
+    set report [file join $build_dir fill_drc.rpt]
+    detailed_route -check_only -output_drc $report
+    set channel [open $report r]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    if {$markers > 0} {
+        error "fill: $markers router markers on the filled level, see $report"
+    }
+    puts "fill: no router marker on the filled level"
+}

@@ -55,6 +55,10 @@ if empty:
 # largest of the kit's Activ fill spacings (to Activ, GatPoly, contacts,
 # NWell and transistors). The fill lies in the GDS alone, since the database
 # has no Activ layer.
+try:
+    activ_fill_on = activ_fill != "0"
+except NameError:
+    activ_fill_on = True
 rules = {}
 for path in (default_rules, tech_rules):
     with open(path) as handle:
@@ -78,7 +82,8 @@ activ_fill = layout.layer(1, 22)
 pattern.shapes(activ_fill).insert(pya.DBox(0, 0, size, size))
 scratch = layout.create_cell("activ_fill_scratch")
 footprint = pya.Box(0, 0, int(round((size + space) / dbu)), int(round((size + space) / dbu)))
-scratch.fill_region(free, pattern.cell_index(), footprint, None)
+if activ_fill_on:
+    scratch.fill_region(free, pattern.cell_index(), footprint, None)
 scratch.flatten(False)
 top.shapes(activ_fill).insert(scratch.shapes(activ_fill))
 squares = scratch.shapes(activ_fill).size()

@@ -4,6 +4,10 @@ set physical_only 1
 source flow/dmr_plane/setup.tcl
 read_db [file join $build_dir 6_eco.odb]
 source flow/common/fill.tcl
+if {[info exists ::env(FLOW_CASE)] && $::env(FLOW_CASE) ne ""} {
+    puts "fill: case $::env(FLOW_CASE)"
+    source $::env(FLOW_CASE)
+}
 set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
 # Keep fill from the pins
@@ -33,6 +37,6 @@ remove_fill_keepouts
 # Check the grid and the rules
 check_power_grid -net VDD
 check_power_grid -net VSS
-detailed_route -check_only -output_drc [file join $build_dir fill_drc.rpt]
+check_fill_rules
 save_stage 7_fill
 write_verilog [file join $build_dir 7_fill.v]

@@ -2,10 +2,12 @@
 """Density figures of a GDS from the kit's own density deck."""
 
 # The kit's deck prints a layer's density only when a rule fails. It is run
-# here with every minimum raised to 100% and every maximum lowered to 0%,
-# through the deck's own rule-value override, so that each global rule and
-# each window reports its figure. The figures are then held to the kit's
-# real limits.
+# here with every global minimum raised to 100% and every global maximum
+# lowered to 0%, through the deck's own rule-value override, so that each
+# global rule reports its layer's figure, which is then held to the kit's
+# real limit. The window rules keep the kit's values, so a window appears
+# only where it breaks them: giving every window a marker made the deck run
+# for hours on the top level.
 
 import argparse
 import json
@@ -46,7 +48,8 @@ for level in range(2, 6):
 for level in range(1, 6):
     VALUE_KEYS[f"M{level}Fil.h"] = "MFil_h"
     VALUE_KEYS[f"M{level}Fil.k"] = "MFil_k"
-MINIMUM_KEYS = {"AFil_g", "AFil_g2", "GFil_g", "M1_j", "Mn_j", "MFil_h", "TM1_c", "TM2_c"}
+MINIMUM_KEYS = {"AFil_g", "GFil_g", "M1_j", "Mn_j", "TM1_c", "TM2_c"}
+MAXIMUM_KEYS = {"AFil_g1", "M1_k", "Mn_k", "TM1_d", "TM2_d"}
 
 
 def kit_rules():
@@ -59,7 +62,8 @@ def kit_rules():
 
 def run_deck(gds, top, work, threads):
     # Write the override and run the deck
-    override = {key: (1.0 if key in MINIMUM_KEYS else 0.0) for key in set(VALUE_KEYS.values())}
+    override = {key: 1.0 for key in MINIMUM_KEYS}
+    override.update({key: 0.0 for key in MAXIMUM_KEYS})
     override_file = os.path.join(work, "density_override.json")
     with open(override_file, "w") as handle:
         json.dump({"drc_rules": override}, handle, indent=1)
@@ -122,7 +126,7 @@ def main():
     # Hold each figure to its limit
     failed = 0
     rows = []
-    print(f"{'layer':<10} {'global %':>9} {'limits':>12} {'windows %':>14} {'limits':>12}  verdict")
+    print(f"{'layer':<10} {'global %':>9} {'limits':>12} {'800 um windows':>24} {'limits':>8}  verdict")
     for layer, global_min, global_max, window_min, window_max in LAYERS:
         if global_min not in figures:
             sys.exit(f"density: no figure for {global_min}, so {layer} was not measured")
@@ -131,34 +135,30 @@ def main():
         high = rules[VALUE_KEYS[global_max]] * 100 if global_max else 100.0
         verdict = low <= density <= high
         window_text = window_limits = "-"
-        lowest = highest = None
-        if window_min and not windows_fit:
-            # The deck keeps only windows inside the die, so a die under the
-            # window size in either direction has no window to judge.
-            window_text = "none fit"
-            window_limits = f"{window:.0f} um"
-        elif window_min:
-            if window_min not in figures:
-                sys.exit(f"density: no window figure for {window_min}")
-            lowest = min(figures[window_min])
-            highest = max(figures[window_max]) if window_max in figures else lowest
+        if window_min:
             window_low = rules[VALUE_KEYS[window_min]] * 100
             window_high = rules[VALUE_KEYS[window_max]] * 100
-            window_text = f"{lowest:.1f}-{highest:.1f}"
             window_limits = f"{window_low:.0f}-{window_high:.0f}"
-            verdict = verdict and window_low <= lowest and highest <= window_high
+            broken = figures.get(window_min, []) + figures.get(window_max, [])
+            if broken:
+                window_text = f"{len(broken)} outside, {min(broken):.1f}-{max(broken):.1f}"
+                verdict = False
+            elif not windows_fit:
+                # The deck keeps only windows inside the die, so a die under
+                # the window size in either direction has no window to judge.
+                window_text = "none fit"
+            else:
+                window_text = "all inside"
         failed += not verdict
         text = "pass" if verdict else "FAIL"
-        print(f"{layer:<10} {density:>9.2f} {f'{low:.0f}-{high:.0f}':>12} {window_text:>14} {window_limits:>12}  {text}")
-        rows.append((layer, density, lowest, highest, text))
+        print(f"{layer:<10} {density:>9.2f} {f'{low:.0f}-{high:.0f}':>12} {window_text:>24} {window_limits:>8}  {text}")
+        rows.append((layer, density, window_text, text))
 
     if arguments.csv:
         with open(arguments.csv, "w") as handle:
-            handle.write("layer,global_pct,window_min_pct,window_max_pct,verdict\n")
-            for layer, density, lowest, highest, text in rows:
-                low_text = "" if lowest is None else f"{lowest:.2f}"
-                high_text = "" if highest is None else f"{highest:.2f}"
-                handle.write(f"{layer},{density:.2f},{low_text},{high_text},{text}\n")
+            handle.write("layer,global_pct,windows,verdict\n")
+            for layer, density, window_text, text in rows:
+                handle.write(f"{layer},{density:.2f},{window_text},{text}\n")
 
     if failed:
         print(f"density: {failed} layers outside the kit's limits")

@@ -78,14 +78,16 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # than 1.4 um, which takes two cuts, and so does the partition's TopMetal2,
 # which may carry no supply.
 set fill_density 50
-set fill_via_pitch 2.0
 # Tied fill keeps the kit's fill spacing from other metal, 0.42 um. Pieces are
 # at most 1.2 um wide, since a via into metal wider than 1.4 um needs two cuts
-# (MINIMUMCUT), and at most 20 um long.
+# (MINIMUMCUT), and at most 50 um long, with a tie every 20 um. Shorter pieces
+# and closer ties gave the same density with twice the shapes, which the
+# kit's decks then take longer to read.
+set fill_via_pitch 20.0
 set fill_tied_order {Metal2 Metal1 Metal3 Metal2 Metal4 Metal3 Metal5 Metal4}
 set fill_tied_shapes {
-    Metal1 {0.42 1.2 20.0} Metal2 {0.42 1.2 20.0} Metal3 {0.42 1.2 20.0} Metal4 {0.42 1.2 20.0}
-    Metal5 {0.42 1.2 20.0} TopMetal2 {3.05 10.0 20.0}
+    Metal1 {0.42 1.2 50.0} Metal2 {0.42 1.2 50.0} Metal3 {0.42 1.2 50.0} Metal4 {0.42 1.2 50.0}
+    Metal5 {0.42 1.2 50.0} TopMetal2 {3.05 10.0 20.0}
 }
 # Keep-outs, in plan view on every fill layer
 # A partition's fill stays 2 um from its pins, where the top level's wires

@@ -501,6 +501,62 @@ grid. The top level takes 1.0%, because its TopMetal2 straps are thick and fed
 at both ends. The partition takes 1.5%, because its current passes down
 through Metal5 to the rows.
 
+The top level's TopMetal2 straps come in VSS and VDD pairs, 10 um wide and
+10 um apart, one pair every 108.99 um, which is a sixth of the partition
+pitch. The pairs sit half a pitch to either side of each partition's tap, so
+that the leaf comes down between them, and the room between pairs carries each
+partition's own TopMetal2 fill.
+
+Metal fill
+~~~~~~~~~~
+
+Each level arrives filled, because the chip's fill cannot enter a hard block,
+and each passes the kit's density rules on its own: 35% to 55% Activ, at least
+15% GatPoly, 35% to 60% on Metal1 to Metal5 and 25% to 70% on the two top
+metals, over the level, and 25% to 75% in every 800 um window that fits in
+it. The fill stage runs after the ECO, and the GDS, the views and sign-off
+read its result.
+
+Metal1 to Metal5, and the top level's TopMetal2, get metal tied to VDD or VSS
+by vias. The extraction counts it as grounded metal at every corner, so the
+signed-off timing includes it. Pieces are at most 1.2 um wide, because a via
+into metal wider than 1.4 um needs two cuts, and they keep the kit's 0.42 um
+fill spacing from other metal. Each piece ties to supply metal on the layer
+below or above, so the layers are filled from Metal2 up and then once more.
+TopMetal1, and the partition's TopMetal2, get floating fill in the kit's
+5 x 10 um pattern, 3.05 um from other metal, because a tie there would need a
+via into a wide strap or a supply on a layer that the partition may not use.
+The extraction does not see floating fill, so its effect is measured on a
+copy that draws it as grounded metal (``make fill-timing``). Activ gets the
+kit's 3.4 um squares in the GDS wherever they stay 1.1 um from every cell and
+macro, which is in the channels, the margins and the banks' halos.
+
+The fill keeps these distances, in plan view on every layer:
+
+===================================  ========  =======================================
+from                                 distance  reason
+===================================  ========  =======================================
+a partition's own signal pins        2 um      the top level's wires land on them after
+                                               the partition is filled
+other pins (the memories', the       1 um      their wires are routed, and keep their
+partitions' pins at the top level,             room beside them
+the top level's ports)
+the H-tree's trunk, leaves, band     4 um      the tree keeps the capacitance that it
+branch and their buffers, and each             was balanced with
+partition's clock pin (the taps)
+the top level's strap rows, on a     3.5 um    3 um from metal in the kit's rules, and
+partition's TopMetal2                          room for rounding
+the leaf's corridor on a             24 um     the top level's leaf comes in from the
+partition's TopMetal1 and TopMetal2  wide      west edge, along the middle, to the
+                                               clock pin
+===================================  ========  =======================================
+
+The partition's view leaves TopMetal2 open, since the power grid refuses a
+block over the supply pins, and the top level's fill stage checks instead
+that every TopMetal2 strap over a partition lies in a strap row and every
+TopMetal2 clock wire in the leaf's corridor. The top level fills TopMetal2
+outside the partitions only.
+
 Partition port budgets
 ----------------------
 

@@ -13,7 +13,7 @@ ports themselves are specified in :doc:`interface`, and the top level's pin
 budgets in :doc:`integration`.
 
 The figures of the final layouts on this page are those of commit
-``d1e8fe2``. The slack comes from ``make flat-timing`` (``build/flat_func.log``
+``aed3b97``. The slack comes from ``make flat-timing`` (``build/flat_func.log``
 and ``build/flat_shift.log``) and the reference arrivals from ``make handoff``
 on the same layouts.
 
@@ -161,30 +161,30 @@ register's arrival with the constraints' 5% derate.
 ======  =========  =================================================  ==========  ==========  ===========
 corner  mean (ns)  reference register                                 early (ns)  late (ns)   credit (ns)
 ======  =========  =================================================  ==========  ==========  ===========
-slow    1.2238     ``gen_lane[0].u_lane.u_list.entry_line[5][10]``    1.1626      1.2850      0.0222
-typ     0.7702     ``gen_lane[0].u_lane.u_fetch.code_count[7]``       0.7317      0.8087      0.0129
-fast    0.5116     ``gen_lane[1].u_lane.u_fetch.ring[2][62]``         0.4860      0.5371      0.0078
+slow    1.3261     ``u_registers.offset_table[37][9]``                1.2598      1.3925      0.0487
+typ     0.8312     ``gen_lane[1].u_lane.u_list.entry_start[5][1]``    0.7896      0.8727      0.0145
+fast    0.5487     ``gen_lane[0].u_lane.fifo_count[0]``               0.5213      0.5761      0.0086
 ======  =========  =================================================  ==========  ==========  ===========
 
 An input arrives its budget after the late arrival for setup and after the
 early arrival for hold. An output is required its budget before the early
 arrival for setup and the late arrival for hold, and keeps the clock
 reconvergence credit that the timer gives its path (the last column). The
-4.5 ns input budget thus becomes 4.5 + 1.2850 = 5.7850 ns at the slow corner.
+4.5 ns input budget thus becomes 4.5 + 1.3925 = 5.8925 ns at the slow corner.
 Because the reference differs by corner, you must read each plain SDC only
 with the netlist and SPEF of its own corner. The numbers in the files are:
 
 ==========================  ========  ========  ========
 budget                      slow      typ       fast
 ==========================  ========  ========  ========
-data in, max 4.5            5.7850    5.3087    5.0371
-data in, min 0.1            1.2626    0.8317    0.5860
-data out, max 4.5           3.3151    3.7554    4.0062
-data out, min -0.1          -1.3628   -0.8958   -0.6293
-scan and test in, max 2.58  3.8650    3.3887    3.1171
-scan out, max 2.58          1.3951    1.8354    2.0862
-shift in, max 10.0          11.2850   10.8087   10.5371
-shift out, max 10.0         8.8151    9.2554    9.5062
+data in, max 4.5            5.8925    5.3727    5.0761
+data in, min 0.1            1.3598    0.8896    0.6213
+data out, max 4.5           3.1915    3.6959    3.9701
+data out, min -0.1          -1.4438   -0.9582   -0.6676
+scan and test in, max 2.58  3.9725    3.4527    3.1561
+scan out, max 2.58          1.2714    1.7759    2.0501
+shift in, max 10.0          11.3925   10.8727   10.5761
+shift out, max 10.0         8.6914    9.1959    9.4701
 ==========================  ========  ========  ========
 
 The minimum figures are the same in both modes.
@@ -222,7 +222,7 @@ inside in ``shift``, 25.0 - 10.0 - 0.19                14.81
 For an output the band's side is the wire, the skew and the setup of the
 band's boundary register, which is the same scan flip-flop
 (``sg13g2_sdfrbpq_1``) as the partition's port register. The flat run's
-reports give that cell a setup of 0.326 to 0.331 ns at the slow corner.
+reports give that cell a setup of 0.323 to 0.330 ns at the slow corner.
 
 The scan and test ports get the share of the period that ``shift`` gives
 every port (10 of 25 ns), so that closing ``func`` also closes ``shift``.
@@ -247,19 +247,19 @@ own tree. Below each tap the level builds its own tree.
      - from
    * - tap arrival at the partition pins from the top's clock pin, slow
      -
-     - W 0.811, R 0.810, G 0.802, B 0.801 ns (band 0.802)
+     - W 0.809, R 0.809, G 0.808, B 0.807 ns (band 0.784)
      - ``runs/clock-arrivals.rst``
    * - the same, typ and fast
      -
-     - 0.503 to 0.511 ns typ, 0.331 to 0.337 ns fast
+     - 0.505 to 0.507 ns typ, 0.332 to 0.333 ns fast
      - ``runs/clock-arrivals.rst``
    * - tap spread, five taps
      - 100 ps at each corner
-     - 10 ps slow, 8 ps typ, 9 ps fast
+     - 25 ps slow, 21 ps typ, 14 ps fast
      - ``runs/clock-arrivals.rst``
    * - partition's tree, mean from its pin to its registers
      -
-     - 1.2238 ns slow, 0.7702 typ, 0.5116 fast
+     - 1.3261 ns slow, 0.8312 typ, 0.5487 fast
      - hand-off SDC comment lines
    * - partition's tree as built, latency and skew
      - 0.15 ns skew (flow setting)
@@ -267,26 +267,26 @@ own tree. Below each tap the level builds its own tree.
      - ``build/dmr_plane/4_cts.log``
    * - band's delay buffers below its tap, slow, late
      -
-     - 0.220 ns
+     - 0.223 ns
      - ``build/flat_func.log``
    * - insertion delay, top clock pin to the registers of both levels, slow
      - 5.1 ns
-     - 1.923 to 2.188 ns over 24,071 register clock pins
+     - 1.965 to 2.290 ns over 24,071 register clock pins
      - ``build/flat_func.log``
    * - skew across the core domain, both levels
      - 0.6 ns
-     - 0.265 ns
+     - 0.325 ns
      - ``build/flat_func.log``
    * - skew between the band's boundary register and the partition's port
        register at the worst input crossing
      - 0.6 ns (in the 4.5 ns)
-     - 0.158 to 0.185 ns, band later
+     - 0.031 to 0.239 ns, band later
      - ``build/flat_func.log``
 
 The tree figures at clock tree synthesis are taken before routing, with
 estimated wires. The partition's mean on the routed tree is in the hand-off
 SDC. The memories' clocks are scheduled ahead of the registers around them,
-and the flat run puts the 18 memory clock pins at 1.550 to 1.913 ns at the
+and the flat run puts the 18 memory clock pins at 1.414 to 2.000 ns at the
 slow corner. They are not counted in the skew.
 
 Slack on the final layouts
@@ -304,15 +304,15 @@ named beside each figure is the one that the worst path crosses.
 =========  =====================  ========================  =========================  =========================
 partition  in, setup (ns)         in, hold (ns)             out, setup (ns)            out, hold (ns)
 =========  =====================  ========================  =========================  =========================
-u_plane_w  5.028 ``wr_data[21]``  0.202 ``px_in_gray[37]``  4.482 ``px_out_gray[25]``  0.291 ``st_underflow``
-u_plane_r  5.062 ``wr_data[23]``  0.190 ``wr_line[6]``      4.513 ``cfg_rdata[13]``    0.288 ``px_out_gray[35]``
-u_plane_g  4.940 ``wr_data[0]``   0.202 ``px_in_gray[29]``  4.506 ``px_out_gray[8]``   0.297 ``px_out_gray[27]``
-u_plane_b  4.873 ``wr_data[6]``   0.189 ``px_in_gray[27]``  4.528 ``px_out_gray[30]``  0.300 ``px_out_gray[24]``
+u_plane_w  5.053 ``wr_data[52]``  0.184 ``wr_line[9]``      4.339 ``px_out_gray[25]``  0.354 ``px_out_gray[35]``
+u_plane_r  5.008 ``wr_line[10]``  0.169 ``px_in_gray[27]``  4.401 ``px_out_gray[25]``  0.343 ``cr_buf``
+u_plane_g  4.794 ``wr_data[36]``  0.190 ``px_in_gray[25]``  4.397 ``px_out_gray[28]``  0.337 ``px_out_gray[24]``
+u_plane_b  4.982 ``wr_data[29]``  0.225 ``cfg_wdata[5]``    4.417 ``px_out_gray[28]``  0.292 ``cr_buf``
 =========  =====================  ========================  =========================  =========================
 
-``shift`` (25 ns) finds the same worst paths. Setup is 23.578, 23.612,
-23.490 and 23.423 ns into W, R, G and B and 23.032, 23.063, 23.056 and
-23.078 ns out of them. Hold is the same as in ``func``, because the paths and
+``shift`` (25 ns) finds the same worst paths. Setup is 23.603, 23.558,
+23.344 and 23.533 ns into W, R, G and B and 22.888, 22.951, 22.947 and
+22.967 ns out of them. Hold is the same as in ``func``, because the paths and
 the clock tree are the same and hold does not depend on the period.
 
 The flat run prints the whole report of the worst input setup path of each
@@ -326,26 +326,26 @@ The two sides add up to the crossing's slack within 1 ps of rounding.
 ======================================================  =======  =======  =======  =======
 item (ns)                                               W        R        G        B
 ======================================================  =======  =======  =======  =======
-band boundary register clock, late                      2.033    2.050    2.024    2.041
-partition port register clock, early                    1.860    1.865    1.853    1.883
-skew, band later                                        0.173    0.185    0.171    0.158
-clock reconvergence credit                              0.044    0.044    0.044    0.044
-clock to output (0.5 in the derivation)                 0.537    0.510    0.617    0.678
-wire and input buffer (0.3 in the derivation)           0.235    0.220    0.249    0.268
-band's side (1.4 in the derivation)                     0.901    0.871    0.993    1.060
-slack against the 4.5 ns outside, ``func``              3.599    3.629    3.507    3.440
-port register setup                                     0.331    0.327    0.326    0.327
-slack against the 1.76 ns inside, ``func``              1.429    1.433    1.434    1.433
-crossing slack, ``func``                                5.028    5.062    4.940    4.873
-slack against the 10.0 ns outside, ``shift``            9.099    9.129    9.007    8.940
-slack against the 14.81 ns inside, ``shift``            14.479   14.483   14.484   14.483
-crossing slack, ``shift``                               23.578   23.612   23.490   23.423
+band boundary register clock, late                      2.024    2.032    2.032    2.189
+partition port register clock, early                    1.993    1.993    1.953    1.950
+skew, band later                                        0.031    0.039    0.079    0.239
+clock reconvergence credit                              0.043    0.043    0.043    0.043
+clock to output (0.5 in the derivation)                 0.444    0.497    0.792    0.531
+wire and input buffer (0.3 in the derivation)           0.451    0.436    0.308    0.225
+band's side (1.4 in the derivation)                     0.883    0.929    1.136    0.952
+slack against the 4.5 ns outside, ``func``              3.617    3.571    3.364    3.548
+port register setup                                     0.323    0.323    0.330    0.326
+slack against the 1.76 ns inside, ``func``              1.437    1.437    1.430    1.434
+crossing slack, ``func``                                5.053    5.008    4.794    4.982
+slack against the 10.0 ns outside, ``shift``            9.117    9.071    8.864    9.048
+slack against the 14.81 ns inside, ``shift``            14.487   14.487   14.480   14.484
+crossing slack, ``shift``                               23.603   23.558   23.344   23.533
 ======================================================  =======  =======  =======  =======
 
-The band's side takes 0.87 to 1.06 ns of its 4.5 ns, against the 1.4 ns of
-the derivation. The band's later clock costs the inputs 0.16 to 0.19 ns of
+The band's side takes 0.88 to 1.14 ns of its 4.5 ns, against the 1.4 ns of
+the derivation. The band's later clock costs the inputs 0.03 to 0.24 ns of
 setup, which they can spare, and helps their hold. Hold is the tight side of
-every crossing, 0.189 to 0.202 ns into the partitions and 0.288 to 0.300 ns
+every crossing, 0.169 to 0.225 ns into the partitions and 0.292 to 0.354 ns
 out of them.
 
 The flat run gives only the summary line for the other three figures of each
@@ -355,14 +355,14 @@ paths are inside its worst figures over every path of both levels:
 ==================================================  ==================  ==================
 check                                               ``func``            ``shift``
 ==================================================  ==================  ==================
-worst setup, slow                                   +0.222 ns           +0.920 ns
-worst setup, fast                                   +1.560 ns           +4.000 ns
-worst hold, slow                                    +0.189 ns           +0.189 ns
-worst hold, fast                                    +0.078 ns           +0.078 ns
-reset assertion from ``core_rst_n``, 6.0 ns bound   +0.920 ns           +0.920 ns
+worst setup, slow                                   +0.179 ns           +0.967 ns
+worst setup, fast                                   +1.547 ns           +4.185 ns
+worst hold, slow                                    +0.193 ns           +0.193 ns
+worst hold, fast                                    +0.100 ns           +0.100 ns
+reset assertion from ``core_rst_n``, 6.0 ns bound   not reported        +1.763 ns
 ==================================================  ==================  ==================
 
 The partition timed alone against these budgets, as ``make handoff`` does
-with each plain SDC, has a worst setup slack of +0.468 ns (``func``, slow) and
-a worst hold slack of +0.102 ns (``func``, fast) over all of its paths
+with each plain SDC, has a worst setup slack of +0.325 ns (``func``, slow) and
+a worst hold slack of +0.119 ns (``func``, fast) over all of its paths
 (``build/dmr_plane/handoff_func_slow.log`` and ``handoff_func_fast.log``).

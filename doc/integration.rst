@@ -3,7 +3,8 @@ Askeaton-DMR integration
 
 You place Askeaton-DMR as one hard macro, ``dmr_top``, with its four
 ``dmr_plane`` partitions inside it. The block is 2,345.28 x 2,823.66 um
-(6.62 mm2) in the layouts of commit ``d1e8fe2`` (``build/dmr_top/6_eco.def``).
+(6.62 mm2) in the layouts of commit ``aed3b97`` (``build/dmr_top/7_fill.def``),
+and it arrives filled.
 The pixel pins are on the west edge, the map stream on the north edge, and
 the clock, reset, ring and scan pins on the south edge. Ports, formats and
 registers are specified in :doc:`interface`, the floorplan in :doc:`plan` and
@@ -36,8 +37,8 @@ reads 2.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed databases of the ECO stage
-and collects them in ``build/handoff/``. ``make handoff-check`` reads them
+``make handoff`` builds every view from the filled databases of the fill
+stage and collects them in ``build/handoff/``. ``make handoff-check`` reads them
 back. It times each SDC alone with its netlist and SPEF in OpenSTA, without
 the sign-off installation, and fails if a line of the SDC is refused, if a
 path is left unconstrained, or if the worst setup or hold slack differs from
@@ -78,7 +79,12 @@ file                                    contents                                
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
 -40 C). The parasitics are extracted once with the kit's rules and written
 for each corner with the capacitance scaled as sign-off scales it: 1.12 at
-slow, 1.0 at typ and 0.88 at fast, with the resistance unchanged.
+slow, 1.0 at typ and 0.88 at fast, with the resistance unchanged. They count
+the metal fill that is tied to the supplies as grounded metal. The floating
+fill on TopMetal1, and on each partition's TopMetal2, is not in them. On a
+copy with that fill drawn as grounded metal the worst setup slack falls by at
+most 0.033 ns (``runs/2026-12-22-fill.rst``), and the Liberty views and SDC
+budgets leave that much and more.
 
 The SDC files are written by ``scripts/handoff_sdc.tcl`` from the project's
 constraints in ``constraints/``, which count most port budgets from the mean
@@ -155,8 +161,8 @@ Power
 
 The block has one supply (``VDD``) and one ground (``VSS``). Its supply pins
 are its TopMetal2 straps, 10 um wide, which run east to west over the whole
-outline at a pitch of 54.495 um: 51 ``VDD`` and 52 ``VSS`` straps, each with
-a pin shape at the west and at the east edge. You must feed both ends of
+outline in pairs at a pitch of 108.99 um: 26 ``VDD`` and 26 ``VSS`` straps,
+each with a pin shape at the west and at the east edge. You must feed both ends of
 every strap from the chip's grid, and the chip's grid must hold them at the
 nominal supply. Inside, upright TopMetal1 straps feed the rails of the band
 and the strip, and each partition's TopMetal1 supply pins join the
@@ -211,14 +217,14 @@ matched taps, one at the centre of each partition and one for the band.
 the slow corner (``make flat-timing`` and ``make tap-report``,
 ``runs/clock-arrivals.rst``):
 
-====================================================================  ======  ======================
-figure                                                                limit   layouts of ``d1e8fe2``
-====================================================================  ======  ======================
-insertion delay of ``core_clk``, pin to the registers of both levels  5.1 ns  1.923 to 2.188 ns
-skew across the core domain, both levels                              0.6 ns  0.265 ns
-tap arrival, five taps                                                        0.801 to 0.811 ns
-tap spread                                                            100 ps  10 ps (8 typ, 9 fast)
-====================================================================  ======  ======================
+====================================================================  ======  =======================
+figure                                                                limit   layouts of ``aed3b97``
+====================================================================  ======  =======================
+insertion delay of ``core_clk``, pin to the registers of both levels  5.1 ns  1.965 to 2.290 ns
+skew across the core domain, both levels                              0.6 ns  0.325 ns
+tap arrival, five taps                                                        0.784 to 0.809 ns
+tap spread                                                            100 ps  25 ps (21 typ, 14 fast)
+====================================================================  ======  =======================
 
 The pixel, map and scan budgets count from the mean clock arrival of the
 block's registers, not from the clock pin (see Port timing), so balance the
@@ -274,17 +280,17 @@ from the clock pin (comment lines of ``build/handoff/dmr_top_func_CORNER.sdc``):
 ============  =========  ======  ======  ======
 clock         registers  slow    typ     fast
 ============  =========  ======  ======  ======
-``core_clk``  1,989      1.9117  1.2480  0.8731
-``map_clk``   631        0.6187  0.3964  0.2710
-``ring_clk``  149        0.5805  0.3718  0.2580
+``core_clk``  1,989      2.0055  1.3045  0.9054
+``map_clk``   631        0.6579  0.4193  0.2853
+``ring_clk``  149        0.6048  0.3925  0.2748
 ============  =========  ======  ======  ======
 
 The ``core_clk`` figure counts the top level's own registers, the pixel pin
 registers among them. The tightest pins are the pixel pins. In the flat run of
-the final layouts the worst pixel input keeps +0.705 ns of setup slack
-(``pix_in_data[27]``) and the worst pixel output +1.206 ns
-(``pix_out_data[47]``), at the slow corner. The top level timed alone against
-all its budgets keeps +0.222 ns of setup (slow) and +0.101 ns of hold
+the final layouts the worst pixel input keeps +0.644 ns of setup slack
+(``pix_in_data[104]``) and the worst pixel output +1.064 ns
+(``pix_out_data[141]``), at the slow corner. The top level timed alone against
+all its budgets keeps +0.179 ns of setup (slow) and +0.102 ns of hold
 (fast), and ``make handoff-check`` reproduces both from the plain SDC.
 
 Programming
@@ -422,6 +428,37 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The longest chain has
 1,381 flip-flops, which sets the shift length of a pattern. The test pins
 are all on the south edge.
 
+Fill and density
+----------------
+
+The block arrives filled on every layer that the kit's density rules count,
+and each level passes those rules on its own (``runs/2026-12-22-fill.rst``):
+
+=========  ======  ============  ============  ==========================
+layer      limits  partition %   top level %   top level's 800 um windows
+=========  ======  ============  ============  ==========================
+Activ      35-55   36.32         36.07         all within 25 to 65%
+GatPoly    15-     20.39         19.22         no window rule
+Metal1     35-60   42.89         40.77         all within 25 to 75%
+Metal2     35-60   37.36         36.05         all within 25 to 75%
+Metal3     35-60   38.62         37.17         all within 25 to 75%
+Metal4     35-60   46.90         44.73         all within 25 to 75%
+Metal5     35-60   50.00         48.50         all within 25 to 75%
+TopMetal1  25-70   37.79         37.23         no window rule
+TopMetal2  25-70   28.97         45.59         no window rule
+=========  ======  ============  ============  ==========================
+
+Metal1 to Metal5 carry fill tied to ``VDD`` and ``VSS`` by vias, which the
+extraction counts, and the top level's TopMetal2 outside the partitions does
+too. TopMetal1 and each partition's TopMetal2 carry floating fill on the
+fill datatype, and Activ carries the kit's fill squares between the cells.
+Your chip's fill must keep out of the block's whole outline on every layer
+from Activ and GatPoly up to TopMetal2, because the block's LEF
+(``dmr_top.lef``) blocks every routing layer over it but the supply pins, and
+the fill inside it already meets the kit's rules. Check density on the chip's
+GDS as usual, since the windows that straddle the block's edge count metal
+on both sides of it.
+
 Physical checks
 ---------------
 
@@ -430,10 +467,11 @@ antenna deck on the top level's GDS merged with the partitions, in which a
 layer's area counts only while no diode is joined up to that layer, and
 fails on any ratio above 220. It finds what neither level's router sees on
 the nets that cross a partition's edge. On the final GDS of the layouts of
-commit ``d1e8fe2`` it finds 0 violations and no rule over its bar
-(``runs/2026-12-21-antenna-strict.rst``). The router's
-antenna reports of both levels after the ECO stage are empty
-(``build/dmr_plane/eco_antennas.rpt`` and ``build/dmr_top/eco_antennas.rpt``).
+commit ``aed3b97``, with the fill, it finds 0 violations and no rule over its
+bar. The router's antenna reports of both levels after the ECO stage are
+empty (``build/dmr_plane/eco_antennas.rpt`` and
+``build/dmr_top/eco_antennas.rpt``), and the fill adds no wire to a signal
+net.
 
 Some checks were not run on the block, and you must cover them at chip
 level:
@@ -441,10 +479,6 @@ level:
 ==========================  ==================================================================
 check                       reason
 ==========================  ==================================================================
-metal density               No metal fill is drawn in the block, and the kit's density rules
-                            apply after fill. Sign-off's DRC notes that density was not
-                            checked. Draw the fill of the block's area in the chip's fill step
-                            and check density on the chip's GDS.
 the kit's own antenna deck  The router's antenna check and the strict deck stand for it.
 inside the SRAM macros      The kit's memories are black boxes in DRC and LVS.
 ==========================  ==================================================================

@@ -59,7 +59,11 @@ proc cell_changes {before after} {
 }
 
 # Repair in an incremental session of the global router
+# A level may ask the slew and capacitance repair for margins under the limits.
 set eco_setup_margin [expr {$setup_margin + $fill_setup_margin}]
+if {![info exists eco_design_margins]} {
+    set eco_design_margins {}
+}
 global_route -start_incremental
 remove_fillers
 set start_places [cell_places]
@@ -67,7 +71,7 @@ set start_pins [net_pins]
 set places $start_places
 set changed 0
 foreach {kind command} [list \
-    "slew and capacitance" [list repair_design] \
+    "slew and capacitance" [list repair_design {*}$eco_design_margins] \
     setup [list repair_timing -setup -setup_margin $eco_setup_margin] \
     hold [list repair_timing -hold -hold_margin $hold_margin]] {
     # Leave timing that meets its margin as it is, since the repairs would

@@ -22,6 +22,7 @@ foreach corner $timing_corners {
     report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
 }
 report_clock_skew -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 
 # Paths
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > [file join $build_dir ${parasitics}_paths.rpt]

@@ -9,6 +9,12 @@ load_stage $routed_stage
 # Keep the clock trunk and leaves on their layers, should a repair touch them
 source flow/dmr_top/trunk_layers.tcl
 
+# Repair slew and capacitance to 10% under their limits
+# The fill comes after the ECO and adds capacitance, and a few of the band's
+# nets run 1,300 um at close to the slew limit: one went 0.041 ns over it
+# with the fill.
+set eco_design_margins {-slew_margin 10 -cap_margin 10}
+
 source flow/common/eco.tcl
 save_stage 6_eco
 write_verilog [file join $build_dir 6_eco.v]

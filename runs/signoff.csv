@@ -16,16 +16,16 @@ dmr_plane,timed_endpoints,28381
 dmr_plane,wire_length_um,2.05715e+06
 dmr_top,bench_latency_cycles,14
 dmr_top,bench_line_cycles,1280
-dmr_top,cell_area_um2,273833
+dmr_top,cell_area_um2,273838
 dmr_top,core_area_um2,6.53289e+06
 dmr_top,die_area_um2,6.62227e+06
 dmr_top,excepted_endpoints,814
 dmr_top,exceptions,14
-dmr_top,hold_slack_ns,0.111552
+dmr_top,hold_slack_ns,0.111592
 dmr_top,max_delays_ns,6
 dmr_top,period_ns,6.45
-dmr_top,power_mw,181.13
-dmr_top,setup_slack_ns,0.180137
+dmr_top,power_mw,181.129
+dmr_top,setup_slack_ns,0.17991
 dmr_top,synth_cells,8932
 dmr_top,timed_endpoints,15745
-dmr_top,wire_length_um,1.23335e+06
+dmr_top,wire_length_um,1.23331e+06

@@ -1,13 +1,27 @@
-Askeaton-DMR release 1.0
-========================
+Askeaton-DMR releases
+=====================
 
-Release 1.0 of Askeaton-DMR is the commit tagged ``v1.0``. It holds the
-engine at two decoder lanes a partition, which serves 2,560 x 1,440
-at 60 Hz, laid out and signed off at both levels, and the hand-off views for
-chip integration.
+Each release is named by its commit. A tag does not travel with the
+repository's main branch, so none is used. Both releases hold the engine at
+two decoder lanes a partition, which serves 2,560 x 1,440 at 60 Hz, laid out
+and signed off at both levels, with the hand-off views for chip integration.
+
+=======  ===========  =====================================================
+release  commit       what changed
+=======  ===========  =====================================================
+1.1      ``7a1a5c5``  metal and Activ fill at both levels, the kit's
+                      density rules passed, timing closed with the fill
+1.0      ``d9e0697``  first release, no fill
+=======  ===========  =====================================================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``7a1a5c5``, the commit whose layouts every run below
+read. The commits after it add documents and run records only.
 
 What it holds
--------------
+~~~~~~~~~~~~~
 
 =====================================  ==================================================================
 item                                   where
@@ -16,7 +30,8 @@ RTL, frozen at commit ``b7fcce2``      ``rtl/``, with the build configuration in
                                        ``rtl/common/dmr_config_pkg.sv`` (``LANES`` = 2)
 specification                          ``doc/plan.rst``, ``doc/interface.rst``, ``doc/design_review.rst``
 testbench and reference model          ``tb/``, ``model/``, generated cases in ``tests/cases/``
-layout flow, both levels               ``flow/``, ``constraints/``, ``scripts/``, driven by ``make``
+layout flow, both levels               ``flow/``, ``constraints/``, ``scripts/``, driven by ``make``,
+                                       with the fill stage in ``flow/LEVEL/fill.tcl``
 sign-off configuration                 ``signoff/``, with the specification's limits
 hand-off views                         ``make handoff`` (``doc/integration.rst`` lists each view)
 partition budgets                      ``doc/budgets.rst``
@@ -25,23 +40,74 @@ run records                            ``runs/``, with the sign-off figures in `
 
 The partition ``dmr_plane`` is 2,216.16 x 634.02 um with four 256 x 64 banks,
 and the top level ``dmr_top`` is 2,345.28 x 2,823.66 um (6.62 mm2) with the
-four partitions, two 256 x 32 FIFO memories and the H-tree. Both levels pass
-their whole sign-off runs (``runs/2026-12-21-two-lane-signoff.rst``) and the
-project's own checks on the same layouts.
+four partitions, two 256 x 32 FIFO memories and the H-tree. Both arrive
+filled. Metal1 to Metal5 and the top level's TopMetal2 carry fill tied to
+the supplies, which the extraction counts, and TopMetal1, the partitions'
+TopMetal2 and Activ carry floating fill (``runs/2026-12-22-fill.rst``). The
+RTL is that of release 1.0, and the layouts differ from it by the fill, the
+top level's TopMetal2 strap pitch (108.99 um in place of 54.495 um), and the
+ECO's and routed repair's changes that followed.
+
+Sign-off
+~~~~~~~~
+
+Both levels pass their whole sign-off runs and their release runs, which
+compare every main figure with ``runs/signoff.csv`` and allow nothing open.
+The partition's runs read the layouts of commit ``aed3b97``, which are those
+of the release commit byte for byte, and the top level's runs read the
+release commit:
+
+.. code-block:: text
+
+   signoff run signoff/dmr_plane.toml --record -j 5
+   SIGNOFF PASS dmr_plane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   signoff run signoff/dmr_plane.toml --release -j 5 --out build/signoff_release/dmr_plane
+   SIGNOFF PASS dmr_plane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   signoff run signoff/dmr_top.toml --record -j 5
+   SIGNOFF PASS dmr_top: 31 passed; not applicable: frozen, rebuilt, record
+   signoff run signoff/dmr_top.toml --release -j 5 --out build/signoff_release/dmr_top
+   SIGNOFF PASS dmr_top: 32 passed; not applicable: frozen, rebuilt
+
+The DRC of each run includes the kit's density deck (``[decks] density``).
+
+Figures
+~~~~~~~
+
+=========================================  ============================  ============================
+figure                                     partition                     top level
+=========================================  ============================  ============================
+setup slack, sign-off (slow)               +0.325 ns                          +0.180 ns
+hold slack, sign-off (fast)                +0.120 ns                          +0.112 ns
+setup slack with the floating fill         +0.306 ns                     +0.151 ns
+grounded (``make fill-timing``)
+static IR drop                             0.065%                         0.190%
+power, workload                            38.07 mW                      181.1 mW (whole block)
+density, lowest metal layer                Metal2 37.36%                 Metal2 36.05%
+Activ density                              36.32%                        36.07%
+hold buffers, share of cell area           0.43%                         1.75%
+=========================================  ============================  ============================
+
+Flat timing across both levels leaves +0.179 ns of setup and +0.100 ns of
+hold. The five taps of the H-tree lie within 25 ps of each other at the slow
+corner, the insertion delay runs from 1.965 to 2.289 ns, and the skew across
+the core domain is 0.324 ns (``runs/clock-arrivals.rst``). Both final
+netlists are proved equal to the RTL, every scan chain shifts, no control
+output is unknown after reset, and the strict antenna deck finds no
+violation in the merged top GDS.
 
 Known risks
------------
+~~~~~~~~~~~
 
-The requirements name two risks, each answered on the final runs. The pixel
-interface leaves +0.705 ns of setup at its worst input and +1.206 ns at its
-worst output, at the slow corner with 5% OCV on the whole clock path and no
-credit for the trunk that the reference and the capture share
-(``runs/2026-12-21-flat-timing.rst``). At the lanes' bank ports a writer
-beat waits at most 4 cycles, the writer buffer holds at most 7 of its 8
-beats, and a prefetch never waits (``runs/2026-12-21-bank-contention.rst``).
+The pixel interface leaves +0.646 ns of setup at its worst input and
++1.065 ns at its worst output in flat timing, at the slow corner with 5% OCV
+on the whole clock path and no credit for the shared trunk. At the lanes'
+bank ports a writer beat waits at most 4 cycles and the writer buffer holds
+at most 7 of its 8 beats (``runs/2026-12-21-bank-contention.rst``). The map
+stream is taken at its full rate until the lane buffers first fill, which the
+testbench checks at the ports (``doc/interface.rst``, "Map ingress rate").
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The signed-off build serves 2,560 x 1,440 at 60 Hz. A line of 3,840 pixels
   passes at half rate. The four-lane build (``LANES`` = 4), which serves 4K60,
@@ -49,36 +115,61 @@ Known limits
 * A beat that comes sooner than every second cycle is an overrun. Its line's
   later output is not specified, and ``STATUS`` bit 2 and ``pix_underflow``
   are set.
-* Metal density is not checked and no metal fill is drawn, so the chip's fill
-  must cover the block. The kit's own antenna deck was not run. A stricter
-  copy found no violation in the merged top GDS.
+* The extraction does not see the floating fill. A copy with it drawn as
+  grounded metal takes at most 0.033 ns more setup slack than the signed-off
+  figures show, and its coupling between signal wires is not extracted.
+* The partition is lower than an 800 um density window, so the kit's window
+  rules have nothing to judge at that level. The top level's windows pass.
+* The kit's own antenna deck was not run. A stricter copy found no violation
+  in the merged top GDS.
 * The sign-off command's RTL comparison of the partition rests 66 of its
-  17,682 compare points on random cycles. Equivalence of both routed
+  5,495 registers' next states on random cycles. Equivalence of both final
   netlists is proved by ``make equivalence`` with ``scan_en`` held at 0.
-* Three mutants of the partition survive the testbench. One needs a state
-  that the ports cannot reach, one changes only when a writer beat is taken,
-  and one needs a cut segment to meet a four-word read burst in the same
-  cycle, which no run aims at.
-* ``make signoff`` was not run from a clean checkout for this release. The
-  sign-off runs read the layouts that ``make`` built from the committed files.
-  ``.ci/run`` on a clean clone of commit ``2ee04c7`` passed its 12 steps and
-  reproduced both routed DEFs byte for byte, and ``make handoff`` and
-  ``make handoff-check`` on a clean clone of commit ``00b139c`` built every
-  view and passed 24 of 24 items.
+* Four mutants survive the testbench. Three are in the partition
+  (``plane_lane.sv:319``, which no port stimulus reaches;
+  ``plane_lane_list.sv:112``, aimed at by the ``abort`` run but not reached;
+  ``plane_lane_fetch.sv:209``, which the ingress check at the ports cannot
+  see), and one is in the top level's draw (``plane_lane_fetch.sv:165``)
+  (``runs/2026-12-22-mutants.rst``, ``runs/2026-12-21-two-lane-signoff.rst``).
 
-Sign-off
---------
+Reproduction
+~~~~~~~~~~~~
 
-Both levels pass ``signoff run --release``, which compares every main figure
-with ``runs/signoff.csv`` and allows nothing open:
+``make signoff`` ran on a clean clone of commit ``7a1a5c5`` with an empty
+home folder and its own build folder, in 105 minutes beside other runs. It
+rebuilt both levels from the RTL, whose filled DEFs and netlists matched the
+main build byte for byte, passed the project's own checks (four-state, scan
+shift, flat timing, hold share, tap arrivals, memory paths and the strict
+antenna deck) and ended both sign-off runs in SIGNOFF PASS:
 
 .. code-block:: text
 
-   signoff run signoff/dmr_plane.toml --release -j 8 --out build/signoff_release/dmr_plane
    SIGNOFF PASS dmr_plane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
-   signoff run signoff/dmr_top.toml --release -j 8 --out build/signoff_release/dmr_top
    SIGNOFF PASS dmr_top: 32 passed; not applicable: frozen, rebuilt
 
-The partition's release run read commit ``126b077`` and the top level's
-commit ``2ee04c7``, which differ from the release commit in documents and run
-records only. The main figures are those of the README's targets table.
+=====================  ==============================  ==============================
+figure                 README (whole runs)             clean checkout
+=====================  ==============================  ==============================
+setup slack            partition +0.325, top +0.180    partition +0.325, top +0.180
+hold slack             partition +0.120, top +0.112    partition +0.120, top +0.112
+power                  38.07 mW, 181.13 mW             38.07 mW, 181.13 mW
+die area               6,622,273 um2                   6,622,273 um2
+=====================  ==============================  ==============================
+
+A first run, on commit ``aed3b97``, was stopped once the top level's
+sign-off runs of that commit had failed on slew.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``d9e0697``. It is the same RTL without fill, and its
+whole sign-off runs (commits ``70597af`` and ``41e7809``) and release runs
+(commits ``126b077`` and ``2ee04c7``) ended in SIGNOFF PASS before the
+specification's limits asked for the kit's density rules
+(``runs/2026-12-21-two-lane-signoff.rst``). Its main figures were a setup slack
+of +0.468 ns and +0.221 ns and a hold slack of +0.102 ns and +0.111 ns at
+the partition and the top level. You can still build it with ``make`` from
+its commit. Its sign-off configuration now fails the lock check, because the
+locked limits hold ``[decks] density`` since then, and its layouts carry no
+fill, so they fail the density rules as this release's layouts do before
+their fill (``make density-before``).

@@ -38,4 +38,15 @@ sign-off, whole          70597af   dmr_plane    sign-off   +0.468  0       +0.10
 sign-off, whole          41e7809   dmr_top      sign-off   +0.221  0       +0.111    -      0      0.268
 sign-off, release        126b077   dmr_plane    sign-off   +0.468  0       +0.102    -      0      0.616
 sign-off, release        2ee04c7   dmr_top      sign-off   +0.221  0       +0.111    -      0      0.268
+fill, ECO margin 0.25    aed3b97   dmr_plane    filled     +0.325  0       +0.119    -      0      0.616
+fill, ECO margin 0.25    aed3b97   dmr_top      filled     +0.179  0       +0.102    -      0      0.274
+fill, floating grounded  aed3b97   dmr_plane    filled     +0.306  0       +0.122    -      -      0.616
+fill, floating grounded  aed3b97   dmr_top      filled     +0.151  0       +0.099    -      -      0.274
+flat timing              aed3b97   both         filled     +0.179  -       +0.100    -      -      -
+sign-off, whole          aed3b97   dmr_plane    sign-off   +0.325  0       +0.120    -      0      0.616
+sign-off, release        aed3b97   dmr_plane    sign-off   +0.325  0       +0.120    -      0      0.616
+sign-off failed, slew    aed3b97   dmr_top      sign-off   +0.180  0       +0.112    -      0      0.274
+slew margin in the ECO   7a1a5c5   dmr_top      filled     +0.179  0       +0.102    -      0      0.274
+sign-off, whole          7a1a5c5   dmr_top      sign-off   +0.180  0       +0.112    -      0      0.274
+sign-off, release        7a1a5c5   dmr_top      sign-off   +0.180  0       +0.112    -      0      0.274
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========

@@ -26,7 +26,7 @@ def placed_slack(log):
     return float(match.group(1))
 
 
-def main(build="build", pending_file="signoff/pending"):
+def main(build="build", pending_file="tb/pending"):
     pending = pending_keys(pathlib.Path(pending_file))
     failures = 0
     for level in LEVELS:

@@ -95,17 +95,79 @@ fill-timing: $(PLANE)/7_fill_timing.log $(TOP)/7_fill_timing.log flow/common/fil
 	$(call fill_timing_level,dmr_plane)
 	$(call fill_timing_level,dmr_top)
 
+# Coupling of the partition's fill to its own clock tree: the fill stage
+# on copies of the ECO's layout, at each spacing from the tree on every
+# layer and reach in levels (a spacing of 0 is the fill without keep-outs),
+# and with the release's spacings by layer ('release'), each extracted
+# as sign-off extracts, with the tree's capacitance and the register clock
+# arrivals at the slow and fast corners
+FILL_CLOCK_SPACES ?= 0 0.5 1 2
+FILL_CLOCK_REACHES ?= 0
+FILL_SPACE_DIR = $(BUILD)/fill_clock_space
+fill_space_report = \
+	for corner in slow fast; do \
+		$(call layout,flow/common/clock_report.tcl,$(1)/clock_$$corner.log,FLOW_BUILD=$(1) FLOW_LEVEL=dmr_plane FLOW_STAGE=$(2) FLOW_CORNER=$$corner FLOW_CLOCK_NETS=$(1)/clock_nets.txt); \
+	done; \
+	python3 scripts/clock_load.py $(1)/dmr_plane/$(2)_slow.spef $(1)/clock_nets.txt --label slow > $(1)/clock_load.log || { cat $(1)/clock_load.log; exit 1; }
+.PHONY: fill-clock-space
+fill-clock-space: $(PLANE)/6_eco.odb $(FLOW_FILL) flow/dmr_plane/fill.tcl flow/common/clock_report.tcl scripts/clock_load.py scripts/fill_clock_space.py
+	rm -rf $(FILL_SPACE_DIR)
+	mkdir -p $(FILL_SPACE_DIR)/unfilled/dmr_plane
+	cp $(PLANE)/6_eco.odb $(PLANE)/6_eco.def $(PLANE)/6_eco_guard.txt $(FILL_SPACE_DIR)/unfilled/dmr_plane/
+	$(MAKE) --no-print-directory BUILD=$(FILL_SPACE_DIR)/unfilled fill-space-extract STAGE=6_eco
+	$(call fill_space_report,$(FILL_SPACE_DIR)/unfilled,6_eco)
+	for space in $(FILL_CLOCK_SPACES); do for reach in $(FILL_CLOCK_REACHES); do \
+		if [ "$$space" = 0 ] && [ "$$reach" != 0 ]; then continue; fi; \
+		case=$(FILL_SPACE_DIR)/s$${space}_r$${reach}; mkdir -p $$case/dmr_plane; \
+		cp $(PLANE)/6_eco.odb $(PLANE)/6_eco_guard.txt $$case/dmr_plane/; \
+		$(call layout,flow/dmr_plane/fill.tcl,$$case/fill.log,FLOW_BUILD=$$case FLOW_FILL_CLOCK_SPACE=$$space FLOW_FILL_CLOCK_REACH=$$reach); \
+		$(MAKE) --no-print-directory BUILD=$$case fill-space-extract STAGE=7_fill || exit 1; \
+		$(call fill_space_report,$$case,7_fill); \
+	done; done
+	case=$(FILL_SPACE_DIR)/release; mkdir -p $$case/dmr_plane; \
+		cp $(PLANE)/6_eco.odb $(PLANE)/6_eco_guard.txt $$case/dmr_plane/; \
+		$(call layout,flow/dmr_plane/fill.tcl,$$case/fill.log,FLOW_BUILD=$$case); \
+		$(MAKE) --no-print-directory BUILD=$$case fill-space-extract STAGE=7_fill || exit 1; \
+		$(call fill_space_report,$$case,7_fill)
+	python3 scripts/fill_clock_space.py $(FILL_SPACE_DIR) | tee $(FILL_SPACE_DIR)/table.txt
+
+# Extraction of one stage of the partition in a scratch build folder
+.PHONY: fill-space-extract
+fill-space-extract:
+	$(call extract,dmr_plane,$(STAGE))
+
 # The fill stage on a copy of the partition with ties too wide for one via,
 # which must stop on the router's markers
 .PHONY: fill-rules-test
 fill-rules-test: $(PLANE)/6_eco.odb
 	rm -rf $(BUILD)/fill_case
 	mkdir -p $(BUILD)/fill_case/dmr_plane
-	cp $(PLANE)/6_eco.odb $(BUILD)/fill_case/dmr_plane/
+	cp $(PLANE)/6_eco.odb $(PLANE)/6_eco_guard.txt $(BUILD)/fill_case/dmr_plane/
 	if ( $(call layout,flow/dmr_plane/fill.tcl,$(BUILD)/fill_case/fill.log,FLOW_BUILD=$(BUILD)/fill_case FLOW_CASE=tests/cases/fill_wide_ties.tcl) ) > /dev/null; \
 	then echo "fill-rules-test: FAIL the fill stage passed with ties too wide"; exit 1; fi
 	grep '^fill: case\|router markers' $(BUILD)/fill_case/fill.log
 	grep -q 'router markers on the filled level' $(BUILD)/fill_case/fill.log
+
+# The partition's fill stage without its keep-outs round the clock tree,
+# and the top level's without any keep-out round a net, which must stop
+# on fill closer than the stated spacing to the clock tree and to the
+# guarded nets
+.PHONY: fill-clock-test
+fill-clock-test: $(PLANE)/6_eco.odb $(TOP)/6_eco.odb $(PLANE_VIEWS)
+	rm -rf $(BUILD)/fill_case_clock
+	mkdir -p $(BUILD)/fill_case_clock/dmr_plane $(BUILD)/fill_case_clock/dmr_top
+	cp $(PLANE)/6_eco.odb $(PLANE)/6_eco_guard.txt $(BUILD)/fill_case_clock/dmr_plane/
+	if ( $(call layout,flow/dmr_plane/fill.tcl,$(BUILD)/fill_case_clock/plane.log,FLOW_BUILD=$(BUILD)/fill_case_clock FLOW_CASE=tests/cases/fill_clock_close.tcl) ) > /dev/null; \
+	then echo "fill-clock-test: FAIL the partition's fill stage passed with fill beside its clock tree"; exit 1; fi
+	grep '^fill: case\|closer than' $(BUILD)/fill_case_clock/plane.log
+	grep -q 'closer than .* um to the clock tree' $(BUILD)/fill_case_clock/plane.log
+	rm -rf $(BUILD)/fill_case_clock/dmr_plane
+	ln -s $(abspath $(PLANE)) $(BUILD)/fill_case_clock/dmr_plane
+	cp $(TOP)/6_eco.odb $(TOP)/6_eco_guard.txt $(BUILD)/fill_case_clock/dmr_top/
+	if ( $(call layout,flow/dmr_top/fill.tcl,$(BUILD)/fill_case_clock/top.log,FLOW_BUILD=$(BUILD)/fill_case_clock FLOW_CASE=tests/cases/fill_guard_close.tcl) ) > /dev/null; \
+	then echo "fill-clock-test: FAIL the top level's fill stage passed with fill beside its guarded nets"; exit 1; fi
+	grep '^fill: case\|closer than' $(BUILD)/fill_case_clock/top.log
+	grep -q 'closer than .* um to the guarded nets' $(BUILD)/fill_case_clock/top.log
 
 # The top level's fill stage on copies of the top level whose partitions
 # expect other strap rows or a narrower leaf corridor, which must stop it
@@ -113,7 +175,7 @@ fill-rules-test: $(PLANE)/6_eco.odb
 fill-top-test: $(TOP)/6_eco.odb $(PLANE_VIEWS)
 	for case in fill_strap_rows fill_leaf_corridor; do \
 		rm -rf $(BUILD)/fill_case_top; mkdir -p $(BUILD)/fill_case_top/dmr_top; \
-		cp $(TOP)/6_eco.odb $(BUILD)/fill_case_top/dmr_top/; \
+		cp $(TOP)/6_eco.odb $(TOP)/6_eco_guard.txt $(BUILD)/fill_case_top/dmr_top/; \
 		ln -s $(abspath $(PLANE)) $(BUILD)/fill_case_top/dmr_plane; \
 		if ( $(call layout,flow/dmr_top/fill.tcl,$(BUILD)/fill_case_top/$$case.log,FLOW_BUILD=$(BUILD)/fill_case_top FLOW_CASE=tests/cases/$$case.tcl) ) > /dev/null; \
 		then echo "fill-top-test: FAIL the fill stage passed with $$case"; exit 1; fi; \
@@ -128,6 +190,39 @@ fill-slack-test:
 		> $(BUILD)/fill_slack_case.log || true
 	cat $(BUILD)/fill_slack_case.log
 	grep -q 'FAIL case, after.rpt: worst slack -0.030' $(BUILD)/fill_slack_case.log
+
+# Clock trees of both levels at the slow and fast corners: register and
+# memory clock arrivals, the tree's cells, and the partition before its fill
+CLOCK_REPORT = $(BUILD)/clock_report
+clock_report = \
+	$(call layout,flow/common/clock_report.tcl,$(CLOCK_REPORT)/$(1)_$(2)_$(3).log,FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_CORNER=$(3)) && \
+	grep '^clock:' $(CLOCK_REPORT)/$(1)_$(2)_$(3).log
+.PHONY: clock-report
+clock-report: fill-timing flow/common/clock_report.tcl flow/common/clock_nets.tcl
+	mkdir -p $(CLOCK_REPORT)
+	$(call clock_report,dmr_plane,6_eco,slow)
+	$(call clock_report,dmr_plane,6_eco,fast)
+	$(call clock_report,dmr_plane,7_fill,slow)
+	$(call clock_report,dmr_plane,7_fill,fast)
+	$(call clock_report,dmr_top,7_fill,slow)
+	$(call clock_report,dmr_top,7_fill,fast)
+
+# The release's goals from the project's own reports, for the sign-off
+# configurations, which include signoff/NAME.goals.toml; signoff's rebuilt
+# check holds the committed files equal to these
+GOALS = $(BUILD)/goals
+.PHONY: goals goals-test
+goals: clock-report hold-share tap-report fill-timing scripts/release_goals.py
+	python3 scripts/release_goals.py --build $(BUILD) --out $(GOALS)
+
+# The goals script on a build folder without the reports must fail
+goals-test:
+	rm -rf $(BUILD)/goals_case
+	mkdir -p $(BUILD)/goals_case
+	if python3 scripts/release_goals.py --build $(BUILD)/goals_case --out $(BUILD)/goals_case/out > $(BUILD)/goals_case.log; \
+	then echo "goals-test: FAIL the goals script passed without reports"; exit 1; fi
+	cat $(BUILD)/goals_case.log
+	grep -q '^goals: FAIL' $(BUILD)/goals_case.log
 
 # Density of each level's GDS by layer, from the kit's density deck
 DENSITY_THREADS ?= 4
@@ -178,7 +273,7 @@ scripts: four-state scan-shift flat-timing hold-share tap-report memory-paths an
 
 # Rebuild every level, sign both off and run the project's own checks
 .PHONY: signoff
-signoff: all scripts
+signoff: all scripts goals
 	signoff run signoff/dmr_plane.toml --out $(BUILD)/signoff/dmr_plane
 	signoff run signoff/dmr_top.toml --out $(BUILD)/signoff/dmr_top
 

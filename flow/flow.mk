@@ -21,9 +21,9 @@ FLOW_GROUTE = $(FLOW_SETUP) flow/common/global_route.tcl
 FLOW_CTS = $(FLOW_SETUP) flow/common/clock_tree.tcl flow/common/clock_repair.tcl flow/common/memory_clocks.tcl
 FLOW_ROUTE = $(FLOW_SETUP) flow/common/route.tcl tools/hooks.tcl
 FLOW_EXTRACT = $(FLOW_SETUP) flow/common/extract.tcl
-FLOW_ECO = $(FLOW_SETUP) flow/common/eco.tcl
+FLOW_ECO = $(FLOW_SETUP) flow/common/eco.tcl flow/common/fill_guard.tcl
 FLOW_TIMING = $(FLOW_SETUP) flow/common/routed_timing.tcl
-FLOW_FILL = $(FLOW_SETUP) flow/common/fill.tcl tools/hooks.tcl scripts/fill_rules.py
+FLOW_FILL = $(FLOW_SETUP) flow/common/fill.tcl flow/common/fill_guard.tcl flow/common/clock_nets.tcl tools/hooks.tcl scripts/fill_rules.py
 
 # GDS, streamed from a routed DEF by KLayout with the layouts of its cells
 # $(call stream,def,gds,lef files,layout files[,activ fill 0 or 1])
@@ -101,14 +101,14 @@ $(PLANE)/5_route_slow.spef $(PLANE)/5_route_typ.spef $(PLANE)/5_route_fast.spef 
 # The last change on the routed database: repairs on sign-off's parasitics,
 # with the touched nets routed again. The GDS, views, netlist and sign-off
 # read its result.
-$(PLANE)/6_eco.odb $(PLANE)/6_eco.def $(PLANE)/6_eco.v &: $(call stamp,$(PLANE)/5_route.odb $(PLANE)/5_route_slow.spef $(PLANE)/5_route_fast.spef constraints/dmr_plane.sdc $(FLOW_ECO) flow/dmr_plane/setup.tcl flow/dmr_plane/eco.tcl)
+$(PLANE)/6_eco.odb $(PLANE)/6_eco.def $(PLANE)/6_eco.v $(PLANE)/6_eco_guard.txt &: $(call stamp,$(PLANE)/5_route.odb $(PLANE)/5_route_slow.spef $(PLANE)/5_route_fast.spef constraints/dmr_plane.sdc $(FLOW_ECO) flow/dmr_plane/setup.tcl flow/dmr_plane/eco.tcl)
 	$(call layout,flow/dmr_plane/eco.tcl,$(PLANE)/6_eco.log)
 	@grep '^eco:' $(PLANE)/6_eco.log
 
 # Metal fill after the ECO, tied to the supplies on Metal1 to Metal5,
 # floating on TopMetal1 and TopMetal2. The GDS, with Activ fill, the views
 # and sign-off read its result.
-$(PLANE)/7_fill.odb $(PLANE)/7_fill.def $(PLANE)/7_fill.v &: $(call stamp,$(PLANE)/6_eco.odb $(FLOW_FILL) flow/dmr_plane/setup.tcl flow/dmr_plane/fill.tcl)
+$(PLANE)/7_fill.odb $(PLANE)/7_fill.def $(PLANE)/7_fill.v &: $(call stamp,$(PLANE)/6_eco.odb $(PLANE)/6_eco_guard.txt $(FLOW_FILL) flow/dmr_plane/setup.tcl flow/dmr_plane/fill.tcl)
 	$(call layout,flow/dmr_plane/fill.tcl,$(PLANE)/7_fill.log)
 	@grep '^fill:' $(PLANE)/7_fill.log
 
@@ -185,12 +185,12 @@ $(TOP)/5_route.odb: $(call stamp,$(TOP)/4_cts.odb constraints/dmr_top.sdc $(FLOW
 $(TOP)/5_route_slow.spef $(TOP)/5_route_typ.spef $(TOP)/5_route_fast.spef &: $(call stamp,$(TOP)/5_route.odb $(PLANE_VIEW_DIR)/dmr_plane.lef $(FLOW_EXTRACT))
 	$(call extract,dmr_top,5_route)
 
-$(TOP)/6_eco.odb $(TOP)/6_eco.def $(TOP)/6_eco.v &: $(call stamp,$(TOP)/5_route.odb $(TOP)/5_route_slow.spef $(TOP)/5_route_fast.spef constraints/dmr_top.sdc $(FLOW_ECO) flow/dmr_top/setup.tcl flow/dmr_top/trunk_layers.tcl tools/hooks.tcl flow/dmr_top/eco.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
+$(TOP)/6_eco.odb $(TOP)/6_eco.def $(TOP)/6_eco.v $(TOP)/6_eco_guard.txt &: $(call stamp,$(TOP)/5_route.odb $(TOP)/5_route_slow.spef $(TOP)/5_route_fast.spef constraints/dmr_top.sdc $(FLOW_ECO) flow/dmr_top/setup.tcl flow/dmr_top/trunk_layers.tcl tools/hooks.tcl flow/dmr_top/eco.tcl flow/dmr_top/band_match.tcl flow/dmr_top/tap_arrivals.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
 	$(call layout,flow/dmr_top/eco.tcl,$(TOP)/6_eco.log)
 	@grep '^eco:' $(TOP)/6_eco.log
 
 # Metal fill after the ECO, tied to the supplies outside the partitions
-$(TOP)/7_fill.odb $(TOP)/7_fill.def $(TOP)/7_fill.v &: $(call stamp,$(TOP)/6_eco.odb $(PLANE_VIEW_DIR)/dmr_plane.lef $(FLOW_FILL) flow/dmr_top/setup.tcl flow/dmr_top/fill.tcl)
+$(TOP)/7_fill.odb $(TOP)/7_fill.def $(TOP)/7_fill.v &: $(call stamp,$(TOP)/6_eco.odb $(TOP)/6_eco_guard.txt $(PLANE_VIEW_DIR)/dmr_plane.lef $(FLOW_FILL) flow/dmr_top/setup.tcl flow/dmr_top/fill.tcl)
 	$(call layout,flow/dmr_top/fill.tcl,$(TOP)/7_fill.log)
 	@grep '^fill:' $(TOP)/7_fill.log
 

@@ -60,7 +60,7 @@ proc cell_changes {before after} {
 
 # Repair in an incremental session of the global router
 # A level may ask the slew and capacitance repair for margins under the limits.
-set eco_setup_margin [expr {$setup_margin + $fill_setup_margin}]
+set eco_setup_margin $setup_margin
 if {![info exists eco_design_margins]} {
     set eco_design_margins {}
 }
@@ -70,6 +70,16 @@ set start_places [cell_places]
 set start_pins [net_pins]
 set places $start_places
 set changed 0
+# A level may make changes of its own first, in the same session, so that
+# the repairs time what it leaves
+if {[llength [info procs eco_level_changes]]} {
+    eco_level_changes
+    set next [cell_places]
+    lassign [cell_changes $places $next] added removed resized
+    puts "eco: the level's own changes added $added cells, removed $removed, resized $resized"
+    incr changed [expr {$added + $removed + $resized}]
+    set places $next
+}
 foreach {kind command} [list \
     "slew and capacitance" [list repair_design {*}$eco_design_margins] \
     setup [list repair_timing -setup -setup_margin $eco_setup_margin] \

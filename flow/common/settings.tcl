@@ -49,10 +49,6 @@ set memory_clock_advance 0.2
 # partition's output ports up to 0.1 ns worse than sign-off does.
 set hold_margin 0.1
 set setup_margin 0.1
-# The metal fill comes after the ECO and takes up to 0.13 ns from setup
-# paths of the top level's north strip, so the ECO repairs setup with
-# 0.15 ns more in hand.
-set fill_setup_margin 0.15
 
 # Global route
 # Leave room on every layer for the detailed router, most on Metal2, whose
@@ -95,10 +91,39 @@ set fill_tied_shapes {
 # are routed already, the memories' and the top level's. The top level's
 # clock trunk, leaves, band branch and taps keep 4 um, ten times the
 # spacing elsewhere, so that the tree's wires keep the capacitance that the
-# tree was balanced with.
+# tree was balanced with, and 12 um on TopMetal1 and TopMetal2, whose
+# metal is four to six times as thick as Metal5's: with 4 um there the fill
+# made the partitions' taps 18 ps later and the band's 13 ps, and the
+# H-tree's taps spread by 19 ps after the ECO had matched them within 2 ps.
+# The leaves' corridor over the partitions is as wide.
 set fill_open_pin_space 2.0
 set fill_pin_space 1.0
-set fill_clock_space 4.0
+set fill_clock_space {Metal1 4.0 Metal2 4.0 Metal3 4.0 Metal4 4.0 Metal5 4.0 TopMetal1 12.0 TopMetal2 12.0}
+# Each level keeps its fill from its own core clock tree (the partition's
+# whole tree, the top level's below the band's tap) and from the nets of
+# the guard list by fill_tree_space, around each wire and via on its own
+# layers (fill_tree_reach levels above and below them). At the kit's
+# spacing the partition's fill added 22% to its tree's capacitance and
+# 93 ps to its latest register clock arrival at the slow corner; with one
+# keep-out on every layer it added 7.3% and 26 ps at 0.5 um, 4.5% and 12 ps
+# at 1 um, 2.2% and 4 ps at 2 um, and one level either side saved a tenth
+# of that (make fill-clock-space). Each layer gets the largest of those
+# distances, up to 2 um, that leaves its density over the kit's 35% at both
+# levels. The top level's density is 85% the partitions', and the rest of
+# it held 28.6% Metal2 and 28.9% Metal3 in release 1.1, so the partition's
+# Metal2 must stay near its 37.4% and gets no keep-out beyond the kit's
+# spacing, and Metal3 gets 0.5 um (38.1% on the partition).
+set fill_tree_space {Metal1 2.0 Metal2 0.0 Metal3 0.5 Metal4 2.0 Metal5 2.0 TopMetal1 2.0 TopMetal2 2.0}
+set fill_tree_reach 0
+# The fill keeps the same distances from the nets of fill_guard_length or
+# more on paths with less than fill_guard_slack of setup slack after the
+# ECO.
+set fill_guard_slack 0.6
+set fill_guard_length 300.0
+set fill_guard_space $fill_tree_space
+set fill_guard_reach 0
+# Cells that a clock tree passes through: buffers, inverters, clock gates
+set clock_tree_masters {^sg13g2_(buf|inv|lgcp|slgcp)_}
 # A partition keeps its TopMetal2 fill 3.5 um from the rows of the top
 # level's straps (3 um from metal in the kit's rules, and room for rounding),
 # and keeps TopMetal1 and TopMetal2 fill out of a 24 um corridor along the

@@ -14,6 +14,28 @@ set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 keep_fill_from_pins {} $fill_open_pin_space
 keep_fill_from_instance_pins $memory_cells $fill_pin_space
 
+# Keep fill from the clock tree
+# Every net from the clock pin to the register and memory clock pins, and
+# the buffers and gates that drive them. A measurement may set another
+# spacing and reach; a spacing of 0 draws the fill as if there were no tree.
+if {[info exists ::env(FLOW_FILL_CLOCK_SPACE)]} {
+    set fill_tree_space $::env(FLOW_FILL_CLOCK_SPACE)
+}
+if {[info exists ::env(FLOW_FILL_CLOCK_REACH)]} {
+    set fill_tree_reach $::env(FLOW_FILL_CLOCK_REACH)
+}
+set clock_nets [clock_tree_nets core_clk]
+if {[largest_space $fill_tree_space] > 0} {
+    keep_fill_from_clock_tree $clock_nets $fill_tree_space $fill_tree_reach
+}
+
+# Keep fill from the long nets of the paths with least setup slack
+set guard_nets [read_fill_guard_nets [file join $build_dir 6_eco_guard.txt]]
+foreach net $guard_nets {
+    keep_fill_from_net $net $fill_guard_space $fill_guard_reach
+}
+puts "fill: kept {$fill_guard_space} um from [llength $guard_nets] nets of the ECO's guard list, reach $fill_guard_reach"
+
 # Leave the top level's strap rows free on TopMetal2
 foreach row [top_strap_rows $plane_height] {
     lassign $row row_y0 row_y1
@@ -30,9 +52,17 @@ keep_fill_out {TopMetal1 TopMetal2} 0 [expr {$middle_y - $corridor_half}] \
     [expr {$middle_x + $corridor_half}] [expr {$middle_y + $corridor_half}]
 
 # Draw the fill
-fill_tied $fill_tied_order {} 0
+fill_tied $fill_tied_order [list \
+    [list $clock_nets $fill_tree_space $fill_tree_reach] \
+    [list $guard_nets $fill_guard_space $fill_guard_reach]]
 fill_floating {TopMetal1 TopMetal2}
 remove_fill_keepouts
+if {[largest_space $fill_tree_space] > 0} {
+    check_fill_clear $clock_nets $fill_tree_space $fill_tree_reach "the clock tree"
+} else {
+    puts "fill: no spacing from the clock tree asked, so none checked"
+}
+check_fill_clear $guard_nets $fill_guard_space $fill_guard_reach "the guarded nets"
 
 # Check the grid and the rules
 check_power_grid -net VDD

@@ -15,6 +15,12 @@ source flow/dmr_top/trunk_layers.tcl
 # with the fill.
 set eco_design_margins {-slew_margin 10 -cap_margin 10}
 
+# Size the band branch again on the routed wires, ahead of the repairs
+source flow/dmr_top/band_match.tcl
+
 source flow/common/eco.tcl
+source flow/common/fill_guard.tcl
+eco_hold_band_branch
+write_fill_guard_nets [file join $build_dir 6_eco_guard.txt]
 save_stage 6_eco
 write_verilog [file join $build_dir 6_eco.v]

@@ -102,8 +102,8 @@ foreach inst [$block getInsts] {
         keep_fill_from_box [$inst getBBox] $fill_clock_space
         foreach pin {A X} {
             set net [[$inst findITerm $pin] getNet]
-            if {[$net getName] ni $clock_nets} {
-                lappend clock_nets [$net getName]
+            if {$net ni $clock_nets} {
+                lappend clock_nets $net
                 incr clock_shapes [keep_fill_from_net $net $fill_clock_space]
             }
         }
@@ -112,7 +112,21 @@ foreach inst [$block getInsts] {
 foreach plane $planes {
     keep_fill_from_box [[$plane findITerm core_clk] getBBox] $fill_clock_space
 }
-puts "fill: kept $fill_clock_space um from [llength $clock_nets] clock nets ($clock_shapes shapes) and their buffers"
+puts "fill: kept {$fill_clock_space} um from [llength $clock_nets] clock nets ($clock_shapes shapes) and their buffers"
+
+# Keep fill from the rest of the core clock tree, the band's own, as the
+# partitions keep it from theirs
+set tree_nets [lmap net [clock_tree_nets core_clk] {
+    expr {$net in $clock_nets ? [continue] : $net}
+}]
+keep_fill_from_clock_tree $tree_nets $fill_tree_space $fill_tree_reach
+
+# Keep fill from the long nets of the paths with least setup slack
+set guard_nets [read_fill_guard_nets [file join $build_dir 6_eco_guard.txt]]
+foreach net $guard_nets {
+    keep_fill_from_net $net $fill_guard_space $fill_guard_reach
+}
+puts "fill: kept {$fill_guard_space} um from [llength $guard_nets] nets of the ECO's guard list, reach $fill_guard_reach"
 
 # Leave TopMetal2 over the partitions to their own fill
 foreach plane $planes {
@@ -123,9 +137,15 @@ foreach plane $planes {
 }
 
 # Draw the fill
-fill_tied [concat $fill_tied_order TopMetal2] $clock_nets $fill_clock_space
+fill_tied [concat $fill_tied_order TopMetal2] [list \
+    [list $clock_nets $fill_clock_space all] \
+    [list $tree_nets $fill_tree_space $fill_tree_reach] \
+    [list $guard_nets $fill_guard_space $fill_guard_reach]]
 fill_floating {TopMetal1}
 remove_fill_keepouts
+check_fill_clear $guard_nets $fill_guard_space $fill_guard_reach "the guarded nets"
+check_fill_clear $clock_nets $fill_clock_space all "the H-tree"
+check_fill_clear $tree_nets $fill_tree_space $fill_tree_reach "the clock tree"
 
 # Check the grid and the rules
 check_power_grid -net VDD

@@ -131,6 +131,16 @@ fill-clock-space: $(PLANE)/6_eco.odb $(FLOW_FILL) flow/dmr_plane/fill.tcl flow/c
 		$(call fill_space_report,$$case,7_fill)
 	python3 scripts/fill_clock_space.py $(FILL_SPACE_DIR) | tee $(FILL_SPACE_DIR)/table.txt
 
+# Global density of Metal1 to Metal5 in each case of fill-clock-space, from
+# its GDS, and the table again with the density
+.PHONY: fill-clock-density
+fill-clock-density: $(FILL_SPACE_DIR)/table.txt scripts/layer_density.py
+	for case in $(FILL_SPACE_DIR)/s*_r* $(FILL_SPACE_DIR)/release; do \
+		$(call stream,$$case/dmr_plane/7_fill.def,$$case/dmr_plane.gds,$(PLANE_LEFS),$(PLANE_LAYOUTS)); \
+		python3 scripts/layer_density.py $$case/dmr_plane.gds > $$case/density.txt || { cat $$case/density.txt; exit 1; }; \
+	done
+	python3 scripts/fill_clock_space.py $(FILL_SPACE_DIR) | tee $(FILL_SPACE_DIR)/table.txt
+
 # Extraction of one stage of the partition in a scratch build folder
 .PHONY: fill-space-extract
 fill-space-extract:

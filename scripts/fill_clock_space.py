@@ -16,6 +16,7 @@ import sys
 ARRIVAL = re.compile(r"^clock: \S+ \S+ (slow|fast) registers, (\d+) clock pins, earliest ([0-9.]+) ns, latest ([0-9.]+) ns", re.M)
 LOAD = re.compile(r"^clock load: slow (\d+) nets, ([0-9.]+) fF", re.M)
 TIED = re.compile(r"^fill: (\S+) tied fill, ([0-9.]+)% of the free area", re.M)
+DENSITY = re.compile(r"^layer density: (\S+) ([0-9.]+)%", re.M)
 CASE = re.compile(r"^s([0-9.]+)_r(\d+|all)$")
 
 
@@ -31,6 +32,11 @@ def read_case(folder):
     if not match:
         raise ValueError(f"{folder}/clock_load.log: no load line")
     figures["load"] = float(match.group(2))
+    figures["density"] = {}
+    density = folder / "density.txt"
+    if density.exists():
+        for layer, value in DENSITY.findall(density.read_text()):
+            figures["density"][layer] = float(value)
     fill_log = folder / "fill.log"
     figures["tied"] = {}
     if fill_log.exists():
@@ -65,6 +71,11 @@ def main(root):
         print(f"{space:>8}  {reach:>5}  {figures['load']:12.1f}  {added:8.1f}  {100 * added / base['load']:7.1f}"
               f"  {figures['slow'][0]:13.3f}  {figures['slow'][1]:11.3f}  {1000 * (figures['slow'][1] - base['slow'][1]):10.0f}"
               f"  {figures['fast'][0]:13.3f}  {figures['fast'][1]:11.3f}  {1000 * (figures['fast'][1] - base['fast'][1]):10.0f}")
+    if any(figures["density"] for _, _, figures in rows[1:]):
+        print("global density of the partition (scripts/layer_density.py):")
+        for space, reach, figures in rows[1:]:
+            values = ", ".join(f"{layer} {value:.2f}%" for layer, value in figures["density"].items())
+            print(f"  space {space} um, reach {reach}: {values or 'not measured'}")
     print("tied fill, share of the free area at the last pass of each layer:")
     for space, reach, figures in rows[1:]:
         shares = ", ".join(f"{layer} {share:.1f}%" for layer, share in figures["tied"].items())

@@ -1,4 +1,4 @@
-include = "signoff/dmr_plane.limits.toml"
+include = ["signoff/dmr_plane.limits.toml", "signoff/dmr_plane.goals.toml"]
 design = "designs/dmr_plane.json"
 
 [files]
@@ -78,3 +78,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# Goals of release 1.2
+# Power in the sustained workload at the sign-off power corner, no more
+# than release 1.1's
+[[goal]]
+figure = "power_mw"
+max = 38.07
+
+# The clock tree's share of that power, recorded
+[[goal]]
+figure = "clock_power_share_pct"
+value = "100 * clock_power_mw / power_mw"
+
+# The goals from the project's own reports, in signoff/dmr_plane.goals.toml,
+# equal those that make goals writes from the layouts signed off
+[[rebuilt]]
+committed = "signoff/dmr_plane.goals.toml"
+built = "build/goals/dmr_plane.goals.toml"

@@ -357,7 +357,7 @@ channel between them. Their west edge is at 127.68 um, a multiple of
 2.28 um pitch. Each partition's clock pin then lies on a top-level
 TopMetal1 track, where the H-tree's leaf comes down to it.
 
-The die is over the 7 mm2 allowed. That miss stands in ``signoff/pending``
+The die is over the 7 mm2 allowed. That miss stood in the pending list
 until the partition's area comes down. The registers that the specification
 asks for (the plane tables and the lanes' buffers) are most of it, so the
 remedy is a change of the lane's buffering or of the tables' storage, which
@@ -394,7 +394,7 @@ RTL freeze
 The RTL was first frozen at commit ``0058193`` at four lanes. The freeze was
 lifted for the two-lane revision, for one reason: the die-area report of the
 signed-off four-lane layout (8.70 mm2 against the 7 mm2 allowed, held in
-``signoff/pending``). The sizing rule then sets ``LANES`` to 2, and the
+the pending list). The sizing rule then sets ``LANES`` to 2, and the
 revision changes the lanes' buffering (two banks a lane), the record header
 and the correction paths to suit it.
 
@@ -541,15 +541,61 @@ a partition's own signal pins        2 um      the top level's wires land on the
 other pins (the memories', the       1 um      their wires are routed, and keep their
 partitions' pins at the top level,             room beside them
 the top level's ports)
-the H-tree's trunk, leaves, band     4 um      the tree keeps the capacitance that it
-branch and their buffers, and each             was balanced with
-partition's clock pin (the taps)
+the H-tree's trunk, leaves, band     4 um,     the tree keeps the capacitance that it
+branch and their buffers, and each   12 um on  was balanced with; the top metals are
+partition's clock pin (the taps)     TopMetal  four to six times as thick as Metal5
+                                     1 and 2
+each level's own core clock tree     2 um on   measured coupling, below; on Metal2 and
+(the partition's whole tree, the     Metal1,   Metal3 the density rules bind
+top level's below the band's tap),   4 and 5,
+its wires, vias and cells, on each   0.5 um
+wire's own layer                     on
+                                     Metal3,
+                                     none on
+                                     Metal2
+the long nets of the paths with      as the    the fill took up to 0.43 ns from such
+least setup slack after the ECO      clock     paths in release 1.1
+(the guard list)                     tree
 the top level's strap rows, on a     3.5 um    3 um from metal in the kit's rules, and
 partition's TopMetal2                          room for rounding
 the leaf's corridor on a             24 um     the top level's leaf comes in from the
 partition's TopMetal1 and TopMetal2  wide      west edge, along the middle, to the
                                                clock pin
 ===================================  ========  =======================================
+
+The distance from a level's own clock tree comes from the coupling measured
+on the partition (``make fill-clock-space`` and ``make fill-clock-density``,
+run record ``runs/2026-12-22-release-1.2.rst``). In release 1.1 the fill,
+at the kit's spacing, added 21.9% to the tree's capacitance and 93 ps to the
+latest register clock arrival at the slow corner. With one distance on every
+layer it added 7.3% and 26 ps at 0.5 um, 4.5% and 12 ps at 1 um, and 2.2%
+and 4 ps at 2 um; keeping the distance on the layers above and below as well
+saved only a tenth more, so the keep-out is on each wire's own layer. The
+same distances took the partition's Metal2 density from 37.0% to 35.8%,
+34.4% and 31.3%, and its Metal3 from 37.9% to 37.1%, 36.2% and 34.2%. The
+top level's density is 85% the partitions', and the rest of it held 28.6%
+Metal2 and 28.9% Metal3 in release 1.1, so the partition must keep Metal2
+above about 36.8% and Metal3 above about 36.1% for the top level to keep the
+kit's 35%. Each layer therefore gets the largest measured distance, up to
+2 um, that its density allows: none beyond the kit's spacing on Metal2,
+0.5 um on Metal3 and 2 um on the others. With these distances the fill adds
+13.2% to the tree's capacitance and 26 ps to the latest register clock
+arrival, within the 30 ps that release 1.2 allows, and leaves the partition
+at 37.35% Metal2 and 38.11% Metal3.
+
+The tied fill on Metal5 lays narrow pieces, 0.62 um wide, along some wires
+without keeping to the keep-outs. The fill stage takes out every tied piece
+that comes closer than the distance to the clock tree or a guarded net, layer
+by layer before the next layer ties to it, and then checks that no fill
+shape of either kind lies closer; ``make fill-clock-test`` sees that check
+fail on a fill drawn without the keep-outs.
+
+The guard list replaces a blanket margin. Release 1.1 repaired setup in the
+ECO with 0.15 ns more in hand at every endpoint, since the fill took up to
+0.43 ns from a few paths through long nets. The ECO now repairs with the
+common 0.1 ns, and lists every signal net of 300 um or more on the worst path
+to each endpoint with less than 0.6 ns of setup slack; the fill keeps the
+clock tree's distances from those nets.
 
 The partition's view leaves TopMetal2 open, since the power grid refuses a
 block over the supply pins, and the top level's fill stage checks instead

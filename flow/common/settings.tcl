@@ -102,17 +102,19 @@ set fill_clock_space {Metal1 4.0 Metal2 4.0 Metal3 4.0 Metal4 4.0 Metal5 4.0 Top
 # Each level keeps its fill from its own core clock tree (the partition's
 # whole tree, the top level's below the band's tap) and from the nets of
 # the guard list by fill_tree_space, around each wire and via on its own
-# layers (fill_tree_reach levels above and below them). At the kit's
-# spacing the partition's fill added 22% to its tree's capacitance and
-# 93 ps to its latest register clock arrival at the slow corner; with one
-# keep-out on every layer it added 7.3% and 26 ps at 0.5 um, 4.5% and 12 ps
-# at 1 um, 2.2% and 4 ps at 2 um, and one level either side saved a tenth
-# of that (make fill-clock-space). Each layer gets the largest of those
-# distances, up to 2 um, that leaves its density over the kit's 35% at both
-# levels. The top level's density is 85% the partitions', and the rest of
-# it held 28.6% Metal2 and 28.9% Metal3 in release 1.1, so the partition's
-# Metal2 must stay near its 37.4% and gets no keep-out beyond the kit's
-# spacing, and Metal3 gets 0.5 um (38.1% on the partition).
+# layer (fill_tree_reach levels above and below it). With one distance on
+# every layer the partition's fill added 7.3% to its tree's capacitance and
+# 26 ps to its latest register clock arrival at the slow corner at 0.5 um,
+# 4.5% and 12 ps at 1 um, and 2.2% and 4 ps at 2 um (release 1.1: 21.9% and
+# 93 ps), while its Metal2 density fell from 37.0% to 35.8%, 34.4% and
+# 31.3%, and Metal3 from 37.9% to 37.1%, 36.2% and 34.2%; one level either
+# side saved a tenth more of the capacitance (make fill-clock-space and
+# fill-clock-density). The top level's density is 85% the partitions', and
+# the rest of it held 28.6% Metal2 and 28.9% Metal3 in release 1.1, so the
+# partition's Metal2 must stay above about 36.8% and its Metal3 above 36.1%
+# for the top level to keep the kit's 35%. Each layer gets the largest of
+# the measured distances, up to 2 um, that allows: none beyond the kit's
+# spacing on Metal2, 0.5 um on Metal3 and 2 um on the rest.
 set fill_tree_space {Metal1 2.0 Metal2 0.0 Metal3 0.5 Metal4 2.0 Metal5 2.0 TopMetal1 2.0 TopMetal2 2.0}
 set fill_tree_reach 0
 # The fill keeps the same distances from the nets of fill_guard_length or

@@ -18,6 +18,7 @@ set eco_design_margins {-slew_margin 10 -cap_margin 10}
 # Size the band branch again on the routed wires, ahead of the repairs
 source flow/dmr_top/band_match.tcl
 
+set dont_use_cells [concat $dont_use_cells $routed_dont_use_cells]
 source flow/common/eco.tcl
 source flow/common/fill_guard.tcl
 eco_hold_band_branch

@@ -9,5 +9,6 @@ source flow/dmr_top/trunk_layers.tcl
 # Match the band branch again, now that the tree and its repairs stand
 source flow/dmr_top/band_branch.tcl
 
+set dont_use_cells [concat $dont_use_cells $routed_dont_use_cells]
 source flow/common/route.tcl
 save_stage 5_route

@@ -86,6 +86,21 @@ set band_first_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set band_second_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set band_tap_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set band_delay_cells {sg13g2_buf_16 sg13g2_buf_16}
+# Cells that the routed repairs may not use, on top of the level's list
+# None: with the two smallest buffers barred, so that hold repair would pad
+# with the kit's delay cells, the hold cells took 2.20% of the cell area in
+# place of 1.72% (runs/2026-12-22-release-1.2.rst). A measurement may bar
+# others.
+set routed_dont_use_cells {}
+if {[info exists ::env(FLOW_ROUTED_DONT_USE)]} {
+    set routed_dont_use_cells $::env(FLOW_ROUTED_DONT_USE)
+}
+# A measurement may try other delay cells; with one, three or four the
+# hold cells took 2.56%, 1.86% and 2.40% of the cell area, against 1.72%
+# with two (runs/2026-12-22-release-1.2.rst)
+if {[info exists ::env(FLOW_BAND_DELAY_CELLS)]} {
+    set band_delay_cells $::env(FLOW_BAND_DELAY_CELLS)
+}
 
 # Global route
 # The band's upright layers carry the wires of all four partitions, so keep

@@ -3,7 +3,7 @@ Askeaton-DMR integration
 
 You place Askeaton-DMR as one hard macro, ``dmr_top``, with its four
 ``dmr_plane`` partitions inside it. The block is 2,345.28 x 2,823.66 um
-(6.62 mm2) in the layouts of commit ``aed3b97`` (``build/dmr_top/7_fill.def``),
+(6.62 mm2) in the layouts of commit ``8bd0839`` (``build/dmr_top/7_fill.def``),
 and it arrives filled.
 The pixel pins are on the west edge, the map stream on the north edge, and
 the clock, reset, ring and scan pins on the south edge. Ports, formats and
@@ -83,8 +83,8 @@ slow, 1.0 at typ and 0.88 at fast, with the resistance unchanged. They count
 the metal fill that is tied to the supplies as grounded metal. The floating
 fill on TopMetal1, and on each partition's TopMetal2, is not in them. On a
 copy with that fill drawn as grounded metal the worst setup slack falls by at
-most 0.033 ns (``runs/2026-12-22-fill.rst``), and the Liberty views and SDC
-budgets leave that much and more.
+most 0.023 ns (``make fill-timing``, ``runs/2026-12-22-release-1.2.rst``),
+and the Liberty views and SDC budgets leave that much and more.
 
 The SDC files are written by ``scripts/handoff_sdc.tcl`` from the project's
 constraints in ``constraints/``, which count most port budgets from the mean
@@ -218,12 +218,13 @@ the slow corner (``make flat-timing`` and ``make tap-report``,
 ``runs/clock-arrivals.rst``):
 
 ====================================================================  ======  =======================
-figure                                                                limit   layouts of ``aed3b97``
+figure                                                                limit   layouts of ``8bd0839``
 ====================================================================  ======  =======================
-insertion delay of ``core_clk``, pin to the registers of both levels  5.1 ns  1.965 to 2.290 ns
-skew across the core domain, both levels                              0.6 ns  0.325 ns
-tap arrival, five taps                                                        0.784 to 0.809 ns
-tap spread                                                            100 ps  25 ps (21 typ, 14 fast)
+insertion delay of ``core_clk``, pin to the registers of both levels  5.1 ns  1.900 to 2.184 ns
+skew across the core domain, both levels                              0.6 ns  0.284 ns
+tap arrival, five taps                                                        0.784 to 0.787 ns
+tap spread                                                            100 ps  3 ps (1 typ, 3 fast)
+hold cells, share of the top level's cell area                        2%      1.72% (549 cells)
 ====================================================================  ======  =======================
 
 The pixel, map and scan budgets count from the mean clock arrival of the
@@ -432,21 +433,29 @@ Fill and density
 ----------------
 
 The block arrives filled on every layer that the kit's density rules count,
-and each level passes those rules on its own (``runs/2026-12-22-fill.rst``):
+and each level passes those rules on its own (``make density`` on the layouts
+of commit ``8bd0839``, ``runs/2026-12-22-release-1.2.rst``):
 
 =========  ======  ============  ============  ==========================
 layer      limits  partition %   top level %   top level's 800 um windows
 =========  ======  ============  ============  ==========================
-Activ      35-55   36.32         36.07         all within 25 to 65%
-GatPoly    15-     20.39         19.22         no window rule
-Metal1     35-60   42.89         40.77         all within 25 to 75%
-Metal2     35-60   37.36         36.05         all within 25 to 75%
-Metal3     35-60   38.62         37.17         all within 25 to 75%
-Metal4     35-60   46.90         44.73         all within 25 to 75%
-Metal5     35-60   50.00         48.50         all within 25 to 75%
-TopMetal1  25-70   37.79         37.23         no window rule
-TopMetal2  25-70   28.97         45.59         no window rule
+Activ      35-55   36.32         36.06         all within 25 to 65%
+GatPoly    15-     20.39         19.23         no window rule
+Metal1     35-60   42.32         40.14         all within 25 to 75%
+Metal2     35-60   37.35         35.86         all within 25 to 75%
+Metal3     35-60   38.11         36.52         all within 25 to 75%
+Metal4     35-60   43.65         41.76         all within 25 to 75%
+Metal5     35-60   49.97         47.69         all within 25 to 75%
+TopMetal1  25-70   37.79         37.28         no window rule
+TopMetal2  25-70   28.97         45.48         no window rule
 =========  ======  ============  ============  ==========================
+
+Each level's fill keeps clear of its own clock tree (2 um on Metal1, Metal4
+and Metal5, 0.5 um on Metal3, the kit's spacing on Metal2) and of the long
+nets of its least-slack paths, so the block's clock latency and the slack
+of those paths are close to what they were before the fill
+(``doc/plan.rst``, "Metal fill"). Metal2 is the layer nearest its limit at
+the top level, 0.86 points above it.
 
 Metal1 to Metal5 carry fill tied to ``VDD`` and ``VSS`` by vias, which the
 extraction counts, and the top level's TopMetal2 outside the partitions does

@@ -49,4 +49,13 @@ sign-off failed, slew    aed3b97   dmr_top      sign-off   +0.180  0       +0.11
 slew margin in the ECO   7a1a5c5   dmr_top      filled     +0.179  0       +0.102    -      0      0.274
 sign-off, whole          7a1a5c5   dmr_top      sign-off   +0.180  0       +0.112    -      0      0.274
 sign-off, release        7a1a5c5   dmr_top      sign-off   +0.180  0       +0.112    -      0      0.274
+clock-aware fill         8bd0839   dmr_plane    filled     +0.352  0       +0.118    -      0      0.616
+clock-aware fill         8bd0839   dmr_top      filled     +0.078  0       +0.103    -      0      0.271
+fill, floating grounded  8bd0839   dmr_plane    filled     +0.329  0       +0.120    -      -      0.616
+fill, floating grounded  8bd0839   dmr_top      filled     +0.070  0       +0.104    -      -      0.271
+flat timing              8bd0839   both         filled     +0.078  -       +0.098    -      -      -
+sign-off, whole          8bd0839   dmr_plane    sign-off   +0.352  0       +0.118    -      0      0.616
+sign-off, release        8bd0839   dmr_plane    sign-off   +0.352  0       +0.118    -      0      0.616
+sign-off, whole (open)   8bd0839   dmr_top      sign-off   +0.080  0       +0.109    -      0      0.271
+sign-off, release, fail  8bd0839   dmr_top      sign-off   +0.080  0       +0.109    -      0      0.271
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========

@@ -13,7 +13,7 @@ ports themselves are specified in :doc:`interface`, and the top level's pin
 budgets in :doc:`integration`.
 
 The figures of the final layouts on this page are those of commit
-``aed3b97``. The slack comes from ``make flat-timing`` (``build/flat_func.log``
+``8bd0839`` (release 1.2). The slack comes from ``make flat-timing`` (``build/flat_func.log``
 and ``build/flat_shift.log``) and the reference arrivals from ``make handoff``
 on the same layouts.
 
@@ -158,33 +158,33 @@ partition's clock pin, driven by a ``sg13g2_buf_4`` as the constraints
 assume, over its 5,525 registers. Early and late are the reference
 register's arrival with the constraints' 5% derate.
 
-======  =========  =================================================  ==========  ==========  ===========
-corner  mean (ns)  reference register                                 early (ns)  late (ns)   credit (ns)
-======  =========  =================================================  ==========  ==========  ===========
-slow    1.3261     ``u_registers.offset_table[37][9]``                1.2598      1.3925      0.0487
-typ     0.8312     ``gen_lane[1].u_lane.u_list.entry_start[5][1]``    0.7896      0.8727      0.0145
-fast    0.5487     ``gen_lane[0].u_lane.fifo_count[0]``               0.5213      0.5761      0.0086
-======  =========  =================================================  ==========  ==========  ===========
+======  =========  ==========================================================  ==========  =========  ===========
+corner  mean (ns)  reference register                                          early (ns)  late (ns)  credit (ns)
+======  =========  ==========================================================  ==========  =========  ===========
+slow    1.2643     ``gen_lane[0].u_lane.u_fetch.ring[2][2]``                   1.2010      1.3275     0.0233
+typ     0.7936     ``u_pixel_pipe.gen_two.gen_path[0].u_correct.offset_5[1]``  0.7539      0.8333     0.0387
+fast    0.5253     ``gen_lane[0].u_lane.u_fetch.u_decode.ahead[7]``            0.4991      0.5516     0.0081
+======  =========  ==========================================================  ==========  =========  ===========
 
 An input arrives its budget after the late arrival for setup and after the
 early arrival for hold. An output is required its budget before the early
 arrival for setup and the late arrival for hold, and keeps the clock
 reconvergence credit that the timer gives its path (the last column). The
-4.5 ns input budget thus becomes 4.5 + 1.3925 = 5.8925 ns at the slow corner.
+4.5 ns input budget thus becomes 4.5 + 1.3275 = 5.8275 ns at the slow corner.
 Because the reference differs by corner, you must read each plain SDC only
 with the netlist and SPEF of its own corner. The numbers in the files are:
 
 ==========================  ========  ========  ========
 budget                      slow      typ       fast
 ==========================  ========  ========  ========
-data in, max 4.5            5.8925    5.3727    5.0761
-data in, min 0.1            1.3598    0.8896    0.6213
-data out, max 4.5           3.1915    3.6959    3.9701
-data out, min -0.1          -1.4438   -0.9582   -0.6676
-scan and test in, max 2.58  3.9725    3.4527    3.1561
-scan out, max 2.58          1.2714    1.7759    2.0501
-shift in, max 10.0          11.3925   10.8727   10.5761
-shift out, max 10.0         8.6914    9.1959    9.4701
+data in, max 4.5            5.8275    5.3333    5.0516
+data in, min 0.1            1.3011    0.8539    0.5991
+data out, max 4.5           3.2756    3.7074    3.9928
+data out, min -0.1          -1.4042   -0.8945   -0.6435
+scan and test in, max 2.58  3.9075    3.4133    3.1316
+scan out, max 2.58          1.3556    1.7874    2.0728
+shift in, max 10.0          11.3275   10.8333   10.5516
+shift out, max 10.0         8.7756    9.2074    9.4928
 ==========================  ========  ========  ========
 
 The minimum figures are the same in both modes.
@@ -247,19 +247,19 @@ own tree. Below each tap the level builds its own tree.
      - from
    * - tap arrival at the partition pins from the top's clock pin, slow
      -
-     - W 0.809, R 0.809, G 0.808, B 0.807 ns (band 0.784)
+     - W 0.786, R 0.787, G 0.787, B 0.787 ns (band 0.784)
      - ``runs/clock-arrivals.rst``
    * - the same, typ and fast
      -
-     - 0.505 to 0.507 ns typ, 0.332 to 0.333 ns fast
+     - 0.493 to 0.494 ns typ, 0.327 to 0.330 ns fast
      - ``runs/clock-arrivals.rst``
    * - tap spread, five taps
      - 100 ps at each corner
-     - 25 ps slow, 21 ps typ, 14 ps fast
+     - 3 ps slow, 1 ps typ, 3 ps fast
      - ``runs/clock-arrivals.rst``
    * - partition's tree, mean from its pin to its registers
      -
-     - 1.3261 ns slow, 0.8312 typ, 0.5487 fast
+     - 1.2643 ns slow, 0.7936 typ, 0.5253 fast
      - hand-off SDC comment lines
    * - partition's tree as built, latency and skew
      - 0.15 ns skew (flow setting)
@@ -267,26 +267,26 @@ own tree. Below each tap the level builds its own tree.
      - ``build/dmr_plane/4_cts.log``
    * - band's delay buffers below its tap, slow, late
      -
-     - 0.223 ns
+     - 0.235 ns
      - ``build/flat_func.log``
    * - insertion delay, top clock pin to the registers of both levels, slow
      - 5.1 ns
-     - 1.965 to 2.290 ns over 24,071 register clock pins
+     - 1.900 to 2.184 ns over 24,071 register clock pins
      - ``build/flat_func.log``
    * - skew across the core domain, both levels
      - 0.6 ns
-     - 0.325 ns
+     - 0.284 ns
      - ``build/flat_func.log``
    * - skew between the band's boundary register and the partition's port
        register at the worst input crossing
      - 0.6 ns (in the 4.5 ns)
-     - 0.031 to 0.239 ns, band later
+     - 0.010 to 0.106 ns, band later
      - ``build/flat_func.log``
 
 The tree figures at clock tree synthesis are taken before routing, with
 estimated wires. The partition's mean on the routed tree is in the hand-off
 SDC. The memories' clocks are scheduled ahead of the registers around them,
-and the flat run puts the 18 memory clock pins at 1.414 to 2.000 ns at the
+and the flat run puts the 18 memory clock pins at 1.346 to 1.920 ns at the
 slow corner. They are not counted in the skew.
 
 Slack on the final layouts
@@ -301,18 +301,18 @@ named beside each figure is the one that the worst path crosses.
 
 ``func`` (6.45 ns):
 
-=========  =====================  ========================  =========================  =========================
-partition  in, setup (ns)         in, hold (ns)             out, setup (ns)            out, hold (ns)
-=========  =====================  ========================  =========================  =========================
-u_plane_w  5.053 ``wr_data[52]``  0.184 ``wr_line[9]``      4.339 ``px_out_gray[25]``  0.354 ``px_out_gray[35]``
-u_plane_r  5.008 ``wr_line[10]``  0.169 ``px_in_gray[27]``  4.401 ``px_out_gray[25]``  0.343 ``cr_buf``
-u_plane_g  4.794 ``wr_data[36]``  0.190 ``px_in_gray[25]``  4.397 ``px_out_gray[28]``  0.337 ``px_out_gray[24]``
-u_plane_b  4.982 ``wr_data[29]``  0.225 ``cfg_wdata[5]``    4.417 ``px_out_gray[28]``  0.292 ``cr_buf``
-=========  =====================  ========================  =========================  =========================
+=========  ========================  ========================  =========================  =========================
+partition  in, setup (ns)            in, hold (ns)             out, setup (ns)            out, hold (ns)
+=========  ========================  ========================  =========================  =========================
+u_plane_w  5.003 ``wr_data[41]``     0.188 ``wr_line[2]``      4.391 ``px_out_gray[25]``  0.355 ``px_out_gray[35]``
+u_plane_r  4.994 ``wr_data[42]``     0.156 ``px_in_wide``      4.372 ``px_out_gray[25]``  0.356 ``st_underflow``
+u_plane_g  4.871 ``wr_data[36]``     0.144 ``px_in_gray[37]``  4.399 ``px_out_gray[25]``  0.383 ``cfg_rdata[1]``
+u_plane_b  5.037 ``px_in_gray[25]``  0.190 ``cfg_wdata[7]``    4.465 ``px_out_gray[28]``  0.315 ``px_out_gray[35]``
+=========  ========================  ========================  =========================  =========================
 
-``shift`` (25 ns) finds the same worst paths. Setup is 23.603, 23.558,
-23.344 and 23.533 ns into W, R, G and B and 22.888, 22.951, 22.947 and
-22.967 ns out of them. Hold is the same as in ``func``, because the paths and
+``shift`` (25 ns) finds the same worst paths. Setup is 23.553, 23.544,
+23.421 and 23.587 ns into W, R, G and B and 22.941, 22.922, 22.949 and
+23.015 ns out of them. Hold is the same as in ``func``, because the paths and
 the clock tree are the same and hold does not depend on the period.
 
 The flat run prints the whole report of the worst input setup path of each
@@ -326,26 +326,26 @@ The two sides add up to the crossing's slack within 1 ps of rounding.
 ======================================================  =======  =======  =======  =======
 item (ns)                                               W        R        G        B
 ======================================================  =======  =======  =======  =======
-band boundary register clock, late                      2.024    2.032    2.032    2.189
-partition port register clock, early                    1.993    1.993    1.953    1.950
-skew, band later                                        0.031    0.039    0.079    0.239
-clock reconvergence credit                              0.043    0.043    0.043    0.043
-clock to output (0.5 in the derivation)                 0.444    0.497    0.792    0.531
-wire and input buffer (0.3 in the derivation)           0.451    0.436    0.308    0.225
-band's side (1.4 in the derivation)                     0.883    0.929    1.136    0.952
-slack against the 4.5 ns outside, ``func``              3.617    3.571    3.364    3.548
-port register setup                                     0.323    0.323    0.330    0.326
-slack against the 1.76 ns inside, ``func``              1.437    1.437    1.430    1.434
-crossing slack, ``func``                                5.053    5.008    4.794    4.982
-slack against the 10.0 ns outside, ``shift``            9.117    9.071    8.864    9.048
-slack against the 14.81 ns inside, ``shift``            14.487   14.487   14.480   14.484
-crossing slack, ``shift``                               23.603   23.558   23.344   23.533
+band boundary register clock, late                      1.944    1.933    1.934    2.032
+partition port register clock, early                    1.923    1.923    1.885    1.926
+skew, band later                                        0.021    0.010    0.049    0.106
+clock reconvergence credit                              0.041    0.041    0.041    0.041
+clock to output (0.5 in the derivation)                 0.483    0.495    0.755    0.416
+wire and input buffer (0.3 in the derivation)           0.468    0.479    0.296    0.417
+band's side (1.4 in the derivation)                     0.931    0.943    1.059    0.898
+slack against the 4.5 ns outside, ``func``              3.569    3.557    3.441    3.602
+port register setup                                     0.327    0.322    0.329    0.324
+slack against the 1.76 ns inside, ``func``              1.433    1.438    1.431    1.436
+crossing slack, ``func``                                5.003    4.994    4.871    5.037
+slack against the 10.0 ns outside, ``shift``            9.069    9.057    8.941    9.102
+slack against the 14.81 ns inside, ``shift``            14.483   14.488   14.481   14.486
+crossing slack, ``shift``                               23.553   23.544   23.421   23.587
 ======================================================  =======  =======  =======  =======
 
-The band's side takes 0.88 to 1.14 ns of its 4.5 ns, against the 1.4 ns of
-the derivation. The band's later clock costs the inputs 0.03 to 0.24 ns of
+The band's side takes 0.90 to 1.06 ns of its 4.5 ns, against the 1.4 ns of
+the derivation. The band's later clock costs the inputs 0.01 to 0.11 ns of
 setup, which they can spare, and helps their hold. Hold is the tight side of
-every crossing, 0.169 to 0.225 ns into the partitions and 0.292 to 0.354 ns
+every crossing, 0.144 to 0.190 ns into the partitions and 0.315 to 0.383 ns
 out of them.
 
 The flat run gives only the summary line for the other three figures of each
@@ -355,14 +355,14 @@ paths are inside its worst figures over every path of both levels:
 ==================================================  ==================  ==================
 check                                               ``func``            ``shift``
 ==================================================  ==================  ==================
-worst setup, slow                                   +0.179 ns           +0.967 ns
-worst setup, fast                                   +1.547 ns           +4.185 ns
-worst hold, slow                                    +0.193 ns           +0.193 ns
-worst hold, fast                                    +0.100 ns           +0.100 ns
-reset assertion from ``core_rst_n``, 6.0 ns bound   not reported        +1.763 ns
+worst setup, slow                                   +0.078 ns           +1.208 ns
+worst setup, fast                                   +1.527 ns           +4.221 ns
+worst hold, slow                                    +0.245 ns           +0.246 ns
+worst hold, fast                                    +0.098 ns           +0.098 ns
+reset assertion from ``core_rst_n``, 6.0 ns bound   not reported        +1.912 ns (sign-off)
 ==================================================  ==================  ==================
 
 The partition timed alone against these budgets, as ``make handoff`` does
-with each plain SDC, has a worst setup slack of +0.325 ns (``func``, slow) and
-a worst hold slack of +0.119 ns (``func``, fast) over all of its paths
+with each plain SDC, has a worst setup slack of +0.352 ns (``func``, slow) and
+a worst hold slack of +0.118 ns (``func``, fast) over all of its paths
 (``build/dmr_plane/handoff_func_slow.log`` and ``handoff_func_fast.log``).

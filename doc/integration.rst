@@ -476,7 +476,7 @@ antenna deck on the top level's GDS merged with the partitions, in which a
 layer's area counts only while no diode is joined up to that layer, and
 fails on any ratio above 220. It finds what neither level's router sees on
 the nets that cross a partition's edge. On the final GDS of the layouts of
-commit ``aed3b97``, with the fill, it finds 0 violations and no rule over its
+commit ``8bd0839``, with the fill, it finds 0 violations and no rule over its
 bar. The router's antenna reports of both levels after the ECO stage are
 empty (``build/dmr_plane/eco_antennas.rpt`` and
 ``build/dmr_top/eco_antennas.rpt``), and the fill adds no wire to a signal

@@ -112,7 +112,32 @@ the floating fill's bound is now +0.070 ns of setup at the top level
 Reproduction
 ~~~~~~~~~~~~
 
-``make signoff`` from a clean checkout of the release commit was started; its verdicts are not recorded yet.
+``make signoff`` ran on a clean clone of commit ``8bd0839`` with an empty
+home folder and its own build folder, in 119 minutes beside other runs. It
+rebuilt both levels from the RTL, whose filled DEFs, netlists and partition
+views matched the main build byte for byte (the two GDS differ only in the
+time stamps of their library and structure records), passed the project's
+own checks (four-state, scan shift, flat timing, hold share, tap arrivals,
+memory paths and the strict antenna deck), wrote the goals, and ended the
+sign-off runs as the main runs did. The clone has no lock to compare with,
+so the lock check was not applicable there:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmr_plane: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF OPEN dmr_top (not signed off): 31 passed; open: goals; not applicable: lock, frozen
+
+=====================  ==============================  ==============================
+figure                 README (whole runs)             clean checkout
+=====================  ==============================  ==============================
+setup slack            partition +0.352, top +0.080    partition +0.352, top +0.080
+hold slack             partition +0.118, top +0.109    partition +0.118, top +0.109
+power                  37.92 mW, 180.40 mW             37.92 mW, 180.40 mW
+die area               6,622,273 um2                   6,622,273 um2
+=====================  ==============================  ==============================
+
+CI's script (``.ci/run``) ran on a clean clone of commit ``df1a634`` with no
+home folder set: 17 of 17 steps passed in 16 minutes.
 
 
 Release 1.1

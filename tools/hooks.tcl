@@ -7,6 +7,17 @@ proc repair_routed_wires {setup_margin hold_margin rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
 
+# Repair setup alone on routed wires, leaving hold to a later call
+proc repair_routed_setup {setup_margin rules} {
+    repair_routed_timing -setup_margin $setup_margin -skip_hold -extract_args [list -ext_model_file $rules]
+}
+
+# Repair hold alone on routed wires
+# A setup margin far below any slack leaves setup as it stands.
+proc repair_routed_hold {hold_margin rules} {
+    repair_routed_timing -setup_margin -1000.0 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+}
+
 # Hold nets to a range of layers
 # An empty length leaves the nets' lengths free; otherwise the router keeps
 # them within that many microns of each other.

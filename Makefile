@@ -65,12 +65,25 @@ flat-timing: $(PLANE)/7_fill.v $(PLANE)/7_fill_slow.spef $(PLANE)/7_fill_fast.sp
 	$(call layout,flow/common/flat_timing.tcl,$(BUILD)/flat_shift.log,FLOW_MODE=shift FLOW_STAGE=7_fill)
 	@grep '^flat:' $(BUILD)/flat_shift.log
 
-# Hold buffers as a share of each level's cell area
+# Hold cells as a share of each level's cell area: buffers that hold repair
+# added and delay cells that it put in other buffers' places
 hold-share: $(PLANE)/7_fill.odb $(TOP)/7_fill.odb
 	$(call layout,flow/common/hold_share.tcl,$(PLANE)/hold_share.log,FLOW_LEVEL=dmr_plane FLOW_STAGE=7_fill)
 	@grep '^hold:' $(PLANE)/hold_share.log
 	$(call layout,flow/common/hold_share.tcl,$(TOP)/hold_share.log,FLOW_LEVEL=dmr_top FLOW_STAGE=7_fill)
 	@grep '^hold:' $(TOP)/hold_share.log
+
+# The hold share script on copies of the routed top level with every tenth
+# cell named as a hold buffer, and with every port buffer sized into a
+# delay cell, which must each fail it
+.PHONY: hold-share-test
+hold-share-test: $(TOP)/7_fill.odb
+	for case in hold_heavy hold_delay_ports; do \
+		if ( $(call layout,flow/common/hold_share.tcl,$(BUILD)/hold_case_$$case.log,FLOW_LEVEL=dmr_top FLOW_STAGE=7_fill FLOW_CASE=tests/cases/$$case.tcl) ) > /dev/null; \
+		then echo "hold-share-test: FAIL the hold share passed with $$case"; exit 1; fi; \
+		grep '^hold:' $(BUILD)/hold_case_$$case.log; \
+		grep -q '^hold: FAIL' $(BUILD)/hold_case_$$case.log || exit 1; \
+	done
 
 # Arrivals at the five taps of the H-tree, every corner
 tap-report: $(TOP)/7_fill.odb $(TOP)/7_fill_slow.spef $(TOP)/7_fill_typ.spef $(TOP)/7_fill_fast.spef flat-timing

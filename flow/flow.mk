@@ -175,7 +175,7 @@ $(TOP)/3_groute.odb: $(call stamp,$(TOP)/3_place.odb constraints/dmr_top.sdc $(F
 	@grep -A11 'GRT-0096' $(TOP)/3_groute.log | grep '^Total' | sed 's/^/groute: /'
 	@grep '^groute:' $(TOP)/3_groute.log
 
-$(TOP)/4_cts.odb: $(call stamp,$(TOP)/3_place.odb constraints/dmr_top.sdc $(FLOW_CTS) flow/dmr_top/setup.tcl flow/dmr_top/htree.tcl flow/dmr_top/band_branch.tcl flow/dmr_top/tap_arrivals.tcl flow/dmr_top/trunk_layers.tcl tools/hooks.tcl flow/dmr_top/cts.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
+$(TOP)/4_cts.odb: $(call stamp,$(TOP)/3_place.odb constraints/dmr_top.sdc $(FLOW_CTS) flow/dmr_top/setup.tcl flow/dmr_top/htree.tcl flow/dmr_top/band_branch.tcl flow/dmr_top/write_clock.tcl flow/dmr_top/tap_arrivals.tcl flow/dmr_top/trunk_layers.tcl tools/hooks.tcl flow/dmr_top/cts.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
 	$(call layout,flow/dmr_top/cts.tcl,$(TOP)/4_cts.log)
 	@grep '^htree:.*spread\|^worst slack\|^tns' $(TOP)/4_cts.log
 

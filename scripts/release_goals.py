@@ -3,7 +3,7 @@
 
 Writes one TOML file a level, for signoff's [[goal]] list, with the figures
 that the sign-off command does not measure: the fill's delay of the
-partition's clock, the hold buffers' share of the top level's cell area,
+partition's clock, the hold cells' share of the top level's cell area,
 the H-tree's tap spread at each corner, and each level's slack with the
 floating fill grounded. Each figure is read from the report that the make
 target named beside it writes; a missing report or line fails the script.
@@ -69,7 +69,7 @@ def main():
         filled = latest_arrival(build / "clock_report" / "dmr_plane_7_fill_slow.log")
         plane_setup, plane_hold = grounded(build, "dmr_plane")
         top_setup, top_hold = grounded(build, "dmr_top")
-        hold = find(build / "dmr_top" / "hold_share.log", r"^hold: (\d+) hold buffers, .*, ([0-9.]+)%$", "hold share")
+        hold = find(build / "dmr_top" / "hold_share.log", r"^hold: (\d+) cells, .*, ([0-9.]+)%$", "hold share")
         spreads = {}
         for corner in ("slow", "typ", "fast"):
             match = find(build / "dmr_top" / "tap_report.log", rf"^htree: {corner} taps .*, spread ([0-9.]+) ns$", f"{corner} tap spread")
@@ -89,7 +89,7 @@ def main():
 
     top = header("dmr_top")
     goal(top, "hold_buffer_share_pct", f"{float(hold.group(2)):.2f}", f"max = {HOLD_SHARE_MAX_PCT:g}",
-         f"Hold buffers' share of the cell area, {hold.group(1)} buffers", "make hold-share")
+         f"Hold cells' share of the cell area, {hold.group(1)} cells (hold buffers, and delay cells in other buffers' places)", "make hold-share")
     for corner, spread in spreads.items():
         goal(top, f"tap_spread_{corner}_ps", f"{1000 * spread:.0f}", f"max = {TAP_SPREAD_MAX_PS:g}",
              f"Spread of the H-tree's five tap arrivals, {corner} corner", "make tap-report")

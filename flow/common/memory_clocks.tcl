@@ -50,6 +50,11 @@ foreach inst $memories {
         if {$clock eq ""} {
             continue
         }
+        # A level may have clocked a pin itself, where it stays
+        if {[info exists memory_clock_kept] && $pin_name in $memory_clock_kept} {
+            puts [format "memory clocks: %s kept by the level at %.3f ns" $pin_name $arrival]
+            continue
+        }
         if {![dict exists $means $clock]} {
             dict set means $clock [mean_clock_arrival $clock slow]
         }

@@ -43,8 +43,9 @@ set clock_max_skew 0.15
 set memory_clock_advance 0.2
 
 # Timing repair
-# Hold is repaired with 0.1 ns in hand, which the memories' input hold needs.
-# Setup is repaired with 0.1 ns in hand. The routed stages read sign-off's
+# The partition repairs hold with 0.1 ns in hand; the top level sets its own
+# margin and says why (flow/dmr_top/setup.tcl). Setup is repaired with 0.1 ns
+# in hand. The routed stages read sign-off's
 # parasitics and agree with it within 2 ps on register paths, and read the
 # partition's output ports up to 0.1 ns worse than sign-off does.
 set hold_margin 0.1

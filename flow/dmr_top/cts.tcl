@@ -6,5 +6,18 @@ load_stage 3_place
 source flow/dmr_top/htree.tcl
 source flow/common/clock_tree.tcl
 source flow/dmr_top/band_branch.tcl
+source flow/dmr_top/write_clock.tcl
+# Hold at the tree stage
+# On the tree's estimated wires the port budgets count from a register near
+# the estimated mean arrival, which the routed wires move by tens of
+# picoseconds, so the ports' hold is left to the routed stages, which read
+# the constraints again on extracted wires. Estimated here, the map
+# stream's and the pixel ports' paths drew about 120 hold cells that met
+# hold without them once routed (runs/2026-12-22-release-1.3.rst). The
+# memories' inputs, which need 0.2 to 0.3 ns each, are padded here, while
+# the placement still has room for them. These exceptions live in this
+# step alone: the next step reads the constraints anew.
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
 source flow/common/clock_repair.tcl
 save_stage 4_cts

@@ -88,19 +88,47 @@ set band_tap_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set band_delay_cells {sg13g2_buf_16 sg13g2_buf_16}
 # Cells that the routed repairs may not use, on top of the level's list
 # None: with the two smallest buffers barred, so that hold repair would pad
-# with the kit's delay cells, the hold cells took 2.20% of the cell area in
-# place of 1.72% (runs/2026-12-22-release-1.2.rst). A measurement may bar
-# others.
+# with the kit's delay cells, the hold buffers took 2.20% of the cell area in
+# place of 1.72%, both with release 1.2's hold margin and counted without
+# the delay cells that took the place of port buffers
+# (runs/2026-12-22-release-1.2.rst). A measurement may bar others.
 set routed_dont_use_cells {}
 if {[info exists ::env(FLOW_ROUTED_DONT_USE)]} {
     set routed_dont_use_cells $::env(FLOW_ROUTED_DONT_USE)
 }
 # A measurement may try other delay cells; with one, three or four the
-# hold cells took 2.56%, 1.86% and 2.40% of the cell area, against 1.72%
-# with two (runs/2026-12-22-release-1.2.rst)
+# hold buffers took 2.56%, 1.86% and 2.40% of the cell area, against 1.72%
+# with two, counted as above (runs/2026-12-22-release-1.2.rst). With the
+# hold margin below, one took 1.65% against 1.08% with two, counted in full
+# (runs/2026-12-22-release-1.3.rst).
 if {[info exists ::env(FLOW_BAND_DELAY_CELLS)]} {
     set band_delay_cells $::env(FLOW_BAND_DELAY_CELLS)
 }
+
+# Hold repair
+# Hold is repaired to 0.02 ns. The ECO reads the parasitics that sign-off
+# extracts and the constraints again after them, and agrees with sign-off
+# on hold; flat timing across both levels reads the pixel inputs' hold from
+# the mean arrival of all core registers, the partitions' included, up to
+# 0.02 ns worse than the top level alone. The 0.1 ns of the partition
+# (flow/common/settings.tcl) padded every port and every partition input
+# that met hold by less on routed wires: with it, release 1.2's hold cells
+# took 3.51% of the top level's cell area (runs/2026-12-22-release-1.3.rst).
+# The memories' data inputs need no more than the rest, since the routed
+# stages time them at both corners as sign-off does.
+set hold_margin 0.02
+if {[info exists ::env(FLOW_HOLD_MARGIN)]} {
+    set hold_margin $::env(FLOW_HOLD_MARGIN)
+}
+# The routing step repairs setup on the slow corner's capacitance, as
+# sign-off times setup there, and then hold apart on the fast corner's:
+# with less capacitance every data path comes earlier, so hold reads no
+# better than sign-off's at either corner. Between the two it reads the
+# constraints again on the extracted wires (flow/common/route.tcl). Without
+# that, the hold repair counted the ports' budgets from the tree stage's
+# reference register, and the ECO then found 72 endpoints under the margin
+# and added 180 hold buffers; with it, none (runs/2026-12-22-release-1.3.rst).
+set routed_hold_corner fast
 
 # Global route
 # The band's upright layers carry the wires of all four partitions, so keep

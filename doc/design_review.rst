@@ -117,7 +117,8 @@ the sizing rule set ``LANES`` to 2. Row 2's fix, four lanes, gave way to it.
        functional pixel and map budgets do.
      - sign-off in ``shift`` at both corners, and the hold buffer share.
        Result: shift slack met at every corner at both levels; hold buffers
-       are 0.38% of the partition's cell area and 1.14% of the top's.
+       are 0.38% of the partition's cell area and 1.14% of the top's (counted
+       without the delay cells in port buffers' places; see row 9).
    * - 9
      - The SRAM read margin was taken as 0.7 ns from the Liberty tables'
        smallest slew and load. At 0.1 ns slew and 5 fF, with the scan
@@ -255,4 +256,4 @@ the sizing rule set ``LANES`` to 2. Row 2's fix, four lanes, gave way to it.
      - minor
      - The port table and the blank are corrected. The hold-buffer share is
        counted at the first placement of the two-lane partition.
-     - :doc:`interface` port tables; ``make hold-share``. Result: 0.51% in the partition and 1.45% in the top level on the routed layouts (``make hold-share``).
+     - :doc:`interface` port tables; ``make hold-share``. Result: 0.51% in the partition and 1.45% in the top level on the routed layouts (``make hold-share``), counted then without the delay cells that hold repair put in the place of port buffers; counted in full on release 1.3's layouts, 0.63% and 1.08% (``runs/2026-12-22-release-1.3.rst``).

@@ -292,6 +292,15 @@ That is 72 cells a bank, or 288 cells (about 4,700 um2) in a partition, under
 macro's setup on data is negative. The bit mask is tied off and the enables
 meet their hold of about 0.4 ns without delay.
 
+The FIFO's write ports are clocked by ``map_clk`` and take only the map
+stream's words: no path leaves them, and the 8 ns period leaves setup into
+them more than 7 ns. Their clock therefore comes from a buffer of its own on
+the ``map_clk`` pin's net, ahead of the map tree, about 0.35 ns before the map
+registers' mean arrival at the slow corner, which no skew bound limits in
+that domain. That takes about 0.2 ns off the delay that each of their 64
+data inputs needs (``flow/dmr_top/write_clock.tcl``). Their read ports stay
+0.2 ns ahead in the core domain.
+
 Floorplan
 ---------
 

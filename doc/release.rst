@@ -10,6 +10,10 @@ integration.
 =======  ===========  =====================================================
 release  commit       what changed
 =======  ===========  =====================================================
+1.3      ``0d73814``  top level's hold repair reworked (FIFO write clock
+                      ahead of the map tree, 0.02 ns margin on extracted
+                      wires), hold share counted in full; partition and
+                      fill as in 1.2; top-level hold share goal open
 1.2      ``8bd0839``  fill kept clear of each level's clock tree and of the
                       long nets of the least-slack paths, band branch
                       matched on the routed wires, blanket setup margin
@@ -18,6 +22,88 @@ release  commit       what changed
                       density rules passed, timing closed with the fill
 1.0      ``d9e0697``  first release, no fill
 =======  ===========  =====================================================
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``0d73814``. Its layouts are those that ``make``
+builds from commit ``574665c``, which the later commits keep; the commits
+after ``0d73814`` add documents and run records only. Its RTL, testbench,
+partition (byte for byte), floorplan, placement, H-tree and fill are those
+of release 1.2; the top level changes from its clock tree step on. The
+causes, the trials and the figures before and after are in
+``runs/2026-12-22-release-1.3.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* The hold share script counts the delay cells that the hold repair puts
+  in the place of port and other buffers, in full, beside the buffers that
+  it adds. Counted so, the top levels of releases 1.1 and 1.2 took 3.02%
+  and 3.51% of their cell area, over the specification's 2%, which their
+  records gave as met at 1.75% and 1.72%. ``make hold-share-test`` sees the
+  script fail on two bad cases; CI runs it.
+* The FIFO memories' write ports hang on a buffer of their own on the
+  ``map_clk`` pin's net, about 0.35 ns before the map registers at the slow
+  corner (``flow/dmr_top/write_clock.tcl``).
+* The top level repairs hold to 0.02 ns (0.1 ns before; the partition keeps
+  0.1 ns). The tree stage no longer pads the ports' paths, whose budgets it
+  counts from an estimated mean arrival. The routing step repairs setup on
+  the slow corner's capacitance, reads the constraints again on the
+  extracted wires, and repairs hold on the fast corner's capacitance.
+
+Sign-off
+~~~~~~~~
+
+The partition's layout is release 1.2's, byte for byte, so its runs of
+release 1.2 stand (SIGNOFF PASS, whole and release). The top level, with the
+partition as a hardened block, passes every check but the goals check,
+where the hold share stands open in ``tb/pending``; its whole run ends open
+and its release run fails on that item alone:
+
+.. code-block:: text
+
+   signoff run signoff/dmr_top.toml --record -j 6
+   SIGNOFF OPEN dmr_top (not signed off): 31 passed; open: goals; not applicable: frozen, record
+   signoff run signoff/dmr_top.toml --release -j 6 --out build/signoff_release/dmr_top
+   SIGNOFF FAIL dmr_top (not signed off): 32 passed; failed: goals; not applicable: frozen
+
+The failing item is ``hold_buffer_share_pct: 1.08 (at most 1)``.
+
+=========================================  ============================  ============================
+figure, top level                          release 1.2                   release 1.3
+=========================================  ============================  ============================
+setup slack, sign-off (slow)               +0.080 ns                     +0.042 ns
+hold slack, sign-off (fast)                +0.109 ns                     +0.023 ns
+setup / hold, floating fill grounded       +0.070 / +0.104 ns            +0.020 / +0.020 ns
+flat setup / hold                          +0.078 / +0.098 ns            +0.040 / +0.003 ns
+static IR drop                             0.181%                        0.182%
+power, workload (whole block)              180.40 mW                     180.08 mW
+tap spread, slow / typ / fast              3 / 1 / 3 ps                  5 / 3 / 4 ps
+insertion delay and skew, slow (flat)      1.900 to 2.184 ns, 0.284 ns   1.917 to 2.174 ns, 0.257 ns
+hold cells, counted in full                861, 3.51%                    297, 1.08% (goal 1.0%, open)
+standard cell area                         271,371 um2                   266,855 um2
+density, lowest metal layer                Metal2 35.86%                 Metal2 35.91%
+=========================================  ============================  ============================
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of release 1.2 below hold for release 1.3 as well, except for its
+hold share, which is now 1.08%. In addition:
+
+* The top level's setup slack, +0.042 ns at sign-off and +0.020 ns with the
+  floating fill grounded, lies on the map parser's path, which runs through
+  weak cells on long wires and moved by up to 0.12 ns between trial layouts
+  that differed only in hold cells.
+* Flat timing keeps +0.003 ns of hold on the pixel inputs. It counts their
+  budget from the mean arrival of all core registers, the partitions'
+  included, while the top level's stages and sign-off count it from the top
+  level's registers alone.
+* The hand-off check fails one of its 24 items: the top level's plain
+  shift-mode SDC at the slow corner reads +1.0416 ns of setup in OpenSTA,
+  as sign-off does, against the flow's +1.0385 ns, 0.1 ps over the check's
+  3 ps tolerance (a crossing from the ring to the core domain).
 
 Release 1.2
 -----------
@@ -100,7 +186,10 @@ the floating fill's bound is now +0.070 ns of setup at the top level
 (``make fill-timing``). In addition:
 
 * The top level's hold cells take 1.72% of its cell area, against this
-  release's goal of 1.0%; the specification's limit of 2% is met. The
+  release's goal of 1.0%; the specification's limit of 2% was given as met.
+  That figure left out the delay cells that hold repair put in the place of
+  port buffers: counted in full, as release 1.3 counts them, they took
+  3.51%, over the limit. The
   routed repair pads the partitions' inputs, the pixel output ports and the
   FIFO memories' inputs. One, three or four band delay buffers, and hold
   cells larger than the two smallest buffers, were tried and did worse.
@@ -213,6 +302,10 @@ density, lowest metal layer                Metal2 37.36%                 Metal2 
 Activ density                              36.32%                        36.07%
 hold buffers, share of cell area           0.43%                         1.75%
 =========================================  ============================  ============================
+
+The hold share of this release left out the delay cells that hold repair
+put in the place of port buffers; counted in full, as release 1.3 counts
+them, the top level took 3.02% and the partition 0.63%.
 
 Flat timing across both levels leaves +0.179 ns of setup and +0.100 ns of
 hold. The five taps of the H-tree lie within 25 ps of each other at the slow

@@ -4,8 +4,10 @@ Runs
 Each row is one run of the flow or of the sign-off command. Slack is the
 worst over the corners the run timed (placement: slow corner only, ideal
 clocks), in ns. Overflow is the global router's, DRC the detailed router's
-violations, and area the standard cells' (fill aside). The records beside
-this file describe the runs that decided something.
+violations, and area the standard cells' (fill aside). A commit with a
+``+`` is that commit's work tree with the changes that the run's record
+names. The records beside this file describe the runs that decided
+something.
 
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========
 run                      commit    level        stage      setup   TNS     hold      over-  DRC   cell area
@@ -58,4 +60,11 @@ sign-off, whole          8bd0839   dmr_plane    sign-off   +0.352  0       +0.11
 sign-off, release        8bd0839   dmr_plane    sign-off   +0.352  0       +0.118    -      0      0.616
 sign-off, whole (open)   8bd0839   dmr_top      sign-off   +0.080  0       +0.109    -      0      0.271
 sign-off, release, fail  8bd0839   dmr_top      sign-off   +0.080  0       +0.109    -      0      0.271
+no hold repair (mneg)    616be79+  dmr_top      filled     +0.105  0       -0.475    -      -      0.264
+write clock, 0.02 (w1)   616be79+  dmr_top      filled     -0.014  -0.014  +0.045    -      -      0.267
+hold repair reworked     574665c   dmr_top      filled     +0.040  0       +0.021    -      0      0.267
+fill, floating grounded  574665c   dmr_top      filled     +0.020  0       +0.020    -      -      0.267
+flat timing              574665c   both         filled     +0.040  -       +0.003    -      -      -
+sign-off, whole (open)   0d73814   dmr_top      sign-off   +0.042  0       +0.023    -      0      0.267
+sign-off, release, fail  0d73814   dmr_top      sign-off   +0.042  0       +0.023    -      0      0.267
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========

@@ -86,6 +86,27 @@ standard cell area                         271,371 um2                   266,855
 density, lowest metal layer                Metal2 35.86%                 Metal2 35.91%
 =========================================  ============================  ============================
 
+Reproduction
+~~~~~~~~~~~~
+
+``make signoff`` ran on a clean clone of commit ``0d73814`` with an empty
+home folder and its own build folder, in 117 minutes beside other runs. It
+rebuilt both levels from the RTL, whose filled DEFs, netlists, partition
+views and the top level's clock tree, routing and ECO DEFs matched the main
+build byte for byte, passed the project's own checks, wrote the goals, and
+ended the sign-off runs as the main runs did; the clone has no lock to
+compare with, so the lock check was not applicable there:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmr_plane: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF OPEN dmr_top (not signed off): 31 passed; open: goals; not applicable: lock, frozen
+
+Its top-level figures equal the whole run's (setup +0.042 ns, hold
++0.023 ns, 180.08 mW, hold share 1.08%). CI's script (``.ci/run``), now with
+the hold share script's bad cases, ran on a clean clone of commit
+``eb63f54`` with no home folder set: 18 of 18 steps passed in 18 minutes.
+
 Known limits
 ~~~~~~~~~~~~
 

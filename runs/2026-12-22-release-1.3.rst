@@ -265,3 +265,17 @@ flow's own +1.0385 ns, 3.1 ps apart against the check's tolerance of 3 ps.
 The path is a crossing from the ring to the core domain, bounded by a
 ``set_max_delay`` that ignores clock latency. The item is left failed and
 listed.
+
+Reproduction
+------------
+
+``make signoff`` on a clean clone of commit ``0d73814``, with an empty home
+folder, ran in 117 minutes beside other runs. Its partition DEF, netlist
+and views and its top level's ``4_cts``, ``5_route``, ``6_eco`` and
+``7_fill`` DEFs and netlist equal the main build's byte for byte, its own
+checks passed (flat timing +0.040 / +0.003 ns, hold share 0.63% and
+1.08%), and it ended SIGNOFF PASS for the partition (30 passed) and
+SIGNOFF OPEN for the top level (31 passed, open: goals) with the figures
+above. CI's script ran on a clean clone of commit ``eb63f54`` with no home
+folder set: 18 of 18 steps passed in 18 minutes, the hold share script's
+bad cases among them.

@@ -18,6 +18,17 @@ proc repair_routed_hold {hold_margin rules} {
     repair_routed_timing -setup_margin -1000.0 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
 
+# Repair hold to its margin and no further
+# laypnr's hold repair aims past the margin and keeps slack in hand at ends
+# that already meet it. On the top level's routed wires it put 208 hold
+# buffers on 93 ends that missed a margin of 0.02 ns by 0.034 ns at most,
+# and an ECO put 151 on 40 ends (runs/2026-12-23-hold-repair.rst). These
+# two options aim each end that misses at the margin alone, and leave the
+# ends that meet it.
+proc repair_hold_to_margin {hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -hold_beyond 0
+}
+
 # Hold nets to a range of layers
 # An empty length leaves the nets' lengths free; otherwise the router keeps
 # them within that many microns of each other.

@@ -64,6 +64,11 @@ set eco_setup_margin $setup_margin
 if {![info exists eco_design_margins]} {
     set eco_design_margins {}
 }
+# A level that leaves hold to the ECO repairs each end to the margin alone
+set eco_hold_command [list repair_timing -hold -hold_margin $hold_margin]
+if {[info exists hold_in_eco] && $hold_in_eco} {
+    set eco_hold_command [list repair_hold_to_margin $hold_margin]
+}
 global_route -start_incremental
 remove_fillers
 set start_places [cell_places]
@@ -83,7 +88,7 @@ if {[llength [info procs eco_level_changes]]} {
 foreach {kind command} [list \
     "slew and capacitance" [list repair_design {*}$eco_design_margins] \
     setup [list repair_timing -setup -setup_margin $eco_setup_margin] \
-    hold [list repair_timing -hold -hold_margin $hold_margin]] {
+    hold $eco_hold_command] {
     # Leave timing that meets its margin as it is, since the repairs would
     # otherwise pad ends that already meet it.
     if {($kind eq "setup" && [worst_slack -max] >= $eco_setup_margin)

@@ -26,14 +26,10 @@ detailed_route -output_drc [file join $build_dir route_drc.rpt] -verbose 1
 # The repair extracts with the slow corner's capacitance, as sign-off times
 # setup there.
 set extraction_rules [extraction_rules slow]
-if {[info exists routed_hold_corner]} {
-    # A level may repair hold apart, on the capacitance of the corner where
-    # hold is timed. The port budgets count from the registers' mean clock
-    # arrival, which the routed wires move, so the constraints are read
-    # again on the setup repair's extracted wires first.
+if {[info exists hold_in_eco] && $hold_in_eco} {
+    # A level may leave hold to its ECO, which times the parasitics that
+    # sign-off extracts
     repair_routed_setup $setup_margin $extraction_rules
-    read_sdc $sdc_file
-    repair_routed_hold $hold_margin [extraction_rules $routed_hold_corner]
 } else {
     repair_routed_wires $setup_margin $hold_margin $extraction_rules
 }

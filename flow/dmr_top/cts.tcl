@@ -10,8 +10,8 @@ source flow/dmr_top/write_clock.tcl
 # Hold at the tree stage
 # On the tree's estimated wires the port budgets count from a register near
 # the estimated mean arrival, which the routed wires move by tens of
-# picoseconds, so the ports' hold is left to the routed stages, which read
-# the constraints again on extracted wires. Estimated here, the map
+# picoseconds, so the ports' hold is left to the ECO, which reads the
+# constraints again on extracted wires. Estimated here, the map
 # stream's and the pixel ports' paths drew about 120 hold cells that met
 # hold without them once routed (runs/2026-12-22-release-1.3.rst). The
 # memories' inputs, which need 0.2 to 0.3 ns each, are padded here, while

@@ -106,29 +106,31 @@ if {[info exists ::env(FLOW_BAND_DELAY_CELLS)]} {
 }
 
 # Hold repair
-# Hold is repaired to 0.02 ns. The ECO reads the parasitics that sign-off
-# extracts and the constraints again after them, and agrees with sign-off
-# on hold; flat timing across both levels reads the pixel inputs' hold from
-# the mean arrival of all core registers, the partitions' included, up to
-# 0.02 ns worse than the top level alone. The 0.1 ns of the partition
+# Hold is repaired in the ECO alone, on the parasitics that sign-off
+# extracts and with the constraints read again after them, and each end that
+# misses the margin is aimed at it and no further
+# (flow/common/eco.tcl, tools/hooks.tcl). The routing step repairs setup
+# alone. Repaired there on the router's own extraction, 40 pixel inputs and
+# a ring input that it left at 0.02 ns read 0.004 to 0.019 ns on sign-off's
+# parasitics, and laypnr's repair, which aims past the margin, put 208 hold
+# buffers on 93 ends there and 151 on 40 ends in the ECO; release 1.3's
+# hold cells took 1.08% of the cell area so (runs/2026-12-23-hold-repair.rst).
+# The clock tree step still pads the memories' data inputs, which need 0.2
+# to 0.5 ns each, while the placement has room for them.
+set hold_in_eco 1
+# The margin is 0.025 ns. The ECO's repair lands within about 5 ps under it
+# once its cells are routed and the fill is in, and flat timing across both
+# levels reads the pixel inputs' hold from the mean arrival of all core
+# registers, the partitions' included, up to 0.02 ns worse than the top
+# level alone: at 0.025 ns it kept 0.003 ns there, and at 0.02 ns the ECO
+# left the top level's worst hold at 0.013 ns. The 0.1 ns of the partition
 # (flow/common/settings.tcl) padded every port and every partition input
 # that met hold by less on routed wires: with it, release 1.2's hold cells
 # took 3.51% of the top level's cell area (runs/2026-12-22-release-1.3.rst).
-# The memories' data inputs need no more than the rest, since the routed
-# stages time them at both corners as sign-off does.
-set hold_margin 0.02
+set hold_margin 0.025
 if {[info exists ::env(FLOW_HOLD_MARGIN)]} {
     set hold_margin $::env(FLOW_HOLD_MARGIN)
 }
-# The routing step repairs setup on the slow corner's capacitance, as
-# sign-off times setup there, and then hold apart on the fast corner's:
-# with less capacitance every data path comes earlier, so hold reads no
-# better than sign-off's at either corner. Between the two it reads the
-# constraints again on the extracted wires (flow/common/route.tcl). Without
-# that, the hold repair counted the ports' budgets from the tree stage's
-# reference register, and the ECO then found 72 endpoints under the margin
-# and added 180 hold buffers; with it, none (runs/2026-12-22-release-1.3.rst).
-set routed_hold_corner fast
 
 # Global route
 # The band's upright layers carry the wires of all four partitions, so keep

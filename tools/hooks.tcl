@@ -12,12 +12,6 @@ proc repair_routed_setup {setup_margin rules} {
     repair_routed_timing -setup_margin $setup_margin -skip_hold -extract_args [list -ext_model_file $rules]
 }
 
-# Repair hold alone on routed wires
-# A setup margin far below any slack leaves setup as it stands.
-proc repair_routed_hold {hold_margin rules} {
-    repair_routed_timing -setup_margin -1000.0 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
-}
-
 # Repair hold to its margin and no further
 # laypnr's hold repair aims past the margin and keeps slack in hand at ends
 # that already meet it. On the top level's routed wires it put 208 hold

@@ -286,13 +286,22 @@ antenna-strict: $(TOP)/dmr_top.gds scripts/antenna_strict.sh
 antenna-strict-test:
 	bash tests/cases/antenna_jumper.sh
 
+# The kit's own antenna deck, unchanged, on the same GDS and with the same
+# bars, and on a drawn layout that it must fail
+.PHONY: antenna-kit antenna-kit-test
+antenna-kit: $(TOP)/dmr_top.gds scripts/antenna_strict.sh
+	ANTENNA_DECK=kit bash scripts/antenna_strict.sh $(TOP)/dmr_top.gds dmr_top $(TOP)/antenna_kit.lyrdb $(ANTENNA_THREADS)
+
+antenna-kit-test:
+	bash tests/cases/antenna_kit.sh
+
 # Prove both routed levels equal to the RTL
 .PHONY: equivalence
 equivalence: $(PLANE)/7_fill.v $(TOP)/7_fill.v
 	@$(equivalence)
 
 # The project's own checks beside the sign-off command
-scripts: four-state scan-shift flat-timing hold-share tap-report memory-paths antenna-strict
+scripts: four-state scan-shift flat-timing hold-share tap-report memory-paths antenna-strict antenna-kit
 
 # Rebuild every level, sign both off and run the project's own checks
 .PHONY: signoff

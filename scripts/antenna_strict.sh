@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Strict antenna check of a GDS
+# With ANTENNA_DECK=kit it runs the kit's own deck unchanged instead, with
+# the same bars and summary.
 
 set -euo pipefail
 
@@ -12,6 +14,11 @@ gds=$(realpath -m "$1")
 top_cell=$2
 report=$(realpath -m "$3")
 threads=${4:-8}
+deck_kind=${ANTENNA_DECK:-strict}
+case $deck_kind in
+    strict|kit) ;;
+    *) echo "antenna: FAIL, ANTENNA_DECK is $deck_kind, not strict or kit" >&2; exit 2 ;;
+esac
 
 # Sign-off lets a ratio up to 220 stand against the kit's limit of 200 on the
 # metal rules, so only a violation above 220 fails the check. The via rules
@@ -34,13 +41,16 @@ command -v klayout >/dev/null || { echo "antenna: FAIL, klayout not found" >&2; 
 work_dir=$(mktemp -d "${TMPDIR:-/tmp}/antenna_strict.XXXXXX")
 trap 'rm -rf "$work_dir"' EXIT
 strict_deck=$work_dir/antenna_strict.drc
+if [ "$deck_kind" = kit ]; then
+    strict_deck=$kit_deck
+fi
 
 # Rewrite the kit's deck
 # The kit's deck sets one diode flag a net, from the connectivity of every
 # layer, so a driver that joins only on a higher metal protects the lower
 # layers too. The copy drops that flag and checks for a diode at each layer
 # instead, counting a layer's area only while no diode is joined up to it.
-python3 - "$kit_deck" "$strict_deck" <<'EOF'
+[ "$deck_kind" = kit ] || python3 - "$kit_deck" "$strict_deck" <<'EOF'
 import sys
 
 source, target = sys.argv[1], sys.argv[2]
@@ -60,7 +70,7 @@ for old, new in edits:
     text = text.replace(old, new)
 open(target, "w").write(text)
 EOF
-echo "antenna: strict deck written to $strict_deck"
+echo "antenna: $deck_kind deck $strict_deck"
 
 # Run the deck
 mkdir -p "$(dirname "$report")"

@@ -20,23 +20,23 @@ dmr_plane,timed_endpoints,28381
 dmr_plane,wire_length_um,2.05715e+06
 dmr_top,bench_latency_cycles,14
 dmr_top,bench_line_cycles,1280
-dmr_top,cell_area_um2,266855
-dmr_top,clock_power_share_pct,3.59912
+dmr_top,cell_area_um2,265875
+dmr_top,clock_power_share_pct,3.61321
 dmr_top,core_area_um2,6.53289e+06
 dmr_top,die_area_um2,6.62227e+06
 dmr_top,excepted_endpoints,814
 dmr_top,exceptions,14
-dmr_top,fill_grounded_hold_ns,0.02
-dmr_top,fill_grounded_setup_ns,0.02
-dmr_top,hold_buffer_share_pct,1.08
-dmr_top,hold_slack_ns,0.022661
+dmr_top,fill_grounded_hold_ns,0.015
+dmr_top,fill_grounded_setup_ns,0.049
+dmr_top,hold_buffer_share_pct,0.76
+dmr_top,hold_slack_ns,0.023861
 dmr_top,max_delays_ns,6
 dmr_top,period_ns,6.45
-dmr_top,power_mw,180.079
-dmr_top,setup_slack_ns,0.04245
+dmr_top,power_mw,180.007
+dmr_top,setup_slack_ns,0.068825
 dmr_top,synth_cells,8932
-dmr_top,tap_spread_fast_ps,4
-dmr_top,tap_spread_slow_ps,5
-dmr_top,tap_spread_typ_ps,3
+dmr_top,tap_spread_fast_ps,3
+dmr_top,tap_spread_slow_ps,3
+dmr_top,tap_spread_typ_ps,1
 dmr_top,timed_endpoints,15745
-dmr_top,wire_length_um,1.20298e+06
+dmr_top,wire_length_um,1.19809e+06

@@ -110,11 +110,12 @@ if {[info exists ::env(FLOW_BAND_DELAY_CELLS)]} {
 # extracts and with the constraints read again after them, and each end that
 # misses the margin is aimed at it and no further
 # (flow/common/eco.tcl, tools/hooks.tcl). The routing step repairs setup
-# alone. Repaired there on the router's own extraction, 40 pixel inputs and
-# a ring input that it left at 0.02 ns read 0.004 to 0.019 ns on sign-off's
-# parasitics, and laypnr's repair, which aims past the margin, put 208 hold
-# buffers on 93 ends there and 151 on 40 ends in the ECO; release 1.3's
-# hold cells took 1.08% of the cell area so (runs/2026-12-23-hold-repair.rst).
+# alone. Repaired there on the router's own extraction, 40 ends (pixel,
+# scan and ring inputs) that it left at 0.02 ns read 0.002 to 0.019 ns on
+# sign-off's parasitics; laypnr's repair, which aims past the margin, had
+# put 208 hold buffers on 93 ends there, and 151 on those 40 in the ECO.
+# Release 1.3's hold cells took 1.08% of the cell area so
+# (runs/2026-12-23-hold-repair.rst).
 # The clock tree step still pads the memories' data inputs, which need 0.2
 # to 0.5 ns each, while the placement has room for them.
 set hold_in_eco 1

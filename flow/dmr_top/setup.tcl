@@ -112,7 +112,7 @@ if {[info exists ::env(FLOW_BAND_DELAY_CELLS)]} {
 # (flow/common/eco.tcl, tools/hooks.tcl). The routing step repairs setup
 # alone. Repaired there on the router's own extraction, 40 ends (pixel,
 # scan and ring inputs) that it left at 0.02 ns read 0.002 to 0.019 ns on
-# sign-off's parasitics; laypnr's repair, which aims past the margin, had
+# sign-off's parasitics; the router's repair, which aims past the margin, had
 # put 208 hold buffers on 93 ends there, and 151 on those 40 in the ECO.
 # Release 1.3's hold cells took 1.08% of the cell area so
 # (runs/2026-12-23-hold-repair.rst).

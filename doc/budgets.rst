@@ -15,11 +15,12 @@ budgets in :doc:`integration`.
 The figures of the final layouts on this page are those of commit
 ``8bd0839`` (release 1.2). The slack comes from ``make flat-timing`` (``build/flat_func.log``
 and ``build/flat_shift.log``) and the reference arrivals from ``make handoff``
-on the same layouts. Release 1.3 (commit ``0d73814``) keeps the
-partition byte for byte and changes the top level from its clock tree step
-on, in its hold cells and the FIFO's write clock; its flat timing and tap
-arrivals differ from the figures here by a few picoseconds and are given in
-``runs/2026-12-22-release-1.3.rst`` and ``runs/clock-arrivals.rst``, not
+on the same layouts. Releases 1.3 (commit ``0d73814``) and 1.4 (commit
+``bd8d4e6``) keep the partition byte for byte and change the top level
+from its clock tree step on, in its hold cells and the FIFO's write clock;
+their flat timing and tap arrivals differ from the figures here by a few
+picoseconds and are given in ``runs/2026-12-22-release-1.3.rst``,
+``runs/2026-12-23-hold-repair.rst`` and ``runs/clock-arrivals.rst``, not
 here.
 
 Port budgets

@@ -256,4 +256,4 @@ the sizing rule set ``LANES`` to 2. Row 2's fix, four lanes, gave way to it.
      - minor
      - The port table and the blank are corrected. The hold-buffer share is
        counted at the first placement of the two-lane partition.
-     - :doc:`interface` port tables; ``make hold-share``. Result: 0.51% in the partition and 1.45% in the top level on the routed layouts (``make hold-share``), counted then without the delay cells that hold repair put in the place of port buffers; counted in full on release 1.3's layouts, 0.63% and 1.08% (``runs/2026-12-22-release-1.3.rst``).
+     - :doc:`interface` port tables; ``make hold-share``. Result: 0.51% in the partition and 1.45% in the top level on the routed layouts (``make hold-share``), counted then without the delay cells that hold repair put in the place of port buffers; counted in full on release 1.3's layouts, 0.63% and 1.08% (``runs/2026-12-22-release-1.3.rst``), and on release 1.4's, 0.63% and 0.76% (``runs/2026-12-23-hold-repair.rst``).

@@ -3,7 +3,7 @@ Askeaton-DMR integration
 
 You place Askeaton-DMR as one hard macro, ``dmr_top``, with its four
 ``dmr_plane`` partitions inside it. The block is 2,345.28 x 2,823.66 um
-(6.62 mm2) in the layouts of commit ``0d73814`` (``build/dmr_top/7_fill.def``),
+(6.62 mm2) in the layouts of commit ``bd8d4e6`` (``build/dmr_top/7_fill.def``),
 and it arrives filled.
 The pixel pins are on the west edge, the map stream on the north edge, and
 the clock, reset, ring and scan pins on the south edge. Ports, formats and
@@ -190,9 +190,9 @@ each strap at both ends. The drop in the chip's own grid up to the block's
 edges is not part of the 2.5%.
 
 The whole sign-off runs of the final layouts (``runs/signoff.csv``) read a
-static drop of 0.207% (2.48 mV) in the top level, fed at the strap ends, and
-0.111% (1.33 mV) in each partition, at the workload's power of 178 mW for the
-block and 37.4 mW for each partition.
+static drop of 0.187% (2.24 mV) in the top level, fed at the strap ends, and
+0.066% (0.79 mV) in each partition, at the workload's power of 180.01 mW for
+the block and 37.92 mW for each partition.
 
 Clocks and resets
 -----------------
@@ -218,13 +218,13 @@ the slow corner (``make flat-timing`` and ``make tap-report``,
 ``runs/clock-arrivals.rst``):
 
 ====================================================================  ======  =======================
-figure                                                                limit   layouts of ``574665c``
+figure                                                                limit   layouts of ``c0a05d6``
 ====================================================================  ======  =======================
-insertion delay of ``core_clk``, pin to the registers of both levels  5.1 ns  1.917 to 2.174 ns
-skew across the core domain, both levels                              0.6 ns  0.257 ns
-tap arrival, five taps                                                        0.773 to 0.778 ns
-tap spread                                                            100 ps  5 ps (3 typ, 4 fast)
-hold cells, share of the top level's cell area                        2%      1.08% (297 cells)
+insertion delay of ``core_clk``, pin to the registers of both levels  5.1 ns  1.917 to 2.183 ns
+skew across the core domain, both levels                              0.6 ns  0.266 ns
+tap arrival, five taps                                                        0.784 to 0.786 ns
+tap spread                                                            100 ps  3 ps (1 typ, 3 fast)
+hold cells, share of the top level's cell area                        2%      0.76% (164 cells)
 ====================================================================  ======  =======================
 
 The hold share counts the buffers that hold repair added and the delay
@@ -439,19 +439,19 @@ Fill and density
 
 The block arrives filled on every layer that the kit's density rules count,
 and each level passes those rules on its own (``make density`` on the layouts
-of commit ``0d73814``, ``runs/2026-12-22-release-1.3.rst``):
+of commit ``c0a05d6``, ``runs/2026-12-23-hold-repair.rst``):
 
 =========  ======  ============  ============  ==========================
 layer      limits  partition %   top level %   top level's 800 um windows
 =========  ======  ============  ============  ==========================
 Activ      35-55   36.32         36.05         all within 25 to 65%
 GatPoly    15-     20.39         19.24         no window rule
-Metal1     35-60   42.32         40.18         all within 25 to 75%
-Metal2     35-60   37.35         35.91         all within 25 to 75%
-Metal3     35-60   38.11         36.55         all within 25 to 75%
-Metal4     35-60   43.65         41.76         all within 25 to 75%
+Metal1     35-60   42.32         40.16         all within 25 to 75%
+Metal2     35-60   37.35         35.89         all within 25 to 75%
+Metal3     35-60   38.11         36.56         all within 25 to 75%
+Metal4     35-60   43.65         41.79         all within 25 to 75%
 Metal5     35-60   49.97         47.73         all within 25 to 75%
-TopMetal1  25-70   37.79         37.25         no window rule
+TopMetal1  25-70   37.79         37.23         no window rule
 TopMetal2  25-70   28.97         45.48         no window rule
 =========  ======  ============  ============  ==========================
 
@@ -460,7 +460,7 @@ and Metal5, 0.5 um on Metal3, the kit's spacing on Metal2) and of the long
 nets of its least-slack paths, so the block's clock latency and the slack
 of those paths are close to what they were before the fill
 (``doc/plan.rst``, "Metal fill"). Metal2 is the layer nearest its limit at
-the top level, 0.91 points above it.
+the top level, 0.89 points above it.
 
 Metal1 to Metal5 carry fill tied to ``VDD`` and ``VSS`` by vias, which the
 extraction counts, and the top level's TopMetal2 outside the partitions does
@@ -481,8 +481,10 @@ antenna deck on the top level's GDS merged with the partitions, in which a
 layer's area counts only while no diode is joined up to that layer, and
 fails on any ratio above 220. It finds what neither level's router sees on
 the nets that cross a partition's edge. On the final GDS of the layouts of
-commit ``0d73814``, with the fill, it finds 0 violations and no rule over its
-bar. The router's antenna reports of both levels after the ECO stage are
+commit ``c0a05d6``, with the fill, it finds 0 violations and no rule over its
+bar. The kit's own antenna deck, run unchanged with the same bars (``make
+antenna-kit``), finds 0 violations on the same GDS. The router's antenna
+reports of both levels after the ECO stage are
 empty (``build/dmr_plane/eco_antennas.rpt`` and
 ``build/dmr_top/eco_antennas.rpt``), and the fill adds no wire to a signal
 net.
@@ -493,6 +495,5 @@ level:
 ==========================  ==================================================================
 check                       reason
 ==========================  ==================================================================
-the kit's own antenna deck  The router's antenna check and the strict deck stand for it.
 inside the SRAM macros      The kit's memories are black boxes in DRC and LVS.
 ==========================  ==================================================================

@@ -10,6 +10,9 @@ integration.
 =======  ===========  =====================================================
 release  commit       what changed
 =======  ===========  =====================================================
+1.4      ``bd8d4e6``  top level's hold repaired in its ECO alone, on
+                      sign-off's parasitics, each end aimed at its margin;
+                      every goal met; partition and fill as in 1.2
 1.3      ``0d73814``  top level's hold repair reworked (FIFO write clock
                       ahead of the map tree, 0.02 ns margin on extracted
                       wires), hold share counted in full; partition and
@@ -22,6 +25,86 @@ release  commit       what changed
                       density rules passed, timing closed with the fill
 1.0      ``d9e0697``  first release, no fill
 =======  ===========  =====================================================
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``bd8d4e6``. Its layouts are those that ``make``
+builds from commit ``c0a05d6``, which the later commits keep; the commits
+after ``c0a05d6`` add the kit's antenna deck as a check, comments,
+documents and run records only. Its RTL, testbench, partition (byte for
+byte), floorplan, placement, H-tree, clock tree and fill are those of
+release 1.3; the top level's routing step and ECO change. The cause, the
+trials and the figures before and after are in
+``runs/2026-12-23-hold-repair.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* The top level repairs hold in its ECO alone, on the SPEF files extracted
+  as sign-off extracts them and with the constraints read again after
+  them, and each end that misses the margin is aimed at it and no further
+  (``repair_hold_to_margin`` in ``tools/hooks.tcl``). The router's own
+  hold repair had put 208 hold buffers on 93 ends that one buffer each
+  would have mended, and its extraction read hold up to 0.018 ns better
+  than sign-off's. The routing step repairs setup alone; the clock tree
+  step still pads the memories' data inputs.
+* The top level's hold margin is 0.025 ns (0.02 ns in release 1.3), since
+  the ECO's cells land about 5 ps under it once routed and flat timing
+  counts the pixel inputs from a mean about 0.018 ns earlier.
+* ``make antenna-kit`` runs the kit's own antenna deck, unchanged, on the
+  merged top GDS, beside the strict copy.
+
+Sign-off
+~~~~~~~~
+
+The partition's layout is release 1.2's, byte for byte, so its runs of
+release 1.2 stand (SIGNOFF PASS, whole and release). The top level, with
+the partition as a hardened block:
+
+.. code-block:: text
+
+   signoff run signoff/dmr_top.toml --record -j 6
+   SIGNOFF PASS dmr_top: 32 passed; not applicable: frozen, record
+   signoff run signoff/dmr_top.toml --release -j 6 --out build/signoff_release/dmr_top
+   SIGNOFF PASS dmr_top: 33 passed; not applicable: frozen
+
+=========================================  ============================  ============================
+figure, top level                          release 1.3                   release 1.4
+=========================================  ============================  ============================
+setup slack, sign-off (slow)               +0.042 ns                     +0.069 ns
+hold slack, sign-off (fast)                +0.023 ns                     +0.024 ns
+shift setup slack, sign-off (slow)         +1.042 ns                     +1.146 ns
+setup / hold, floating fill grounded       +0.020 / +0.020 ns            +0.049 / +0.015 ns
+flat setup / hold                          +0.040 / +0.003 ns            +0.066 / +0.003 ns
+static IR drop                             0.182%                        0.187%
+power, workload (whole block)              180.08 mW                     180.01 mW
+tap spread, slow / typ / fast              5 / 3 / 4 ps                  3 / 1 / 3 ps
+insertion delay and skew, slow (flat)      1.917 to 2.174 ns, 0.257 ns   1.917 to 2.183 ns, 0.266 ns
+hold cells, counted in full                297, 1.08% (goal 1.0%, open)  164, 0.76% (goal met)
+standard cell area                         266,855 um2                   265,875 um2
+density, lowest metal layer                Metal2 35.91%                 Metal2 35.89%
+=========================================  ============================  ============================
+
+Reproduction
+~~~~~~~~~~~~
+
+``make`` on the main build, after two later commits changed comments in
+``flow/dmr_top/setup.tcl``, rebuilt the top level's stages and wrote its
+clock tree, routing, ECO and filled DEFs, netlist and GDS byte for byte as
+signed off.
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of release 1.3 below hold for release 1.4 as well, except that
+its hold share goal is met and the kit's own antenna deck has run. The
+top level's hold at sign-off, +0.024 ns (+0.015 ns with the floating fill
+grounded), comes from a repair that lands about 5 ps under its 0.025 ns
+margin once its cells are routed, and flat timing keeps +0.003 ns on the
+pixel inputs. The hand-off check's one failed item is now 3.3 ps apart
+(+1.1457 ns in OpenSTA against the flow's +1.1424 ns), on the same ring
+crossing.
 
 Release 1.3
 -----------

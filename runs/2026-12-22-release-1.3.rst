@@ -102,7 +102,7 @@ with no repair, met hold without any once routed. The tree stage now
 excludes the ports' paths from its hold repair (``flow/dmr_top/cts.tcl``)
 and pads only the memories' inputs, 68 cells.
 
-Routing step. laypnr's routed repair reads the constraints once, when the
+Routing step. The router's routed repair reads the constraints once, when the
 stage is loaded, so it counted the port budgets from the register that the
 tree stage's estimate had found nearest the mean. The ECO, which reads the
 constraints again after sign-off's parasitics, then found the pixel inputs

@@ -67,4 +67,11 @@ fill, floating grounded  574665c   dmr_top      filled     +0.020  0       +0.02
 flat timing              574665c   both         filled     +0.040  -       +0.003    -      -      -
 sign-off, whole (open)   0d73814   dmr_top      sign-off   +0.042  0       +0.023    -      0      0.267
 sign-off, release, fail  0d73814   dmr_top      sign-off   +0.042  0       +0.023    -      0      0.267
+own pixel tree (q2)      d0a25f2+  dmr_top      filled     +0.062  0       +0.027    -      -      0.274
+routed hold aimed (t1)   d0a25f2+  dmr_top      filled     +0.171  0       +0.038    -      -      0.267
+hold in the ECO          c0a05d6   dmr_top      filled     +0.066  0       +0.020    -      0      0.266
+fill, floating grounded  c0a05d6   dmr_top      filled     +0.049  0       +0.015    -      -      0.266
+flat timing              c0a05d6   both         filled     +0.066  -       +0.003    -      -      -
+sign-off, whole          bd8d4e6   dmr_top      sign-off   +0.069  0       +0.024    -      0      0.266
+sign-off, release        bd8d4e6   dmr_top      sign-off   +0.069  0       +0.024    -      0      0.266
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========

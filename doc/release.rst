@@ -92,7 +92,25 @@ Reproduction
 ``make`` on the main build, after two later commits changed comments in
 ``flow/dmr_top/setup.tcl``, rebuilt the top level's stages and wrote its
 clock tree, routing, ECO and filled DEFs, netlist and GDS byte for byte as
-signed off.
+signed off. ``make signoff`` ran on a clean clone of commit ``73e46aa`` with
+an empty home folder and its own build folder, in 178 minutes beside other
+runs. It rebuilt both levels from the RTL, whose filled DEFs, netlists,
+partition views and the top level's clock tree, routing and ECO DEFs
+matched the main build byte for byte (the GDS files differ only in the
+times written into them; klayout's layout comparison finds their geometry
+equal), passed the project's own checks with both antenna decks, and ended
+the sign-off runs as follows; the clone has no lock to compare with, so the
+lock check was not applicable there:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmr_plane: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS dmr_top: 32 passed; not applicable: lock, frozen
+
+Its top-level figures equal the whole run's (setup +0.069 ns, hold
++0.024 ns, 180.01 mW, hold share 0.76%). CI's script ran on a clean clone
+of commit ``95c09e3`` with no home folder set: 18 of 18 steps passed in 17
+minutes.
 
 Known limits
 ~~~~~~~~~~~~

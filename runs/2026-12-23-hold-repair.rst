@@ -217,3 +217,17 @@ After the release commit, two commits changed comments in
 ``flow/dmr_top/setup.tcl``; ``make`` rebuilt the top level's stages from them
 and wrote the clock tree, routing, ECO and filled DEFs, the netlist and the
 GDS byte for byte as signed off.
+
+Reproduction
+------------
+
+``make signoff`` on a clean clone of commit ``73e46aa``, with an empty home
+folder, ran in 178 minutes beside other runs. Its partition DEF, netlist and
+views and its top level's ``4_cts``, ``5_route``, ``6_eco`` and ``7_fill``
+DEFs and netlist equal the main build's byte for byte; its GDS files differ
+only in the times written into them, and klayout's layout comparison finds
+their geometry equal. Its own checks passed (flat timing +0.066 / +0.003 ns,
+hold share 0.63% and 0.76%, both antenna decks 0 violations), and it ended
+SIGNOFF PASS for the partition (30 passed) and for the top level (32
+passed) with the figures above. CI's script ran on a clean clone of commit
+``95c09e3`` with no home folder set: 18 of 18 steps passed in 17 minutes.

@@ -4,6 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build="${1:-build/four_state}"
+rtl="${FOUR_STATE_RTL:-rtl}"
 kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
 mkdir -p "$build"
 
@@ -16,7 +17,7 @@ mkdir -p "$build"
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  find rtl -name '*.sv' | sort
+  find "$rtl" -name '*.sv' | sort
   echo "${FOUR_STATE_BENCH:-tests/four_state/dmr_reset_tb.sv}"
 } > "$build/files.f"
 

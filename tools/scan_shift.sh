@@ -11,8 +11,10 @@ kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
 mkdir -p "$out"
 
 # Take the chain lengths from the floorplan checks of both levels
+# A partition changed after placement names its own count of the chains.
+plane_chains="${SCAN_PLANE_CHAINS:-$build/dmr_plane/floorplan_check.log}"
 lengths=()
-for chain in $(grep -h '^check: chain' "$build/dmr_plane/floorplan_check.log" | sed 's/check: chain \([0-9]*\), \([0-9]*\) flops.*/\1:\2/'); do
+for chain in $(grep -h '^check: chain' "$plane_chains" | sed 's/check: chain \([0-9]*\), \([0-9]*\) flops.*/\1:\2/'); do
   index=${chain%%:*}
   count=${chain##*:}
   for plane in 0 1 2 3; do

@@ -499,9 +499,60 @@ address          name                 bits  function
 0x080 + L - 1    ``CODE_LIMIT[L]``    13    code length limit, L = 1 to 12
 0x090 + L - 1    ``CODE_OFFSET[L]``   4     symbol index offset, L = 1 to 12
 0x0A0 + i        ``CODE_SYM[i]``      4     symbol of code index i, i = 0 to 15
+0x0B0            ``CONTROL``          2     correction enable, from release 2.0 on (see
+                                            Correction enable)
 ===============  ===================  ====  ===============================================
 
-All plane registers reset to 0.
+All plane registers reset to 0, apart from ``CONTROL``, which resets to 0x3.
+In release 1.4 address 0x0B0 is unlisted and reads 0, so a host that reads it
+after a core reset can tell the releases apart (0 in 1.4, 0x3 in 2.0).
+
+Correction enable
+~~~~~~~~~~~~~~~~~
+
+From release 2.0 on, ``CONTROL`` turns the plane's correction off and on
+without reloading its tables, for panel bring-up and for measuring the
+uncorrected panel.
+
+===  ===========  ======  =====  ==================================================
+bit  name         access  reset  function
+===  ===========  ======  =====  ==================================================
+0    ``ENABLE``   rw      1      correct this plane's pixels
+1    ``ENABLED``  ro      1      the value of ``ENABLE`` in force for the current
+                                 frame
+===  ===========  ======  =====  ==================================================
+
+``ENABLE`` is applied at frame starts only, so that a frame is corrected
+throughout or not at all. The value that ``ENABLE`` holds when a frame's first
+beat (the beat with ``px_in_sof``) is sampled at the partition's ``px_in_*``
+port governs every beat of that frame, and ``ENABLED`` shows it until the next
+frame start. From a core reset to the first frame start ``ENABLED`` reads 1.
+
+At the partition's ports, a write sampled at ``cfg_*`` at rising edge k
+reaches every frame whose first beat is sampled at edge k+1 or later. A frame
+whose first beat is sampled at edge k or earlier, the same edge included, takes
+the value held before the write. A read sampled at edge k shows in ``ENABLED``
+the frame whose first beat was sampled last at or before edge k.
+
+At the top's pins, a write over the ring lands somewhere between the arrival
+of its byte 5 and the departure of its status byte (see Ring frames). A frame
+whose first beat enters before byte 5 arrives takes the old value, and one whose
+first beat enters after the status byte has left takes the new one. A frame
+whose first beat enters in between takes either value, the same for every beat
+of the frame. A read of ``CONTROL`` whose byte 3 arrives after that frame's
+first beat has entered, and whose status byte leaves before the next frame's
+first beat enters, shows in ``ENABLED`` which value the frame took.
+
+A frame with the correction off leaves every pixel of the plane as the
+uncorrected value ``4 * gray``, at the same latency of 14 cycles (13 at four
+lanes). The lanes still take their segments, decode and retire the map as in a
+corrected frame, and an underflow is still counted and flagged. A frame that
+turns the correction on again is therefore corrected from its first beat, with
+no new frame alignment of the map.
+
+A core reset sets both bits to 1, so the design behaves after reset exactly as
+release 1.4 does, and pixels still pass uncorrected until the map's first lines
+arrive (see Frame alignment).
 
 Top registers
 ~~~~~~~~~~~~~
@@ -572,7 +623,8 @@ The handshake is a two-phase one (the request and the acknowledge each change
 once an access), so an access completes within about four ``ring_clk`` cycles
 and never waits for the one before it.
 
-A register write takes effect at once. A pixel beat uses each table entry as it
+A register write takes effect at once, apart from ``ENABLE``, which takes
+effect at the next frame start (see Correction enable). A pixel beat uses each table entry as it
 stands when the beat reads it, so a write during active video splits the line
 at an unspecified beat. Every beat that enters after the write's status byte
 has left uses the new value, and every beat that entered before the write's
@@ -594,6 +646,11 @@ retire and new segment on one list in one cycle   both take effect; the list nev
                                                   than 8 segments
 ``LINE_WIDTH`` write and a frame start in one     the frame takes the value that the register
 cycle                                             held before the write
+``CONTROL`` write at ``cfg_*`` and a frame's      the frame takes the ``ENABLE`` held before
+first beat at ``px_in_*`` in one cycle            the write, and ``ENABLED`` shows it
+ring write of ``CONTROL`` and a frame's first     the frame takes the old or the new ``ENABLE``,
+beat entering between the write's byte 5 and      the same for every beat of the frame, and
+its status byte                                   ``ENABLED`` read during the frame shows which
 underflow in several lanes in one cycle           one ``st_underflow`` pulse
 ``STATUS`` write and new underflow in one cycle   the flag stays set
 pixel line start and retire in progress           the line start is judged on the symbol FIFO
@@ -607,7 +664,8 @@ Reset of one domain
 reset           effect
 ==============  ============================================================================
 ``core_rst_n``  clears the core domain of the top and all partitions (tables, banks'
-                pointers, segment lists, credits, counters and the sticky flags), empties the
+                pointers, segment lists, credits, counters and the sticky flags), sets
+                ``CONTROL`` to 0x3 (release 2.0), empties the
                 map FIFO on both sides, and holds ``map_tready`` low. The ring node answers
                 not done meanwhile. After it the partitions wait for a frame start and a line
                 0 segment as in Frame alignment.

@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: all bench function early ci-flow model four-state
 
@@ -303,11 +304,30 @@ equivalence: $(PLANE)/7_fill.v $(TOP)/7_fill.v
 # The project's own checks beside the sign-off command
 scripts: four-state scan-shift flat-timing hold-share tap-report memory-paths antenna-strict antenna-kit
 
-# Rebuild every level, sign both off and run the project's own checks
+# Rebuild every level, release 1.4's and release 2.0's, sign them off and
+# run the project's own checks
 .PHONY: signoff
-signoff: all scripts goals
+signoff: all scripts goals release-check eco eco-scripts eco-goals
 	signoff run signoff/dmr_plane.toml --out $(BUILD)/signoff/dmr_plane
 	signoff run signoff/dmr_top.toml --out $(BUILD)/signoff/dmr_top
+	signoff run signoff/dmr_plane_eco.toml --out $(BUILD)/signoff/dmr_plane_eco
+	signoff run signoff/dmr_top_eco.toml --out $(BUILD)/signoff/dmr_top_eco
+
+# Release 1.4 as rebuilt: both levels' DEF and every hand-off view equal to
+# the release's by checksum, the GDS by geometry
+RELEASE_SUMS = eco/release_1.4.sums
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: release-check release-sums release-check-test
+release-check: handoff
+	python3 scripts/release_sums.py check --build $(BUILD) --sums $(RELEASE_SUMS) --python $(KLAYOUT_PYTHON)
+
+# Write the sums again, only from a build of release 1.4's commit
+release-sums: handoff
+	python3 scripts/release_sums.py write --build $(BUILD) --sums $(RELEASE_SUMS) --python $(KLAYOUT_PYTHON)
+
+# The comparison on a small release of its own, changed where it must fail
+release-check-test:
+	bash tests/cases/release_sums.sh
 
 # Hand-off views of the top level for chip integration
 TOP_VIEW_DIR = $(TOP)/views

@@ -113,10 +113,15 @@ eco-plane: $(ECO_PLANE)/dmr_plane.gds $(ECO_PLANE_VIEWS) $(ECO_PLANE)/7_fill_tim
 # Top level
 # The top level's layout is release 1.4's, taken over as it stands. Its
 # parasitics are extracted again with the ECO partition's LEF.
-ECO_TOP_TAKEN := 6_eco.odb 6_eco.def 6_eco.v 6_eco_guard.txt 7_fill.odb 7_fill.def 7_fill.v floorplan_check.log
+ECO_TOP_TAKEN := 6_eco.odb 6_eco.def 6_eco.v 6_eco_guard.txt 7_fill.odb 7_fill.def 7_fill.v
 $(addprefix $(ECO_TOP)/,$(ECO_TOP_TAKEN)): $(ECO_TOP)/%: $(STAMPS)/$(RELEASE_TOP)/%.md5
 	@mkdir -p $(ECO_TOP)
 	cp $(RELEASE_TOP)/$* $@
+
+# The top level's chain counts, for the scan shift, from its floorplan check
+$(ECO_TOP)/floorplan_check.log: floorplan-check
+	@mkdir -p $(ECO_TOP)
+	cp $(RELEASE_TOP)/floorplan_check.log $@
 
 # $(call eco_top_extract,stage)
 eco_top_extract = \
@@ -153,7 +158,7 @@ $(ECO_TOP_VIEW_DIR)/dmr_top.lef: $(call stamp,$(ECO_TOP)/7_fill.odb $(ECO_PLANE_
 $(ECO_TOP_VIEW_DIR)/dmr_top_%.lib: $(call stamp,$(ECO_TOP)/7_fill.odb $(ECO_TOP)/7_fill_%.spef $(ECO_PLANE_VIEWS) flow/dmr_top/abstract.tcl constraints/dmr_top.sdc)
 	$(call layout,flow/dmr_top/abstract.tcl,$(ECO_TOP)/abstract_$*.log,FLOW_BUILD=$(ECO) FLOW_VIEW=$*)
 
-eco-top: $(ECO_TOP)/dmr_top.gds $(ECO_TOP)/7_fill_timing.log $(ECO_TOP)/1_synth.v $(ECO_TOP)/floorplan_check.log $(ECO_TOP)/6_eco_guard.txt
+eco-top: $(ECO_TOP)/dmr_top.gds $(ECO_TOP)/7_fill_timing.log $(ECO_TOP)/1_synth.v $(ECO_TOP)/6_eco_guard.txt
 
 # Both levels of release 2.0
 eco: eco-plane eco-top
@@ -249,3 +254,32 @@ eco-bench-four: $(ECO_SRC)/patched
 
 eco-bench-ports: $(ECO_SRC)/patched
 	cd $(ECO_SRC) && PORTS_BUILD=../bench/ports bash tb/ports/run_ports.sh
+
+# Hand-off views of release 2.0, and the same read-back check as release 1.4's
+ECO_HANDOFF := $(ECO)/handoff
+ECO_HANDOFF_SDC := $(foreach level,dmr_plane dmr_top,$(foreach mode,func shift,$(foreach corner,$(CORNER_NAMES),$(ECO_HANDOFF)/$(level)_$(mode)_$(corner).sdc)))
+
+$(ECO_HANDOFF)/dmr_plane_%.sdc: $(ECO_PLANE)/7_fill.odb $(foreach corner,$(CORNER_NAMES),$(ECO_PLANE)/7_fill_$(corner).spef) constraints/dmr_plane.sdc constraints/dmr_plane.func.sdc constraints/dmr_plane.shift.sdc scripts/handoff_sdc.tcl
+	@mkdir -p $(ECO_HANDOFF)
+	$(call layout,scripts/handoff_sdc.tcl,$(ECO_PLANE)/handoff_$*.log,FLOW_BUILD=$(ECO) FLOW_LEVEL=dmr_plane FLOW_VIEW=$* FLOW_SDC=$@)
+	@grep '^handoff: dmr' $(ECO_PLANE)/handoff_$*.log
+
+$(ECO_HANDOFF)/dmr_top_%.sdc: $(ECO_TOP)/7_fill.odb $(foreach corner,$(CORNER_NAMES),$(ECO_TOP)/7_fill_$(corner).spef) $(ECO_PLANE_VIEWS) constraints/dmr_top.sdc constraints/dmr_top.func.sdc constraints/dmr_top.shift.sdc scripts/handoff_sdc.tcl
+	@mkdir -p $(ECO_HANDOFF)
+	$(call layout,scripts/handoff_sdc.tcl,$(ECO_TOP)/handoff_$*.log,FLOW_BUILD=$(ECO) FLOW_LEVEL=dmr_top FLOW_VIEW=$* FLOW_SDC=$@)
+	@grep '^handoff: dmr' $(ECO_TOP)/handoff_$*.log
+
+.PHONY: eco-handoff eco-handoff-check
+eco-handoff: $(ECO_PLANE)/dmr_plane.gds $(ECO_TOP)/dmr_top.gds $(ECO_PLANE_VIEWS) $(ECO_TOP_VIEWS) $(ECO_PLANE)/7_fill.v $(ECO_TOP)/7_fill.v $(foreach corner,$(CORNER_NAMES),$(ECO_PLANE)/7_fill_$(corner).spef $(ECO_TOP)/7_fill_$(corner).spef) $(ECO_HANDOFF_SDC)
+	mkdir -p $(ECO_HANDOFF)
+	cp $(ECO_PLANE)/dmr_plane.gds $(ECO_TOP)/dmr_top.gds $(ECO_PLANE_VIEWS) $(ECO_TOP_VIEWS) $(ECO_HANDOFF)/
+	cp $(ECO_PLANE)/7_fill.v $(ECO_HANDOFF)/dmr_plane.v
+	cp $(ECO_TOP)/7_fill.v $(ECO_HANDOFF)/dmr_top.v
+	for corner in $(CORNER_NAMES); do \
+		cp $(ECO_PLANE)/7_fill_$$corner.spef $(ECO_HANDOFF)/dmr_plane_$$corner.spef; \
+		cp $(ECO_TOP)/7_fill_$$corner.spef $(ECO_HANDOFF)/dmr_top_$$corner.spef; \
+	done
+	ls $(ECO_HANDOFF)
+
+eco-handoff-check: eco-handoff
+	python3 scripts/handoff_check.py --build $(ECO) --only '$(HANDOFF_ONLY)'

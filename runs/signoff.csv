@@ -18,6 +18,26 @@ dmr_plane,setup_slack_ns,0.351763
 dmr_plane,synth_cells,29321
 dmr_plane,timed_endpoints,28381
 dmr_plane,wire_length_um,2.05715e+06
+dmr_plane-eco,bench_latency_cycles,14
+dmr_plane-eco,bench_line_cycles,1280
+dmr_plane-eco,bench_off_latency_cycles,14
+dmr_plane-eco,cell_area_um2,616751
+dmr_plane-eco,clock_fill_delay_ps,28
+dmr_plane-eco,clock_power_share_pct,22.7682
+dmr_plane-eco,core_area_um2,1.38102e+06
+dmr_plane-eco,die_area_um2,1.40509e+06
+dmr_plane-eco,excepted_endpoints,8
+dmr_plane-eco,exceptions,6
+dmr_plane-eco,fill_grounded_hold_ns,0.12
+dmr_plane-eco,fill_grounded_setup_ns,0.396
+dmr_plane-eco,hold_slack_ns,0.114798
+dmr_plane-eco,max_delays_ns,6
+dmr_plane-eco,period_ns,6.45
+dmr_plane-eco,power_mw,37.9259
+dmr_plane-eco,setup_slack_ns,0.429245
+dmr_plane-eco,synth_cells,29502
+dmr_plane-eco,timed_endpoints,28406
+dmr_plane-eco,wire_length_um,2.06399e+06
 dmr_top,bench_latency_cycles,14
 dmr_top,bench_line_cycles,1280
 dmr_top,cell_area_um2,265875
@@ -40,3 +60,26 @@ dmr_top,tap_spread_slow_ps,3
 dmr_top,tap_spread_typ_ps,1
 dmr_top,timed_endpoints,15745
 dmr_top,wire_length_um,1.19809e+06
+dmr_top-eco,bench_latency_cycles,14
+dmr_top-eco,bench_line_cycles,1280
+dmr_top-eco,bench_off_latency_cycles,14
+dmr_top-eco,cell_area_um2,265875
+dmr_top-eco,clock_power_share_pct,3.61241
+dmr_top-eco,core_area_um2,6.53289e+06
+dmr_top-eco,die_area_um2,6.62227e+06
+dmr_top-eco,excepted_endpoints,814
+dmr_top-eco,exceptions,14
+dmr_top-eco,fill_grounded_hold_ns,0.015
+dmr_top-eco,fill_grounded_setup_ns,0.049
+dmr_top-eco,hold_buffer_share_pct,0.76
+dmr_top-eco,hold_slack_ns,0.023861
+dmr_top-eco,max_delays_ns,6
+dmr_top-eco,period_ns,6.45
+dmr_top-eco,power_mw,180.047
+dmr_top-eco,setup_slack_ns,0.068825
+dmr_top-eco,synth_cells,8955
+dmr_top-eco,tap_spread_fast_ps,3
+dmr_top-eco,tap_spread_slow_ps,3
+dmr_top-eco,tap_spread_typ_ps,1
+dmr_top-eco,timed_endpoints,15745
+dmr_top-eco,wire_length_um,1.19809e+06

@@ -257,3 +257,145 @@ the sizing rule set ``LANES`` to 2. Row 2's fix, four lanes, gave way to it.
      - The port table and the blank are corrected. The hold-buffer share is
        counted at the first placement of the two-lane partition.
      - :doc:`interface` port tables; ``make hold-share``. Result: 0.51% in the partition and 1.45% in the top level on the routed layouts (``make hold-share``), counted then without the delay cells that hold repair put in the place of port buffers; counted in full on release 1.3's layouts, 0.63% and 1.08% (``runs/2026-12-22-release-1.3.rst``), and on release 1.4's, 0.63% and 0.76% (``runs/2026-12-23-hold-repair.rst``).
+
+Correction-enable ECO
+---------------------
+
+The plan of release 2.0, the correction enable of :doc:`interface` added as
+an ECO on release 1.4's routed partition (Correction-enable ECO in
+:doc:`plan`), was read once for faults of the change (rows 22 to 26). A
+second reading then worked concrete cases through the specification change
+and the ECO's scripts (rows 27 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 34 16
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 22
+     - The host clears ``ENABLE`` in blanking and the next frame's first
+       beat comes 1,000 cycles later with no write. The group clocks open
+       only on a write to their group, so a value-in-force flip-flop behind
+       one of them gets no edge at the frame start, ``ENABLED`` stays 1 and
+       the frame is corrected. A new clock gate would also fail the frozen
+       clock tree.
+     - serious
+     - The value in force is clocked at every frame start: its gate opens at
+       each frame start. No clock gate is added. The new flip-flops sit on
+       leaves of the reciprocals' gated clock, whose gate's enable gains the
+       frame start, and they are named in the frozen table's exceptions.
+     - ``ring``: planes R and G cleared in vertical blanking (``STATUS`` bit 1
+       read) with no later write, and their next frame checked as 4 * gray;
+       [frozen] clock_tree in ``signoff/dmr_plane_eco.toml``. Result: both pass.
+   * - 23
+     - The reset value was given as 0x1 in the register table and as both
+       bits 1 in the text, so a model written from one fails the RTL written
+       from the other. The text also gave 14 cycles of latency, which is 13 at
+       four lanes, and the interface said that every plane register resets
+       to 0.
+     - minor
+     - Reset value 0x3. ``ENABLED`` reads 1 from reset to the first frame
+       start. ``CONTROL`` is the stated exception to the reset rule. The
+       latency is 14 cycles, 13 at four lanes.
+     - ``reset_core`` (``CONTROL`` at 0 in planes W and B, a core reset in
+       mid-traffic, a write whose byte 5 comes on the first ring edge after
+       it, then 0x3 and a corrected frame), ``ring`` (0x0B0 read as 0x3 after
+       reset), the partition bench (a read on the first edge acted on after
+       a reset) and ``four``. Result: all pass.
+   * - 24
+     - A write meeting a frame's first beat in one cycle is defined at the
+       partition's ``cfg_*`` port, but the system bench reaches the register
+       only over the ring, where a write lands somewhere in a window of about
+       31 core cycles. The case cannot be placed on one cycle there, and the
+       table gave no outcome that a bench can check.
+     - serious
+     - The rule is also given at the ring, as a window: the old value before
+       byte 5 arrives, the new one after the status byte leaves, either in
+       between, the same for the whole frame, with ``ENABLED`` showing which.
+       The one-cycle case is tested on a bench at the partition's ports.
+     - ``ring``: frame starts swept across a write in 17 steps from 2 cycles
+       before byte 5 to 84 after it, with ``ENABLED`` read in each frame;
+       ``plane_control_tb`` in ``tb/ports`` (``make eco-bench-ports``):
+       writes on the edge of a frame's first beat and one edge to either
+       side. Result: both pass.
+   * - 25
+     - The sign-off bench allows twelve runs, about 40 seconds together, and
+       both levels' lists already hold twelve (32.9 s). Six new runs would
+       fail the design check, and extra benches do not count at a release.
+     - serious
+     - The new cases are phases of existing runs, the list stays at twelve,
+       and the total time is recorded against the 40 seconds.
+     - the ECO configurations' design and bench checks, whole and
+       ``--release``. Result: twelve runs, see ``runs/2026-12-23-correction-enable-eco.rst`` for the time.
+   * - 26
+     - "Release 1.4 rebuilds byte for byte" by checksum of every view fails
+       on every correct rebuild, because the GDS carries the time at which it
+       was written.
+     - minor
+     - DEF, netlist, LEF, Liberty, SPEF and SDC are compared by checksum
+       (a SPEF without its ``*DATE`` line, which carries the time too) and
+       the GDS by a digest of its geometry.
+     - ``make release-check``, seen failing on a changed DEF, a changed SPEF
+       and a GDS with one more shape (``make release-check-test``)
+   * - 27
+     - At two lanes a pair's correct flag is taken in the cycle after the
+       pair enters the path. The first patch took the second pair's enable
+       in that cycle from the frame start at hand, so when a frame starts
+       two cycles after the last beat of the frame before, pixels 2 and 3 of
+       that beat took the new frame's value (gray 954 came out corrected as
+       3817 in a frame with the correction off).
+     - serious
+     - A copy of the value in force a cycle later (``enabled_1``). The second
+       pair takes it, the first pair the value in force.
+     - ``overrun``: plane G off for a frame that starts two cycles after the
+       frame before, and on again for one that an overrun beat starts; the
+       partition bench. Result: both failed on the first patch and pass.
+   * - 28
+     - The top level's layout is release 1.4's, so its final DEF equals the
+       frozen table's start and the sign-off command stops on it (start is
+       the final layout itself).
+     - serious
+     - The start is release 1.4's routed top level before its fill
+       (``6_eco.def``), whose netlist, placement, clock tree, pins and
+       outline equal the filled one's. The fill is not a kept item.
+     - [frozen] in ``signoff/dmr_top_eco.toml``. Result: 5 of 5 items pass.
+   * - 29
+     - The ECO's repair held every untouched net with dont-touch a second
+       time after releasing it, so the saved database kept 34,189 held nets,
+       which any later repair would pass over.
+     - minor
+     - The second hold is removed.
+     - the ECO's database, read back
+   * - 30
+     - The frozen table's reason named the removed buffer as the read data's
+       driver, which drove the correct flag of pixel path 1, and a comment of
+       the ECO script described the clock choice of an earlier patch.
+     - minor
+     - Both texts are corrected.
+     - reading
+   * - 31
+     - Nothing tied the ECO's start to release 1.4: it reads whatever the
+       shared build folder holds.
+     - minor
+     - The ECO first checks the start's DEF against release 1.4's checksum.
+     - ``build/eco/start_checked``, seen failing on the ECO's own DEF
+   * - 32
+     - The search for a clock, reset and scan enable net measured its
+       distance from the first cell it met on a net, with no bound, and took
+       a leaf 1.6 mm away in silence on an earlier patch.
+     - minor
+     - The distance is measured from the net's driver, and the ECO stops
+       beyond a reach by pin (150 um for the clock).
+     - the ECO's log, which names each net taken
+
+The first reading also noted that fill beside nets that join the guard list
+after the ECO must be taken out too, or the fill stage's own check fails.
+The ECO takes out all of the fill and the release's fill stage draws it
+again from the guard list that the ECO's repair writes, so the check covers
+the new nets. It also noted that the partition's mutants, about 29 minutes,
+would take CI to about 46 minutes if run after the flow, so CI runs them
+beside it.

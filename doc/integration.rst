@@ -3,8 +3,9 @@ Askeaton-DMR integration
 
 You place Askeaton-DMR as one hard macro, ``dmr_top``, with its four
 ``dmr_plane`` partitions inside it. The block is 2,345.28 x 2,823.66 um
-(6.62 mm2) in the layouts of commit ``bd8d4e6`` (``build/dmr_top/7_fill.def``),
-and it arrives filled.
+(6.62 mm2) in the layouts of release 1.4 (commit ``bd8d4e6``,
+``build/dmr_top/7_fill.def``), which release 2.0 keeps, and it arrives
+filled.
 The pixel pins are on the west edge, the map stream on the north edge, and
 the clock, reset, ring and scan pins on the south edge. Ports, formats and
 registers are specified in :doc:`interface`, the floorplan in :doc:`plan` and
@@ -299,6 +300,34 @@ the final layouts the worst pixel input keeps +0.644 ns of setup slack
 all its budgets keeps +0.179 ns of setup (slow) and +0.102 ns of hold
 (fast), and ``make handoff-check`` reproduces both from the plain SDC.
 
+Release 2.0 views
+~~~~~~~~~~~~~~~~~
+
+``make eco-handoff`` collects release 2.0's views in ``build/eco/handoff/``
+with the same names, and ``make eco-handoff-check`` reads them back as
+above, with the same result (23 of 24 items, the top level's shift-mode SDC
+at the slow corner 3.3 ps from the flow's timing). Against release 1.4's
+views, compared by checksum (the SPEF files without their ``*DATE`` line):
+
+=========================================  ====================================================
+views                                      against release 1.4
+=========================================  ====================================================
+``dmr_plane.lef``, ``dmr_top.lef``         equal
+``dmr_top.v``, ``dmr_top_CORNER.spef``,    equal: the top level's netlist and layout are
+``dmr_top_MODE_CORNER.sdc``                release 1.4's
+``dmr_plane.v``,                           changed by the ECO
+``dmr_plane_CORNER.spef``
+``dmr_plane_CORNER.lib``                   changed: the ECO partition's timing
+``dmr_plane_MODE_CORNER.sdc``              changed: the register count and mean clock arrival
+                                           in their comments and budgets
+``dmr_top_CORNER.lib``                     changed: written with the ECO partition's views
+``dmr_plane.gds``, ``dmr_top.gds``         changed: the partition's layout, merged into the
+                                           top level's
+=========================================  ====================================================
+
+The block's pins, outline, supply straps and placement do not change, so a
+floorplan made for release 1.4 takes release 2.0 as it is.
+
 Programming
 -----------
 
@@ -321,8 +350,11 @@ arrives, whatever it holds. Address bits 12:10 select the target: 0 to 3 the
 plane registers of W, R, G and B (addresses 0x0000, 0x0400, 0x0800 and
 0x0C00 onwards) and 4 the top registers (0x1000 onwards). The plane
 registers (``OFFSET``, ``ANCHOR``, ``RECIP``, ``SLOPE``, ``CODE_LIMIT``,
-``CODE_OFFSET`` and ``CODE_SYM``) and every bit are given in
-:doc:`interface`. The top registers are:
+``CODE_OFFSET`` and ``CODE_SYM``, and from release 2.0 on ``CONTROL``) and
+every bit are given in :doc:`interface`. ``CONTROL`` (0x0B0 in each plane)
+turns a plane's correction off and on at the next frame start without
+reloading its tables. It reads 0x3 after a core reset in release 2.0 and 0
+in release 1.4, so a host can tell the two apart. The top registers are:
 
 =======  ===================  ======  =========================================================
 address  name                 reset   function

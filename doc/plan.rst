@@ -789,3 +789,80 @@ after reset, flat timing across both levels on extracted parasitics with its
 skew and tap arrival reports, and the floorplan check that holds the placed
 design to the outline, keep-outs, pin sides, macro orientation, chains and
 routing layers.
+
+Correction-enable ECO
+---------------------
+
+Release 2.0 adds ``CONTROL`` (see :doc:`interface`) to each partition as a
+functional ECO on release 1.4's filled, routed partition. The RTL, testbench
+and scripts of release 1.4 stay as they are, so ``make`` still rebuilds it.
+The change is a set of patches in ``eco/``, which ``make eco`` applies to a
+copy of the sources in ``build/eco/src``: ``control_rtl.patch`` for the RTL,
+``control_model.patch`` for the reference model and the generated cases,
+and ``control_tb.patch`` for the testbench. The top level's RTL and layout
+do not change, and neither do the partition's pins.
+
+The RTL change is written for the ECO. It adds five flip-flops and leaves
+the tables' read mux as it is:
+
+========================  =====================================================
+register                  function
+========================  =====================================================
+``enable``                ``ENABLE``, loaded on a write to ``CONTROL``
+``enabled``               the value in force, loaded at each frame start
+``enabled_1``             the value in force a cycle later, for the second
+                          pixel pair of a beat at two lanes, whose correct
+                          flag is taken two cycles after the beat
+``control_rdata[1:0]``    ``CONTROL`` as read, ORed into the read data at the
+                          port register
+========================  =====================================================
+
+All five are clocked by the reciprocals' gated clock, whose gate also opens
+at each frame start, in the cycle after one that changed the value in force,
+on an access to ``CONTROL`` and while the read-back bits are set. The value in force must load at every frame start, and the group
+clocks open only on writes to their group, so the new flip-flops need a
+clock that the gate's new enable opens. A free-clock leaf would have served
+too, but 665 of the tree's 715 register leaves carry 8 sinks, Liberty's
+fanout limit, and the two free leaves with room lie 1.5 mm from the register
+bank. The reciprocals' seven leaves sit beside the bank with eight places
+free, and every reciprocal keeps its own load enable, so the extra edges
+leave the table as it is. The port register of read data bits 0 and 1, the
+correct flag of each pixel path and the reciprocals' gate enable are the
+changed registers. A first patch that decoded ``CONTROL`` in the tables'
+read mux gave read-back cones of 531 cells, which lost 0.27 ns of setup to
+the fill.
+
+The ECO runs these steps, each in a stage of its own:
+
+=========================  ===============================  ==================================================
+step                       script                           result for the next step
+=========================  ===============================  ==================================================
+copy and patch             ``eco/eco.mk``                   patched sources in ``build/eco/src``
+synthesis                  ``tools/synth.tcl``              ``1_synth.v``, with the release's settings
+cones                      ``eco/plane_cones.tcl``          each changed or new register's fan-in cone, back
+                                                            to registers, memories and ports
+function                   ``eco/dmr_plane.tcl``            ``5_route.odb``: the release's filled partition
+                                                            with its fill taken out, the cones copied, the
+                                                            dead gates swept, the new cells placed with every
+                                                            start cell locked, the new registers on a clock,
+                                                            reset and scan enable leaf with room and in a scan
+                                                            chain, and the changed nets routed again
+extraction                 ``flow/common/extract.tcl``      ``5_route_*.spef``, as sign-off extracts
+repair                     ``eco/plane_repair.tcl``         ``6_eco.odb`` and its fill guard list: loads, setup
+                                                            and hold repaired on the ECO's own cells and nets,
+                                                            with every release cell and untouched net held
+fill                       ``flow/dmr_plane/fill.tcl``      ``7_fill.odb``, filled by the release's own stage
+                                                            with its clock-tree and guard distances
+extraction, views, GDS     the release's scripts            SPEF, LEF, Liberty, netlist, DEF and GDS
+top level                  ``eco/eco.mk``                   release 1.4's top level with the ECO partition's
+                                                            views, its parasitics extracted again and its GDS
+                                                            merged with the ECO partition's
+=========================  ===============================  ==================================================
+
+Before the layout steps ran, the resynthesized netlist gave the estimates
+that the ECO's goals double. The cones hold 55 cells besides the five new
+registers, and each of the six new scan links may need a hold buffer, so
+about 66 cells are added and one or two removed. Their 60 output nets, about
+40 nets that the cones read or that the new registers join, the six scan
+links and about 30 neighbours that the router moves while routing them give
+about 140 nets routed again. No start cell may move.

@@ -10,6 +10,9 @@ integration.
 =======  ===========  =====================================================
 release  commit       what changed
 =======  ===========  =====================================================
+2.0      ``dd102bd``  correction enable (``CONTROL``) in each plane, as a
+                      functional ECO on release 1.4's routed partition;
+                      top level's layout as in 1.4
 1.4      ``bd8d4e6``  top level's hold repaired in its ECO alone, on
                       sign-off's parasitics, each end aimed at its margin;
                       every goal met; partition and fill as in 1.2
@@ -25,6 +28,66 @@ release  commit       what changed
                       density rules passed, timing closed with the fill
 1.0      ``d9e0697``  first release, no fill
 =======  ===========  =====================================================
+
+Release 2.0
+-----------
+
+Release 2.0 is commit ``dd102bd``. It adds the correction enable of
+:doc:`interface` (register ``CONTROL`` at 0x0B0 of each plane) to release
+1.4 as an ECO. Release 1.4's RTL, testbench and scripts are unchanged and
+``make`` still rebuilds it; ``make eco`` applies ``eco/*.patch`` to a copy
+and changes release 1.4's filled, routed partition by script (Correction-enable
+ECO in :doc:`plan`). The steps, trials and figures are in
+``runs/2026-12-23-correction-enable-eco.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* Each plane has ``CONTROL``: ``ENABLE`` taken at frame starts, ``ENABLED``
+  showing the value in force, reset 0x3, so that the design after reset
+  behaves as release 1.4 does. A frame with the correction off passes every
+  pixel as ``4 * gray`` at the same latency, and the lanes keep decoding and
+  retiring the map.
+* The partition gains five flip-flops on the reciprocals' gated clock, 55
+  cells in the cones of the changed registers and one repair buffer, and
+  loses one buffer. No start cell moved; 145 nets were routed again.
+* The top level's RTL, netlist and layout are release 1.4's; its GDS is
+  merged with the ECO partition's, and its Liberty views are written again.
+* The testbench gains phases in ``reset_core``, ``underflow``, ``ring`` and
+  ``overrun``, and a partition port bench in ``tb/ports``, all as patches.
+* ``make release-check`` holds the rebuilt release 1.4 to its checksums.
+* CI runs release 2.0's partition coverage and mutants beside the flow, and
+  ``make eco`` with its equivalence.
+
+Sign-off
+~~~~~~~~
+
+The partition's configuration ``dmr_plane_eco`` ends its whole run
+(``--record``) on commit ``dd102bd``'s layouts in SIGNOFF PASS (31 passed) and its
+release run in SIGNOFF PASS (32 passed). The top level's ``dmr_top_eco``
+ends its whole run in SIGNOFF PASS (33 passed); its release run was not
+made. Release 1.4's configurations pass ``--only lock,design,bench`` in CI.
+The project's own checks on release 2.0 pass: scan shift (chain 1 of each
+partition 1,385 flops), four-state, flat timing, hold share, memory paths,
+taps, density, equivalence of both levels with the patched RTL, both
+antenna decks (0 violations) and the hand-off check (23 of 24, as in
+release 1.4).
+
+Known limits
+~~~~~~~~~~~~
+
+* The hand-off check's item for the top level's plain shift-mode SDC at the
+  slow corner stays failed at 3.3 ps against its 3 ps tolerance. Its cause
+  is the router's timer, which works out an effective capacitance 1.1 fF
+  larger than OpenSTA's on the same pi model of one net of the ring
+  crossing.
+* The three surviving partition mutants are those of release 1.2, argued in
+  ``runs/2026-12-22-mutants.rst``; the draw put one mutant in the new lines
+  (``hit_control`` inverted), which ``overrun`` catches.
+* The resynthesized top level, sign-off's ``files.synth``, differs from
+  release 1.4's top netlist by 23 cells, because synthesis reads the ECO
+  partition's slow view; equivalence proves the final netlist against it and
+  against the RTL.
 
 Release 1.4
 -----------

@@ -74,4 +74,10 @@ fill, floating grounded  c0a05d6   dmr_top      filled     +0.049  0       +0.01
 flat timing              c0a05d6   both         filled     +0.066  -       +0.003    -      -      -
 sign-off, whole          bd8d4e6   dmr_top      sign-off   +0.069  0       +0.024    -      0      0.266
 sign-off, release        bd8d4e6   dmr_top      sign-off   +0.069  0       +0.024    -      0      0.266
+ECO, read mux (try 1)    7631e48+  dmr_plane    filled     +0.088  0       +0.114    -      -      0.617
+ECO, final               043984e   dmr_plane    filled     +0.429  0       +0.115    -      0      0.617
+sign-off, whole          dd102bd   dmr_plane    sign-off   +0.429  0       +0.115    -      0      0.617
+sign-off, release        dd102bd   dmr_plane    sign-off   +0.429  0       +0.115    -      0      0.617
+sign-off, whole          dd102bd   dmr_top      sign-off   +0.069  0       +0.024    -      0      0.266
+flat timing              043984e   both         filled     +0.066  -       +0.003    -      -      -
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========

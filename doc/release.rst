@@ -65,8 +65,8 @@ Sign-off
 The partition's configuration ``dmr_plane_eco`` ends its whole run
 (``--record``) on commit ``dd102bd``'s layouts in SIGNOFF PASS (31 passed) and its
 release run in SIGNOFF PASS (32 passed). The top level's ``dmr_top_eco``
-ends its whole run in SIGNOFF PASS (33 passed); its release run was not
-made. Release 1.4's configurations pass ``--only lock,design,bench`` in CI.
+ends its whole run in SIGNOFF PASS (33 passed) and its release run in
+SIGNOFF PASS (34 passed). Release 1.4's configurations pass ``--only lock,design,bench`` in CI.
 The project's own checks on release 2.0 pass: scan shift (chain 1 of each
 partition 1,385 flops), four-state, flat timing, hold share, memory paths,
 taps, density, equivalence of both levels with the patched RTL, both

@@ -79,5 +79,6 @@ ECO, final               043984e   dmr_plane    filled     +0.429  0       +0.11
 sign-off, whole          dd102bd   dmr_plane    sign-off   +0.429  0       +0.115    -      0      0.617
 sign-off, release        dd102bd   dmr_plane    sign-off   +0.429  0       +0.115    -      0      0.617
 sign-off, whole          dd102bd   dmr_top      sign-off   +0.069  0       +0.024    -      0      0.266
+sign-off, release        dd102bd   dmr_top      sign-off   +0.069  0       +0.024    -      0      0.266
 flat timing              043984e   both         filled     +0.066  -       +0.003    -      -      -
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========

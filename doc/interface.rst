@@ -54,7 +54,8 @@ the beat rate or the register traffic, and pixels are never stalled.
 A line starts at the first valid beat after a cycle in which ``pix_in_hsync`` or
 ``pix_in_vsync`` was high. It is the first line of a frame (line 0) if
 ``pix_in_vsync`` was high in any cycle since the previous line start; otherwise
-its index is one more than the previous line's. A line has W / 4 valid beats,
+its index is one more than the previous line's; before the first frame start
+after a core reset, lines count up from 1. A line has W / 4 valid beats,
 where W is the active line width, 2,560 or 3,840 pixels (640 or 960 beats).
 Sync pulses may be of any width and may fall in any cycle, including a valid
 beat, which then belongs to the line that it ends. A frame start in the middle
@@ -81,7 +82,9 @@ after another valid beat at two lanes is an overrun:
   rises, and ``STATUS`` bit 2 (overrun) is set;
 * correction resumes at the next line start as after any underflow.
 
-An overrun is therefore never silent. A frame start or line start carried by
+An overrun is therefore never silent. Before the first frame start after a
+core reset an overrun sets ``STATUS`` bit 2 and counts no underflow (see Frame
+alignment). A frame start or line start carried by
 an overrun beat still starts its frame or line.
 
 Map stream (north edge, ``map_clk``)
@@ -327,7 +330,11 @@ back) that is one read in about 21 cycles for each lane, so a partition's
 writer takes at least 0.9 beats a cycle, while the map brings 0.81 words a
 cycle. A wait of 4 cycles adds at most 4 words to the FIFO, and the parser
 takes them back within about 20 cycles, long before the next segment change
-of that lane. Writer contention alone never fills the FIFO.
+of that lane. While the codes being decoded average at most 3 bits, writer
+contention alone never fills the FIFO. With longer codes (legal up to 12 bits)
+the prefetch takes a lane's port often enough that the FIFO can fill while the
+parser waits for a buffer credit in the middle of a segment; a writer beat
+still waits at most 4 cycles and no word is lost.
 
 Until a lane first runs out of bank credits the map stream is thus taken at
 its full rate. Once the lane buffers are full the stream follows the lines,
@@ -460,6 +467,9 @@ otherwise, j = 2 if g >= a[2],  ``T[j][c] + floor((T[j+1][c] - T[j][c]) * f / 25
 else 1 if g >= a[1], else 0     with ``f = min(255, floor((g - a[j]) * r[j] / 256))``
 ==============================  ==================================================
 
+The rows are tried in order and the first that holds applies, so anchors need
+not ascend.
+
 The corrected gray is
 ``y = clamp(floor((g * 2**14 + o * S[g[9:5]] + 2**11) / 2**12), 0, 4095)``.
 With ``o`` in units of 1/16 of an output step and ``S`` in units of 1/256, this
@@ -564,12 +574,12 @@ address  name                 bits  reset    function
                                              blanking, bit 2 overrun (sticky); any write
                                              clears bits 0 and 2
 0x001    ``UNDERFLOW_PLANE``  4     0        bit p: plane p underflowed (sticky); cleared with
-                                             ``STATUS`` bit 0
-0x002    ``FRAME_COUNT``      16    0        frame starts since reset, wraps
-0x003    ``LINE``             12    0        index of the current pixel line
+                                             ``STATUS`` bit 0; read only
+0x002    ``FRAME_COUNT``      16    0        frame starts since reset, wraps; read only
+0x003    ``LINE``             12    0        index of the current pixel line; read only
 0x004    ``ACTIVE_LINES``     12    see      lines in a frame, read and write
                                     below
-0x005    ``ID``               16    0xD3A1   constant
+0x005    ``ID``               16    0xD3A1   constant, read only
 0x006    ``LINE_WIDTH``       12    see      line width in pixels, 2,560 or 3,840; a write
                                     below    whose bits 11:0 hold any other value is
                                              ignored
@@ -581,13 +591,16 @@ At two lanes ``ACTIVE_LINES`` resets to 1,440 and ``LINE_WIDTH`` to 2,560
 
 Vertical blanking is 1 after reset, and from the last beat (beat W / 4) of
 line ``ACTIVE_LINES`` - 1 up to the next frame start, with W the active width.
+With ``ACTIVE_LINES`` at 0 it rises only after the last beat of line 4,095.
+A write to a read-only register is ignored.
 
 Ring frames
 -----------
 
 A frame is a run of bytes with ``ring_in_frame`` high, after at least one byte
-with it low (after a ring reset, too). Every byte, whatever it holds, leaves on
-``ring_out_*`` exactly 8 ``ring_clk`` cycles after it arrives: a byte sampled
+with it low (after a ring reset, too). A byte arrives when it is first on
+``ring_in_*``, one ``ring_clk`` cycle before the edge that samples it. Every
+byte, whatever it holds, leaves on ``ring_out_*`` exactly 8 ``ring_clk`` cycles after it arrives: a byte sampled
 at rising edge k is on ``ring_out_*`` just after rising edge k+7, so the next
 node samples it 8 edges after this one did. A frame whose first byte equals the node
 address (parameter ``RING_NODE``, 0x20 unless set otherwise) is addressed to
@@ -597,7 +610,8 @@ the engine:
 byte  in            out
 ====  ============  =========================================================
 0     node address  unchanged
-1     command       unchanged; bit 0 is 1 for a write, 0 for a read
+1     command       unchanged; bit 0 is 1 for a write, 0 for a read; bits 7:1
+                    are ignored
 2     address 15:8  unchanged
 3     address 7:0   unchanged
 4     data 15:8     read: read data 15:8; write: unchanged
@@ -669,7 +683,8 @@ reset           effect
                 map FIFO on both sides, and holds ``map_tready`` low. The ring node answers
                 not done meanwhile. After it the partitions wait for a frame start and a line
                 0 segment as in Frame alignment.
-``map_rst_n``   clears the map side and empties the FIFO on both sides. The parser ends the
+``map_rst_n``   clears the map side and empties the FIFO on both sides, with the up to 3
+                words between its memories and the parser. The parser ends the
                 open segment with an abort and discards words up to the next ``map_tuser``.
                 Segments already complete, the banks and the pixels are not affected.
 ``ring_rst_n``  clears the ring node. Core registers keep their values.

@@ -59,6 +59,7 @@ $(ECO_PLANE)/cones.tcl: $(call stamp,$(ECO_PLANE)/1_synth.v eco/plane_cones.tcl 
 # The start must be release 1.4's partition, by the checksum of its DEF
 $(ECO)/start_checked: $(call stamp,$(RELEASE_PLANE)/7_fill.def eco/release_1.4.sums scripts/release_sums.py)
 	python3 scripts/release_sums.py check --build $(RELEASE_BUILD) --sums eco/release_1.4.sums --only dmr_plane/7_fill.def
+	@mkdir -p $(ECO)
 	@touch $@
 
 # The functional change on the release's filled, routed partition, written

@@ -208,6 +208,26 @@ fill-top-test: $(TOP)/6_eco.odb $(PLANE_VIEWS)
 	done
 
 # The fill slack script on two listings whose second goes below zero
+# The slack gate on its cases: negative routed slack at the slow and fast
+# corners fails it unless the pending list names it, and so do a missing
+# section, an unparsed line and placed slack below the floor
+.PHONY: slack-test
+slack-test:
+	@mkdir -p $(BUILD)
+	! python3 scripts/check_slack.py tests/cases/slack/negative /dev/null > $(BUILD)/slack_negative.log
+	cat $(BUILD)/slack_negative.log
+	grep -q 'FAIL dmr_plane: routed setup slack at the slow corner -0.004 ns, not listed' $(BUILD)/slack_negative.log
+	grep -q 'FAIL dmr_top: routed hold slack at the fast corner -0.003 ns, not listed' $(BUILD)/slack_negative.log
+	python3 scripts/check_slack.py tests/cases/slack/negative tests/cases/slack/negative/pending
+	! python3 scripts/check_slack.py tests/cases/slack/unreadable /dev/null > $(BUILD)/slack_unreadable.log
+	cat $(BUILD)/slack_unreadable.log
+	grep -q "FAIL dmr_plane: .*no 'corner fast hold' section" $(BUILD)/slack_unreadable.log
+	grep -q "FAIL dmr_top: .*unparsed line in 'corner fast hold'" $(BUILD)/slack_unreadable.log
+	! python3 scripts/check_slack.py tests/cases/slack/placed tests/cases/slack/placed/pending > $(BUILD)/slack_placed.log
+	cat $(BUILD)/slack_placed.log
+	grep -q 'FAIL dmr_plane: placed setup slack -0.400 ns, below' $(BUILD)/slack_placed.log
+	grep -q 'PASS dmr_top: placed setup slack -0.100 ns, listed' $(BUILD)/slack_placed.log
+
 .PHONY: fill-slack-test
 fill-slack-test:
 	python3 scripts/fill_slack.py --label case tests/cases/fill_slack/before.rpt tests/cases/fill_slack/after.rpt \

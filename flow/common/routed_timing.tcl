@@ -19,7 +19,10 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 foreach corner $timing_corners {
-    report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
+    puts "corner $corner setup"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+    puts "corner $corner hold"
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 3
 }
 report_clock_skew -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3

@@ -2,8 +2,8 @@
 
 .DEFAULT_GOAL := all
 
+include flow/sources.mk
 include flow/flow.mk
-include eco/eco.mk
 
 .PHONY: all bench function early ci-flow model four-state
 
@@ -19,29 +19,34 @@ doc-images: layout-images
 	convert $(TOP)/dmr_top_place.png -resize 420x doc/images/dmr_top_placed.png
 	convert $(PLANE)/dmr_plane_place.png -resize 640x doc/images/dmr_plane_placed.png
 
-# Regenerate the bench cases from the reference model
-model:
-	python3 model/gen_cases.py
+# Test the reference model, then make the bench cases again from it
+model: sources
+	cd $(SRC) && python3 model/test_model.py && python3 model/gen_cases.py
+
+# The reference model's own tests
+.PHONY: model-test
+model-test: sources
+	cd $(SRC) && python3 model/test_model.py
 
 # Top-level bench in the simulator, every run
-bench:
-	bash tb/run_bench.sh
+bench: sources
+	cd $(SRC) && BENCH_BUILD=../bench/obj_lanes2 bash tb/run_bench.sh
 
 # Contention at the lanes' bank ports, every run, in a bench build of its own
 .PHONY: bench-ports
-bench-ports:
-	bash tb/ports/run_ports.sh
+bench-ports: sources
+	cd $(SRC) && PORTS_BUILD=../bench/ports bash tb/ports/run_ports.sh
 
 # The four-lane derivative's run, and the planted parser fault that must fail it
 .PHONY: bench-four fault-four
-bench-four:
-	LANES=4 bash tb/run_bench.sh
+bench-four: sources
+	cd $(SRC) && LANES=4 BENCH_BUILD=../bench/obj_lanes4 bash tb/run_bench.sh
 
-fault-four:
-	LANES=4 bash tb/run_fault.sh tests/faults/half_rate_parser.patch
+fault-four: sources
+	cd $(SRC) && LANES=4 FAULT_BUILD=../fault bash tb/run_fault.sh tests/faults/half_rate_parser.patch
 
 # Sign-off groups that need only the sources
-function:
+function: sources
 	signoff run signoff/dmr_top.toml --only lock,design,bench --out $(BUILD)/signoff_function/dmr_top
 	signoff run signoff/dmr_plane.toml --only lock,design --out $(BUILD)/signoff_function/dmr_plane
 
@@ -51,8 +56,8 @@ early: $(PLANE)/3_place.odb $(TOP)/3_place.odb
 	signoff run signoff/dmr_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff_early/dmr_top
 
 # No control output is unknown after reset, in a four-state simulation
-four-state:
-	bash tools/four_state.sh $(BUILD)/four_state
+four-state: sources
+	FOUR_STATE_RTL=$(SRC)/rtl bash tools/four_state.sh $(BUILD)/four_state
 
 # Shift a pattern through every scan chain of both routed levels
 .PHONY: scan-shift flat-timing hold-share tap-report scripts
@@ -324,30 +329,11 @@ equivalence: $(PLANE)/7_fill.v $(TOP)/7_fill.v
 # The project's own checks beside the sign-off command
 scripts: four-state scan-shift flat-timing hold-share tap-report memory-paths antenna-strict antenna-kit
 
-# Rebuild every level, release 1.4's and release 2.0's, sign them off and
-# run the project's own checks
+# Rebuild every level, sign both off and run the project's own checks
 .PHONY: signoff
-signoff: all scripts goals release-check eco eco-scripts eco-goals
+signoff: all scripts goals
 	signoff run signoff/dmr_plane.toml --out $(BUILD)/signoff/dmr_plane
 	signoff run signoff/dmr_top.toml --out $(BUILD)/signoff/dmr_top
-	signoff run signoff/dmr_plane_eco.toml --out $(BUILD)/signoff/dmr_plane_eco
-	signoff run signoff/dmr_top_eco.toml --out $(BUILD)/signoff/dmr_top_eco
-
-# Release 1.4 as rebuilt: both levels' DEF and every hand-off view equal to
-# the release's by checksum, the GDS by geometry
-RELEASE_SUMS = eco/release_1.4.sums
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-.PHONY: release-check release-sums release-check-test
-release-check: handoff
-	python3 scripts/release_sums.py check --build $(BUILD) --sums $(RELEASE_SUMS) --python $(KLAYOUT_PYTHON)
-
-# Write the sums again, only from a build of release 1.4's commit
-release-sums: handoff
-	python3 scripts/release_sums.py write --build $(BUILD) --sums $(RELEASE_SUMS) --python $(KLAYOUT_PYTHON)
-
-# The comparison on a small release of its own, changed where it must fail
-release-check-test:
-	bash tests/cases/release_sums.sh
 
 # Hand-off views of the top level for chip integration
 TOP_VIEW_DIR = $(TOP)/views

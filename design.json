@@ -1,38 +1,38 @@
 {
   "top": "dmr_top",
   "files": [
-    "rtl/common/clock_gate.sv",
-    "rtl/common/dmr_config_pkg.sv",
-    "rtl/common/reset_sync.sv",
-    "rtl/common/sram_2p_256x32.sv",
-    "rtl/common/sram_sp_256x64.sv",
-    "rtl/common/sync_bit.sv",
-    "rtl/plane/dmr_plane.sv",
-    "rtl/plane/plane_correct.sv",
-    "rtl/plane/plane_lane.sv",
-    "rtl/plane/plane_lane_decode.sv",
-    "rtl/plane/plane_lane_fetch.sv",
-    "rtl/plane/plane_lane_list.sv",
-    "rtl/plane/plane_line_counter.sv",
-    "rtl/plane/plane_pixel_pipe.sv",
-    "rtl/plane/plane_port_regs.sv",
-    "rtl/plane/plane_registers.sv",
-    "rtl/plane/plane_writer_buffer.sv",
-    "rtl/top/dmr_top.sv",
-    "rtl/top/map_credits.sv",
-    "rtl/top/map_fifo_read.sv",
-    "rtl/top/map_fifo_write.sv",
-    "rtl/top/map_ingress.sv",
-    "rtl/top/map_parser.sv",
-    "rtl/top/map_side_array.sv",
-    "rtl/top/ring_handshake.sv",
-    "rtl/top/ring_node.sv",
-    "rtl/top/top_config_access.sv",
-    "rtl/top/top_line_sequencer.sv",
-    "rtl/top/top_pixel_in.sv",
-    "rtl/top/top_pixel_out.sv",
-    "rtl/top/top_plane_boundary.sv",
-    "rtl/top/top_registers.sv"
+    "build/src/rtl/common/clock_gate.sv",
+    "build/src/rtl/common/dmr_config_pkg.sv",
+    "build/src/rtl/common/reset_sync.sv",
+    "build/src/rtl/common/sram_2p_256x32.sv",
+    "build/src/rtl/common/sram_sp_256x64.sv",
+    "build/src/rtl/common/sync_bit.sv",
+    "build/src/rtl/plane/dmr_plane.sv",
+    "build/src/rtl/plane/plane_correct.sv",
+    "build/src/rtl/plane/plane_lane.sv",
+    "build/src/rtl/plane/plane_lane_decode.sv",
+    "build/src/rtl/plane/plane_lane_fetch.sv",
+    "build/src/rtl/plane/plane_lane_list.sv",
+    "build/src/rtl/plane/plane_line_counter.sv",
+    "build/src/rtl/plane/plane_pixel_pipe.sv",
+    "build/src/rtl/plane/plane_port_regs.sv",
+    "build/src/rtl/plane/plane_registers.sv",
+    "build/src/rtl/plane/plane_writer_buffer.sv",
+    "build/src/rtl/top/dmr_top.sv",
+    "build/src/rtl/top/map_credits.sv",
+    "build/src/rtl/top/map_fifo_read.sv",
+    "build/src/rtl/top/map_fifo_write.sv",
+    "build/src/rtl/top/map_ingress.sv",
+    "build/src/rtl/top/map_parser.sv",
+    "build/src/rtl/top/map_side_array.sv",
+    "build/src/rtl/top/ring_handshake.sv",
+    "build/src/rtl/top/ring_node.sv",
+    "build/src/rtl/top/top_config_access.sv",
+    "build/src/rtl/top/top_line_sequencer.sv",
+    "build/src/rtl/top/top_pixel_in.sv",
+    "build/src/rtl/top/top_pixel_out.sv",
+    "build/src/rtl/top/top_plane_boundary.sv",
+    "build/src/rtl/top/top_registers.sv"
   ],
   "inc": [],
   "clocks": [
@@ -72,17 +72,17 @@
   "bench": {
     "top": "dmr_tb",
     "files": [
-      "tb/pixel_if.sv",
-      "tb/map_if.sv",
-      "tb/ring_if.sv",
-      "tb/dmr_tb_pkg.sv",
-      "tb/dmr_tb.sv"
+      "build/src/tb/pixel_if.sv",
+      "build/src/tb/map_if.sv",
+      "build/src/tb/ring_if.sv",
+      "build/src/tb/dmr_tb_pkg.sv",
+      "build/src/tb/dmr_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/src/tb"
     ],
     "data": [
-      "tests/cases"
+      "build/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -98,10 +98,13 @@
       "+test=abort",
       "+test=wide",
       "+test=overrun"
+    ],
+    "defines": [
+      "DMR_CASES=\"build/src/tests/cases/\""
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/dmr_model.py",
+  "model": "build/src/model/dmr_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",

@@ -66,11 +66,13 @@ driver = "sg13g2_buf_4"
 # The sustained run must fail when a lane decodes at half its rate
 [[fault]]
 patch = "tests/faults/half_rate_lane.patch"
+build = "make sources"
 fails = "bench"
 
 # It must fail too when the parser runs at half its rate
 [[fault]]
 patch = "tests/faults/half_rate_parser.patch"
+build = "make sources"
 fails = "bench"
 
 # Crossings

@@ -1,0 +1,3 @@
+control_model.patch
+control_rtl.patch
+control_tb.patch

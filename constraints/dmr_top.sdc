@@ -159,8 +159,11 @@ set_false_path -hold -from $reset_inputs
 # The three clocks are asynchronous, and map_clk and ring_clk never meet.
 # Every crossing goes through a two-flop synchronizer, as Gray-coded FIFO
 # pointers, a reset, or a request and acknowledge handshake whose data is
-# held while the request crosses. Bound each one to 6.0 ns, under the core
-# period, so that a pointer moves by at most one code between captures.
+# held while the request crosses. The one other is the core's synchronized
+# reset into the handshake's held access, which it clears together with the
+# ring's reset and which nothing loads for two ring_clk edges after it
+# releases. Bound each one to 6.0 ns, under the core period, so that a
+# pointer moves by at most one code between captures.
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks map_clk] -to [get_clocks core_clk]
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks map_clk]
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -95,6 +95,16 @@ to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_ring_reset.stage1", "u_ri
 modes = ["func"]
 reason = "each reset pin is asserted asynchronously and released by a two-flop synchronizer in every domain that it clears"
 
+# The held access of the ring's handshake is cleared only while both
+# domains are in reset, through the ring's and the core's synchronized
+# resets joined
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset.stage2"]
+to = ["u_ring.u_handshake.request", "u_ring.u_handshake.request_write", "u_ring.u_handshake.request_address", "u_ring.u_handshake.request_wdata"]
+modes = ["func"]
+reason = "the request toggle and the held access are cleared only while both the core and the ring are in reset; the core's synchronized reset releases them asynchronously to ring_clk with their inputs at the reset values, and nothing loads them until the ring's own synchronizer of the core reset releases two ring_clk edges later"
+
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2", "u_map.u_core_side_rst.stage2"]
@@ -110,7 +120,7 @@ reason = "read data held in the core domain from the acknowledge on; the ring si
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_handshake.request_write", "u_ring.u_handshake.request_wdata", "u_ring.u_handshake.request_address"]
-reason = "access held in the ring domain while the request crosses; the core side takes it after the request's synchronizer"
+reason = "the write flag, address and write data are held in ring-domain flip-flops from the edge that toggles the request until the access's acknowledge is back through its synchronizer, since the ring side loads them only while request and synchronized acknowledge agree; a ring reset or a core reset alone clears neither them nor the request; the core side takes the access only at the start edge behind the request's synchronizer, and its target decode, the plane boundaries and the top registers all sample that held access"
 
 [[crossing]]
 scheme = "qualified"

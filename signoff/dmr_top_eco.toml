@@ -112,7 +112,7 @@ reason = "read data held in the core domain from the acknowledge on; the ring si
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_handshake.request_write", "u_ring.u_handshake.request_wdata", "u_ring.u_handshake.request_address"]
-reason = "access held in the ring domain while the request crosses; the core side takes it after the request's synchronizer"
+reason = "access held in the ring domain while the request crosses, except while a ring reset asserts, which clears it at once; a ring reset in the core cycles after a write's byte 5 can drop or corrupt that write, which release 2.1 mends; the core side takes it after the request's synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,4 +1,7 @@
 control_model.patch
 control_rtl.patch
 control_tb.patch
+line_recovery_model.patch
+line_recovery_rtl.patch
+recovery_tb.patch
 ring_reset_rtl.patch

@@ -334,7 +334,9 @@ of that lane. While the codes being decoded average at most 3 bits, writer
 contention alone never fills the FIFO. With longer codes (legal up to 12 bits)
 the prefetch takes a lane's port often enough that the FIFO can fill while the
 parser waits for a buffer credit in the middle of a segment; a writer beat
-still waits at most 4 cycles and no word is lost.
+still waits at most 4 cycles and no word is lost. Only a segment's first word
+waits longer, up to 12 cycles, while its lane picks the segment that it
+restarts at (see Line start).
 
 Until a lane first runs out of bank credits the map stream is thus taken at
 its full rate. Once the lane buffers are full the stream follows the lines,
@@ -347,7 +349,8 @@ figure                                         bound             workload run
 cycles with ``map_tvalid`` high and            0                 0
 ``map_tready`` low, before the lane buffers
 first fill
-longest writer wait at a lane's port           4 cycles          4 cycles
+longest writer wait at a lane's port, with     4 cycles          4 cycles
+no restart pending
 writer buffer fill                             8 of 8 beats      4 of 8
 =============================================  ================  ============
 
@@ -384,7 +387,8 @@ a segment's C-th code the lane goes on at the start of the next segment in the
 list, so no cycle is lost at a line end, and the words left over in the
 segment are skipped. The lane never reads past a segment's end: a segment
 whose words run out before its C-th code (a short or cut segment) ends there,
-and its line underflows when its codes are used up. The lane waits at a word
+the lane goes on at the next segment, and its line underflows when its own
+codes are used up. The lane waits at a word
 that has not been written yet, and never reads a word of a segment that has
 been retired. A code is decoded only once its 12-bit window is in
 the lane, so a lane that waits on the writer may run dry a few codes before
@@ -405,12 +409,62 @@ first code of a segment with index L that was made for the frame's active
 width. Otherwise the lane's pixels pass
 uncorrected for the whole line, and an underflow is counted.
 
-Then, in the following cycles, the lane retires older segments: every segment
-ahead of the one in use, or, for a line that is not corrected, every segment at
-the head of the list whose index is less than L. At a frame start (L = 0) every
-segment at the head whose index is not 0 is retired. When the last beat of a
-corrected line has used its code, the line's own segment is retired too, so
-that a long segment frees the bank in the blanking that follows its line.
+Then, in the following cycles, the lane retires older segments. For a
+corrected line these are the segments ahead of the one in use. When the last
+beat of a corrected line has used its code, the line's own segment is retired
+too, so that a long segment frees the bank in the blanking that follows its
+line.
+
+The lane keeps a restart point in its list. Every segment ahead of it is
+spent: it is retired as soon as it is complete or cut, and it is never decoded
+again. A corrected line moves the restart point behind its own segment, and a
+restart moves it to the segment restarted at.
+
+For a line L that is not corrected the lane picks the segment R that it
+restarts at from a window of the list. For L other than 0 the window holds
+the segments from the restart point up to the first one with index 0, which
+it leaves out. For L = 0 the segments up to and including the first listed
+line 0 segment are spent, and the window holds those after it up to the next
+one with index 0. With no line 0 segment listed it holds every segment from
+the restart point. R is
+
+1. the first segment in the window with index L + 1;
+2. otherwise the first segment in the window with an index above L;
+3. otherwise, for L other than 0, the segment listed right behind the first
+   line 0 segment from the restart point on, if its index is L + 1 (the line
+   0 segment is then a damaged index), or else that line 0 segment;
+4. otherwise the next segment to arrive whose index is above L, or is 0 while
+   L is not.
+
+Every segment from the restart point up to R is spent. While the lane waits
+for R it drops each arriving segment that it would refuse, as in Frame
+alignment, and a line start that comes meanwhile picks again with its own L
+and the same restart point. A lost record therefore costs only its own line,
+a damaged index is passed over once the next line's segment is listed behind
+it, and a late segment of a line that has passed is never decoded.
+
+The lane tells records apart by their line index alone, so some damaged or
+stray records cost more:
+
+* a record whose index is damaged to the next line's is taken for that line,
+  which is then corrected from it, and the line after it is lost;
+* a record whose index is damaged to 0 is taken for the next frame's line 0
+  when the next line's segment is not yet listed right behind it, and on a
+  frame's last line. The lines up to the next frame start are then lost, and
+  that frame's line 0 is corrected from the damaged record;
+* a damaged index above the frame's last line, on the frame's last record,
+  costs the next frame's line 0 too;
+* a segment of the previous frame that arrives after a frame start, or that is
+  listed there with no line 0 segment behind it, is taken for a later line of
+  the new frame.
+
+A segment whose first word is taken in the cycle of a line start counts as
+listed at that line start. The lane restarts within 11 cycles of a line start
+that is not corrected, and its restart segment's first code reaches the head
+of the symbol FIFO about 9 cycles later. While the lane picks R, and while it
+judges an arriving segment as it waits, the segment's first word waits at the
+lane's port, for at most 12 cycles.
+
 Retired segments free their bank words (through ``cr_free``). A segment that
 is still being written is retired only once it is complete or cut.
 
@@ -425,13 +479,16 @@ A lane underflows when it has no symbol for a valid beat of a corrected line,
 when a line has more than W / 4 beats, at an overrun beat (see Beat rate), or
 at a line start as above. At two lanes a lane serves two pixels of each beat,
 the first in the beat's cycle and the second in the next, and it underflows
-when it lacks the symbol for either. The lane's
-pixels then pass uncorrected for the rest of the line, ``st_underflow`` pulses
-once, the lane drops its buffered codes and restarts at the head of the list
-once the older segments are retired, or at the segment after the head if the
-head is the line's own. A wrongly labelled segment that is not at the head is
-therefore not skipped. A line
-that underflows in mid-line keeps the pixels already corrected.
+when it lacks the symbol for either. A symbol of a later segment is no symbol
+for the current line. The lane's pixels then pass uncorrected for the rest of
+the line, ``st_underflow`` pulses once, and the lane drops the codes that it
+holds of the line's own segment. Codes that it has already taken from later
+segments are kept. The lane drops its own codes two a cycle, so a line that
+starts two cycles after an overrun beat is corrected when its first code is
+already held.
+After a miss in mid-line the lane goes on at the segment after the line's own,
+and at a line start that is not corrected it restarts as given in Line start.
+A line that underflows in mid-line keeps the pixels already corrected.
 
 ``pix_underflow`` rises no later than the first uncorrected beat of an
 underflowing line leaves the output pins.
@@ -445,11 +502,16 @@ Frame alignment
 After a core reset the partition passes every pixel uncorrected until the first
 frame start, without counting an underflow, and accepts no segment until one
 with line index 0 arrives (earlier segments are dropped and their credits
-returned). The same happens when a frame starts and no segment with index 0 is
-in the list: the lane drops segments until index 0 arrives, holds that segment,
-and passes its pixels uncorrected, counting one underflow a line, until the
-next frame start. No segment is retired in this state before the frame start.
-A segment dropped in this way never enters the bank.
+returned). If that frame start finds no segment with index 0 in the list, the
+lane goes on dropping segments until index 0 arrives, holds that segment, and
+passes its pixels uncorrected, counting one underflow a line, until the next
+frame start. No segment is retired in this state before the frame start. A
+segment dropped in this way never enters the bank, and its credits return at
+once.
+
+Once a frame has started with a line 0 segment in the list, the lane stays
+aligned until the next core reset. A later frame start whose line 0 is not
+corrected is treated as any other line start (see Line start).
 
 Pixel correction
 ----------------
@@ -628,11 +690,14 @@ is done well before the bytes that carry its answer leave. A frame shorter than
 While the core domain is in reset, as seen through a synchronizer in the ring
 domain, the node issues no access and answers not done with read data 0. An
 access decided within the synchronizer's delay of the core reset's release
-may be answered either way, and its effect always agrees with its answer. A ring reset clears the node, its delay line and the ring side of the
-handshake. An access in flight then still completes in the core domain and its
-answer is dropped, and the core side returns to the reset level through one
-more access that reaches no register. A core reset clears the core side of
-the handshake, which then takes the level of the ring's request as answered.
+may be answered either way, and its effect always agrees with its answer. A ring reset clears the node and its delay line but not the handshake. An
+access issued before the reset asserts still completes in the core domain as
+it was sent, its answer is dropped, and the node issues no access until that
+one is acknowledged. A write whose byte 5 is sampled at the edge at which the
+reset asserts is carried out whole or not at all. A core reset clears the core
+side of the handshake, which then takes the level of the ring's request as
+answered. The ring side of the handshake is cleared only while both resets are
+asserted, as at power-up.
 The handshake is a two-phase one (the request and the acknowledge each change
 once an access), so an access completes within about four ``ring_clk`` cycles
 and never waits for the one before it.
@@ -687,5 +752,6 @@ reset           effect
                 words between its memories and the parser. The parser ends the
                 open segment with an abort and discards words up to the next ``map_tuser``.
                 Segments already complete, the banks and the pixels are not affected.
-``ring_rst_n``  clears the ring node. Core registers keep their values.
+``ring_rst_n``  clears the ring node. An access already issued completes (see Ring frames),
+                and core registers keep their values.
 ==============  ============================================================================

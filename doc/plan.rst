@@ -142,8 +142,7 @@ When a lane has no symbol for a beat, or its FIFO does not start with the
 line's own segment, its pixels pass uncorrected for the rest of the line, the
 sticky underflow flag is set and the lane restarts at the next line's segment.
 After a core reset the partition passes pixels uncorrected until it is
-aligned to a frame, and so does a lane after a frame start with no line 0
-segment in its bank.
+aligned to a frame.
 A cut record is ended by an abort beat, so that a lane never decodes into the
 next segment. :doc:`interface` gives
 the exact outcome of each case, of a reset of each domain alone, of a table

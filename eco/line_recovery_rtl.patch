@@ -299,7 +299,7 @@ index 7cace73..6c22d7e 100644
        code_first   <= code_count == '0;
        code_seg     <= cur_seg;
 diff --git a/rtl/plane/plane_lane_list.sv b/rtl/plane/plane_lane_list.sv
-index a3c3ae2..c87552d 100644
+index a3c3ae2..be90b06 100644
 --- a/rtl/plane/plane_lane_list.sv
 +++ b/rtl/plane/plane_lane_list.sv
 @@ -21,6 +21,7 @@ module plane_lane_list #(
@@ -344,7 +344,7 @@ index a3c3ae2..c87552d 100644
    logic [ADDR_BITS:0]   credits;
    logic [ADDR_BITS-1:0] retired_credits;
    logic [ADDR_BITS-1:0] dropped_credits;
-@@ -91,20 +82,55 @@ module plane_lane_list #(
+@@ -91,20 +82,58 @@ module plane_lane_list #(
    logic                 zero_taken;
    logic                 has_zero;
    logic [2:0]           head_entry;
@@ -380,6 +380,9 @@ index a3c3ae2..c87552d 100644
 +  logic                 zero_skip;
 +  logic                 zero_end;
 +  logic                 next_now;
++  logic                 zero_alone;
++  logic                 behind_zero;
++  logic [3:0]           zero_seg;
 +  logic                 decided;
 +  logic                 picked;
 +  logic [3:0]           pick_seg;
@@ -406,7 +409,7 @@ index a3c3ae2..c87552d 100644
    assign take       = wr_ready;
    assign bank_write = take & is_word & ~drop_word;
    assign allocate   = bank_write & first_word;
-@@ -119,54 +145,148 @@ module plane_lane_list #(
+@@ -119,54 +148,158 @@ module plane_lane_list #(
    assign drop_total  = (drop_open ? drop_count : '0) + ADDR_BITS'(is_word);
    assign drop_credit = (drop_total < ADDR_BITS'(MIN_CHARGE)) ? ADDR_BITS'(MIN_CHARGE) : drop_total;
  
@@ -464,9 +467,16 @@ index a3c3ae2..c87552d 100644
 +  assign zero_skip   = deciding & scan_listed & scan_zero & ~last_window;
 +  assign zero_end    = scan_listed & scan_zero & last_window;
 +  assign next_now    = scan_listed & ~scan_zero & scan_next & last_window;
-+  assign decided     = deciding & (~scan_listed | zero_end | next_now);
  
-+  // Pick the next line's segment, else a later line's, else the next frame's line 0
++  // A line-0 segment that ends the window of another line with no candidate
++  // in it may be a damaged index. Judge the segment behind it a cycle later
++  // and restart there if it carries the next line.
++  assign zero_alone = deciding & zero_end & ~first_line & ~next_found & ~above_found & ~behind_zero;
++  assign zero_seg   = scan_seg - 4'd2;
++  assign decided    = deciding & (~scan_listed | zero_end | next_now | behind_zero) & ~zero_alone;
++
++  // Pick the next line's segment, else a later line's, else the line-0
++  // segment or the next line's segment right behind it
    always_comb begin
 -    retire   = 1'b0;
 -    conclude = 1'b0;
@@ -488,8 +498,8 @@ index a3c3ae2..c87552d 100644
 +      pick_seg = next_seg_found;
 +    end else if (above_found) begin
 +      pick_seg = above_seg;
-+    end else if (zero_end & ~first_line) begin
-+      pick_seg = scanned_seg;
++    end else if (behind_zero) begin
++      pick_seg = zero_seg;
 +    end else begin
 +      picked   = 1'b0;
 +      pick_seg = tail;
@@ -504,6 +514,7 @@ index a3c3ae2..c87552d 100644
 +      scan_seg       <= '0;
 +      choice_next    <= '0;
 +      zero_passed    <= 1'b0;
++      behind_zero    <= 1'b0;
 +      next_found     <= 1'b0;
 +      next_seg_found <= '0;
 +      above_found    <= 1'b0;
@@ -514,11 +525,13 @@ index a3c3ae2..c87552d 100644
 +      scan_seg    <= restart_point;
 +      choice_next <= {1'b0, line_index} + 13'd1;
 +      zero_passed <= 1'b0;
++      behind_zero <= 1'b0;
 +      next_found  <= 1'b0;
 +      above_found <= 1'b0;
 +    end else if (choosing) begin
-+      compared <= 1'b1;
-+      scan_seg <= scan_seg + 4'd1;
++      compared    <= 1'b1;
++      scan_seg    <= scan_seg + 4'd1;
++      behind_zero <= zero_alone;
 +      if (decided) begin
 +        choosing <= 1'b0;
 +      end
@@ -588,7 +601,7 @@ index a3c3ae2..c87552d 100644
    // Record and retire entries
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -177,7 +297,6 @@ module plane_lane_list #(
+@@ -177,7 +310,6 @@ module plane_lane_list #(
        end
        entry_wide   <= '0;
        entry_closed <= '0;
@@ -596,7 +609,7 @@ index a3c3ae2..c87552d 100644
        head         <= '0;
        tail         <= '0;
        write_ptr    <= '0;
-@@ -189,7 +308,6 @@ module plane_lane_list #(
+@@ -189,7 +321,6 @@ module plane_lane_list #(
          entry_written[tail[2:0]] <= ADDR_BITS'(1);
          entry_wide[tail[2:0]]    <= wr_wide;
          entry_closed[tail[2:0]]  <= wr_last;
@@ -604,7 +617,7 @@ index a3c3ae2..c87552d 100644
          tail                     <= tail + 4'd1;
          seg_open                 <= ~wr_last;
        end
-@@ -210,8 +328,7 @@ module plane_lane_list #(
+@@ -210,8 +341,7 @@ module plane_lane_list #(
        end
  
        if (retire) begin
@@ -614,7 +627,7 @@ index a3c3ae2..c87552d 100644
        end
      end
    end
-@@ -229,11 +346,12 @@ module plane_lane_list #(
+@@ -229,11 +359,12 @@ module plane_lane_list #(
      end
    end
  
@@ -629,7 +642,7 @@ index a3c3ae2..c87552d 100644
        mode <= has_zero ? MODE_NORMAL : MODE_SEEK;
      end else if ((mode == MODE_SEEK) & zero_taken) begin
        mode <= MODE_HOLD;
-@@ -242,26 +360,6 @@ module plane_lane_list #(
+@@ -242,26 +373,6 @@ module plane_lane_list #(
  
    assign aligned_frame = mode == MODE_NORMAL;
  

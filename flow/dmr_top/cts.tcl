@@ -19,5 +19,10 @@ source flow/dmr_top/write_clock.tcl
 # step alone: the next step reads the constraints anew.
 set_false_path -hold -from [all_inputs]
 set_false_path -hold -to [all_outputs]
+# The partitions' outputs into the band's registers are left to the ECO too.
+# The band's leaves are estimated here up to about 0.17 ns later than they
+# route, and on release 2.1's layout 270 hold cells went on those paths,
+# which met hold by 0.35 ns without them once routed.
+set_false_path -hold -through [get_pins -of_objects [get_cells u_plane_*] -filter "direction == output"]
 source flow/common/clock_repair.tcl
 save_stage 4_cts

@@ -18,17 +18,17 @@ set eco_design_margins {-slew_margin 10 -cap_margin 10}
 # Size the band branch again on the routed wires, ahead of the repairs
 source flow/dmr_top/band_match.tcl
 
-# Hold the pixel inputs 0.03 ns past the margin
+# Hold the pixel inputs 0.005 ns past the margin
 # Flat timing across both levels reads these inputs from the mean arrival of
-# every core register, the partitions' included, which on release 2.1's
-# layout lies 0.033 ns later than the top level's own: the top level kept
-# 0.013 ns of hold there and flat timing read -0.020 ns. The ECO reads the
+# every core register, the partitions' included, which lies later than the
+# top level's own: on release 2.1's layout flat timing read -0.001 ns there
+# with the plain margin, and +0.006 ns with this one. The ECO reads the
 # constraints again with the parasitics, so the tighter input delay is set
 # after the band branch's own change, and it lives in this step alone.
 rename eco_level_changes eco_band_changes
 proc eco_level_changes {} {
     eco_band_changes
-    set_input_delay {*}[at_mean_arrival core_clk] -min -0.03 [get_ports {pix_in_*}]
+    set_input_delay {*}[at_mean_arrival core_clk] -min -0.005 [get_ports {pix_in_*}]
 }
 
 set dont_use_cells [concat $dont_use_cells $routed_dont_use_cells]

@@ -18,6 +18,20 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 route_nets_on_layers TopMetal1 [concat $trunk_nets $band_nets]
+
+# Keep signal wires at twice the spacing from the trunk and the band branch
+# Signals that ran beside one half of the trunk on TopMetal1 added 11 fF of
+# coupling to it and made its two partitions' taps 15 ps later than the
+# other two. The band branch keeps the same rule, so that it stays as fast
+# as the trunk.
+set trunk_layer [[ord::get_db_tech] findLayer TopMetal1]
+set trunk_spacing [ord::dbu_to_microns [expr {2 * [$trunk_layer getSpacing]}]]
+if {[[ord::get_db_block] findNonDefaultRule trunk_spacing] eq "NULL"} {
+    create_ndr -name trunk_spacing -spacing [list TopMetal1 $trunk_spacing]
+}
+foreach net [concat $trunk_nets $band_nets] {
+    assign_ndr -ndr trunk_spacing -net $net
+}
 route_nets_on_layers TopMetal2 $leaf_nets 5.0
 if {[llength $other_clock_nets]} {
     route_nets_on_layers $min_routing_layer-$max_routing_layer $other_clock_nets

@@ -399,3 +399,102 @@ again from the guard list that the ECO's repair writes, so the check covers
 the new nets. It also noted that the partition's mutants, about 29 minutes,
 would take CI to about 46 minutes if run after the flow, so CI runs them
 beside it.
+
+Line recovery and the ring reset
+--------------------------------
+
+Release 2.0 was read again by working concrete cases through the lanes'
+retiring and restarting, the register access's crossing and CI (rows 33 to
+38). The mends of release 2.1 were then read the same way (rows 39 and 40).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 34 16
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 33
+     - A ring reset 1.1 to 6.4 ns after the ring edge that samples a write's
+       byte 5 cleared the held access and the request toggle before the
+       core took them, so the write was lost; a reset on a core edge could
+       split the access between old and cleared bits, or leave the
+       acknowledge waiting on a plane that was never asked.
+     - serious
+     - The held access and the request toggle are cleared only while both
+       domains are in reset. The node's frame tracking and first delay
+       stages clear at a ring edge, so an access taken at the edge where the
+       reset asserts is whole or not sent.
+     - ``ring`` and ``four``: 34 ring resets swept over four core cycles
+       after byte 5, to a plane and a top register, each read back. Result:
+       18 of 34 read the old value on release 2.0; all pass.
+   * - 34
+     - A record lost on a frame's last line: the retire walk took the next
+       frame's segments as older than the line and retired them, and the
+       whole next frame passed uncorrected.
+     - serious
+     - A lane that is not corrected restarts from a window that ends at the
+       next line 0 segment, and at that segment when the window holds no
+       later line.
+     - ``overrun`` and ``four``, frames of 9 and 13 lines. Result: failed on
+       release 2.0; pass.
+   * - 35
+     - A record whose line index is damaged (900) sat at the head of every
+       list: each line restarted at it, and the rest of the frame and the
+       next frame were lost.
+     - serious
+     - The lane restarts at the next line's segment wherever it is listed in
+       the window, and spends what lies ahead of it.
+     - ``overrun`` and ``four``; ``faults`` (a header of line 10 in place of
+       line 8). Result: failed on release 2.0; pass.
+   * - 36
+     - An underflow a few cycles before the next line start (an overrun on
+       the last beat, or a segment that runs out six codes early) flushed
+       the symbol FIFO and the next segment's lead words, so the next line
+       found the FIFO empty and was lost.
+     - serious
+     - A miss drops only the line's own codes, two a cycle, and the lane
+       goes on with the next segment's codes and lead words. A segment that
+       runs out of words ends and the lane goes on at once.
+     - ``overrun`` (2 to 9 cycles after an overrun, 2 to 5 after a short
+       segment) and ``four`` (1 to 4). Result: failed on release 2.0; pass.
+   * - 37
+     - A record that came after its line start was decoded when it
+       arrived, so the next line, whose own record was in time, was lost
+       too, wherever the map fell behind the pixels.
+     - serious
+     - While a lane waits for its restart segment it drops each arriving
+       segment of a line that has passed, and its credits return at once.
+     - ``overrun`` and ``four`` (late line 0 and three late records),
+       ``underflow``, ``credits``, ``late``. Result: failed on release 2.0;
+       pass.
+   * - 38
+     - CI read only the placed setup slack, so negative routed setup or
+       hold at either level landed green.
+     - serious
+     - The slack gate also reads each level's last routed database at the
+       slow corner for setup and the fast corner for hold.
+     - ``make slack-test``, which sees it fail on a negative, an unreadable
+       and a placed case
+   * - 39
+     - With the first version of the restart rules a lane could restart at
+       a segment that a line had already used (a short line, a frame start
+       in mid-line), and correct later frames from the previous frame's
+       record without an error.
+     - serious
+     - A restart point: every segment ahead of it is spent and never
+       decoded again.
+     - ``abort``, ``faults``, ``ring``. Result: failed on the first version;
+       pass.
+   * - 40
+     - With the second version a record of a middle line whose index was
+       damaged to 0 was taken for the next frame's line 0, and the lanes
+       lost the rest of the frame.
+     - serious
+     - When the segment right behind that line 0 segment carries the next
+       line's index, the lane restarts there. Damage that index matching
+       cannot tell apart is listed in :doc:`interface` (Line start).
+     - ``overrun`` and ``four``, a frame with index 0 on line 2. Result:
+       failed on the second version; pass.

@@ -5,3 +5,4 @@ line_recovery_model.patch
 line_recovery_rtl.patch
 recovery_tb.patch
 ring_reset_rtl.patch
+cases_readme.patch

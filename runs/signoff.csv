@@ -1,23 +1,24 @@
 name,figure,value
 dmr_plane,bench_latency_cycles,14
 dmr_plane,bench_line_cycles,1280
-dmr_plane,cell_area_um2,615987
-dmr_plane,clock_fill_delay_ps,26
-dmr_plane,clock_power_share_pct,22.7698
+dmr_plane,bench_off_latency_cycles,14
+dmr_plane,cell_area_um2,619500
+dmr_plane,clock_fill_delay_ps,32
+dmr_plane,clock_power_share_pct,22.9205
 dmr_plane,core_area_um2,1.38102e+06
 dmr_plane,die_area_um2,1.40509e+06
 dmr_plane,excepted_endpoints,8
 dmr_plane,exceptions,6
-dmr_plane,fill_grounded_hold_ns,0.12
-dmr_plane,fill_grounded_setup_ns,0.329
-dmr_plane,hold_slack_ns,0.117824
+dmr_plane,fill_grounded_hold_ns,0.129
+dmr_plane,fill_grounded_setup_ns,0.041
+dmr_plane,hold_slack_ns,0.130534
 dmr_plane,max_delays_ns,6
 dmr_plane,period_ns,6.45
-dmr_plane,power_mw,37.9177
-dmr_plane,setup_slack_ns,0.351763
-dmr_plane,synth_cells,29321
-dmr_plane,timed_endpoints,28381
-dmr_plane,wire_length_um,2.05715e+06
+dmr_plane,power_mw,38.345
+dmr_plane,setup_slack_ns,0.093964
+dmr_plane,synth_cells,29557
+dmr_plane,timed_endpoints,28536
+dmr_plane,wire_length_um,2.05843e+06
 dmr_plane-eco,bench_latency_cycles,14
 dmr_plane-eco,bench_line_cycles,1280
 dmr_plane-eco,bench_off_latency_cycles,14
@@ -40,26 +41,25 @@ dmr_plane-eco,timed_endpoints,28406
 dmr_plane-eco,wire_length_um,2.06399e+06
 dmr_top,bench_latency_cycles,14
 dmr_top,bench_line_cycles,1280
-dmr_top,cell_area_um2,265875
-dmr_top,clock_power_share_pct,3.61321
+dmr_top,bench_off_latency_cycles,14
+dmr_top,cell_area_um2,265576
 dmr_top,core_area_um2,6.53289e+06
 dmr_top,die_area_um2,6.62227e+06
-dmr_top,excepted_endpoints,814
+dmr_top,excepted_endpoints,886
 dmr_top,exceptions,14
-dmr_top,fill_grounded_hold_ns,0.015
-dmr_top,fill_grounded_setup_ns,0.049
-dmr_top,hold_buffer_share_pct,0.76
-dmr_top,hold_slack_ns,0.023861
+dmr_top,fill_grounded_hold_ns,0.033
+dmr_top,fill_grounded_setup_ns,0.036
+dmr_top,hold_buffer_share_pct,1.22
+dmr_top,hold_slack_ns,0.035843
 dmr_top,max_delays_ns,6
 dmr_top,period_ns,6.45
-dmr_top,power_mw,180.007
-dmr_top,setup_slack_ns,0.068825
-dmr_top,synth_cells,8932
-dmr_top,tap_spread_fast_ps,3
-dmr_top,tap_spread_slow_ps,3
-dmr_top,tap_spread_typ_ps,1
-dmr_top,timed_endpoints,15745
-dmr_top,wire_length_um,1.19809e+06
+dmr_top,setup_slack_ns,0.075579
+dmr_top,synth_cells,8984
+dmr_top,tap_spread_fast_ps,10
+dmr_top,tap_spread_slow_ps,20
+dmr_top,tap_spread_typ_ps,13
+dmr_top,timed_endpoints,15692
+dmr_top,wire_length_um,1.14679e+06
 dmr_top-eco,bench_latency_cycles,14
 dmr_top-eco,bench_line_cycles,1280
 dmr_top-eco,bench_off_latency_cycles,14

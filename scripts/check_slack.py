@@ -68,7 +68,7 @@ def judge(level, what, slack, key, pending, limit=None):
     return 0
 
 
-def main(build="build", pending_file="tb/pending"):
+def main(build="build", pending_file="signoff/pending"):
     pending = pending_keys(pathlib.Path(pending_file))
     failures = 0
     for level in LEVELS:

@@ -1,5 +1,5 @@
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 977461e..3a8ee9b 100644
+index 977461e..6d09450 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -2,7 +2,9 @@ Testbench cases
@@ -64,7 +64,7 @@ index 977461e..3a8ee9b 100644
                  of ``late`` in ``design.json``, which allows 12 runs.
  ``wide``        a width change to 3,840 between frames with records of the
                  old width in the lane buffers, then 3,840-pixel lines at a
-@@ -69,9 +85,20 @@ run             what it does
+@@ -69,9 +85,26 @@ run             what it does
                  start and at a frame start, beats two and three cycles
                  apart that must not count as overruns, and plane G off from
                  a frame that starts two cycles after the last beat of the
@@ -77,7 +77,13 @@ index 977461e..3a8ee9b 100644
 +                record whose header carries index 0 on line 2 with line 3's
 +                segment listed behind it, and frames of 9 and 13 lines in
 +                which a record indexed 900, a record lost on the last line
-+                and three late records each cost only their own line
++                and three late records each cost only their own line. Then a
++                frame whose lines 1 to 32 are short and have no record, in
++                which line 33's record comes after that line has started and
++                is dropped, so that line 34 is corrected, and a frame that
++                starts behind a stray record with index 1 and whose line 1
++                record comes after the frame start, which is corrected from
++                its own segment
  ``four``        the four-lane build: 3,840-pixel lines back to back at a
 -                beat every cycle
 +                beat every cycle, then the recovery frames of ``overrun``

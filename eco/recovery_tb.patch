@@ -12,7 +12,7 @@ index 2a92fec..f90647d 100644
    bit [63:0] line_words[0:65535];
    bit [63:0] symbol_words[0:65535];
 diff --git a/tb/dmr_tb.sv b/tb/dmr_tb.sv
-index e41ba14..ace7746 100644
+index e41ba14..13f8212 100644
 --- a/tb/dmr_tb.sv
 +++ b/tb/dmr_tb.sv
 @@ -164,7 +164,7 @@ module dmr_tb #(
@@ -109,7 +109,7 @@ index e41ba14..ace7746 100644
 +    env.check_register(16'h1000, 0, 'h5);
 +  endtask
 +
-+  // Frames of late, damaged and lost records and of lines close behind an underflow, from the plan's line
++  // Frames of late, damaged, stray and lost records and of lines close behind an underflow, from the plan's line
 +  // `first` on. Each frame is held until the flags and pulses of the frame before have been checked.
 +  task automatic recovery_frames(int first);
 +    int starts[$];

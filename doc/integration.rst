@@ -3,9 +3,8 @@ Askeaton-DMR integration
 
 You place Askeaton-DMR as one hard macro, ``dmr_top``, with its four
 ``dmr_plane`` partitions inside it. The block is 2,345.28 x 2,823.66 um
-(6.62 mm2) in the layouts of release 1.4 (commit ``bd8d4e6``,
-``build/dmr_top/7_fill.def``), which release 2.0 keeps, and it arrives
-filled.
+(6.62 mm2), as in every release since 1.4 (``build/dmr_top/7_fill.def``),
+and it arrives filled.
 The pixel pins are on the west edge, the map stream on the north edge, and
 the clock, reset, ring and scan pins on the south edge. Ports, formats and
 registers are specified in :doc:`interface`, the floorplan in :doc:`plan` and
@@ -219,13 +218,13 @@ the slow corner (``make flat-timing`` and ``make tap-report``,
 ``runs/clock-arrivals.rst``):
 
 ====================================================================  ======  =======================
-figure                                                                limit   layouts of ``c0a05d6``
+figure                                                                limit   layouts of ``3916687``
 ====================================================================  ======  =======================
-insertion delay of ``core_clk``, pin to the registers of both levels  5.1 ns  1.917 to 2.183 ns
-skew across the core domain, both levels                              0.6 ns  0.266 ns
-tap arrival, five taps                                                        0.784 to 0.786 ns
-tap spread                                                            100 ps  3 ps (1 typ, 3 fast)
-hold cells, share of the top level's cell area                        2%      0.76% (164 cells)
+insertion delay of ``core_clk``, pin to the registers of both levels  5.1 ns  1.888 to 2.120 ns
+skew across the core domain, both levels                              0.6 ns  0.233 ns
+tap arrival, five taps                                                        0.740 to 0.746 ns
+tap spread                                                            100 ps  6 ps (7 typ, 5 fast)
+hold cells, share of the top level's cell area                        2%      1.03% (234 cells)
 ====================================================================  ======  =======================
 
 The hold share counts the buffers that hold repair added and the delay
@@ -247,8 +246,10 @@ clock. The block releases each domain on the second rising edge of its clock
 after the reset pin rises, and the clock must run through the release. The
 first transfer that a domain acts on is the one sampled at the third rising
 edge. ``map_tready`` stays low while the map or the core domain is in reset,
-and the ring node answers not done while the core domain is in reset. What a
-reset of one domain alone clears is given in :doc:`interface`.
+and the ring node answers not done while the core domain is in reset. A ring
+reset lets a register access that the node has already issued complete in
+the core domain, and drops its answer. What a reset of one domain alone
+clears is given in :doc:`interface`.
 
 After power-up, start all three clocks with the resets asserted, then release
 ``ring_rst_n`` and ``core_rst_n`` and program the block as described below
@@ -287,46 +288,27 @@ from the clock pin (comment lines of ``build/handoff/dmr_top_func_CORNER.sdc``):
 ============  =========  ======  ======  ======
 clock         registers  slow    typ     fast
 ============  =========  ======  ======  ======
-``core_clk``  1,989      2.0055  1.3045  0.9054
-``map_clk``   631        0.6579  0.4193  0.2853
-``ring_clk``  149        0.6048  0.3925  0.2748
+``core_clk``  1,989      1.8665  1.2025  0.8326
+``map_clk``   631        0.6666  0.4260  0.2884
+``ring_clk``  149        0.6263  0.4074  0.2888
 ============  =========  ======  ======  ======
 
 The ``core_clk`` figure counts the top level's own registers, the pixel pin
 registers among them. The tightest pins are the pixel pins. In the flat run of
-the final layouts the worst pixel input keeps +0.644 ns of setup slack
-(``pix_in_data[104]``) and the worst pixel output +1.064 ns
-(``pix_out_data[141]``), at the slow corner. The top level timed alone against
-all its budgets keeps +0.179 ns of setup (slow) and +0.102 ns of hold
+the final layouts the worst pixel input keeps +1.036 ns of setup slack
+(``pix_in_data[99]``) and the worst pixel output +1.146 ns
+(``pix_out_data[154]``), at the slow corner. The top level timed alone against
+all its budgets keeps +0.039 ns of setup (slow) and +0.023 ns of hold
 (fast), and ``make handoff-check`` reproduces both from the plain SDC.
 
-Release 2.0 views
+Release 2.1 views
 ~~~~~~~~~~~~~~~~~
 
-``make eco-handoff`` collects release 2.0's views in ``build/eco/handoff/``
-with the same names, and ``make eco-handoff-check`` reads them back as
-above, with the same result (23 of 24 items, the top level's shift-mode SDC
-at the slow corner 3.3 ps from the flow's timing). Against release 1.4's
-views, compared by checksum (the SPEF files without their ``*DATE`` line):
-
-=========================================  ====================================================
-views                                      against release 1.4
-=========================================  ====================================================
-``dmr_plane.lef``, ``dmr_top.lef``         equal
-``dmr_top.v``, ``dmr_top_CORNER.spef``,    equal: the top level's netlist and layout are
-``dmr_top_MODE_CORNER.sdc``                release 1.4's
-``dmr_plane.v``,                           changed by the ECO
-``dmr_plane_CORNER.spef``
-``dmr_plane_CORNER.lib``                   changed: the ECO partition's timing
-``dmr_plane_MODE_CORNER.sdc``              changed: the register count and mean clock arrival
-                                           in their comments and budgets
-``dmr_top_CORNER.lib``                     changed: written with the ECO partition's views
-``dmr_plane.gds``, ``dmr_top.gds``         changed: the partition's layout, merged into the
-                                           top level's
-=========================================  ====================================================
-
-The block's pins, outline, supply straps and placement do not change, so a
-floorplan made for release 1.4 takes release 2.0 as it is.
+Release 2.1 lays out both levels again from the patched RTL, so every view
+in ``build/handoff/`` is new: netlists, SPEF, Liberty, LEF, GDS and SDC.
+The floorplan scripts, and with them the outline, the pins and the supply
+straps, are those of release 1.4; the views were not compared with release
+2.0's. ``make handoff-check`` passes all 24 of its items on them.
 
 Programming
 -----------
@@ -452,10 +434,10 @@ them on the placed layouts (``build/dmr_plane/floorplan_check.log`` and
 ========  =============================  ============  =============
 chains    flip-flops                     clock         held in
 ========  =============================  ============  =============
-0 to 3    1,380, 1,380, 1,380 and 1,381  ``core_clk``  ``u_plane_w``
-4 to 7    1,380, 1,380, 1,380 and 1,381  ``core_clk``  ``u_plane_r``
-8 to 11   1,380, 1,380, 1,380 and 1,381  ``core_clk``  ``u_plane_g``
-12 to 15  1,380, 1,380, 1,380 and 1,381  ``core_clk``  ``u_plane_b``
+0 to 3    1,388 each                     ``core_clk``  ``u_plane_w``
+4 to 7    1,388 each                     ``core_clk``  ``u_plane_r``
+8 to 11   1,388 each                     ``core_clk``  ``u_plane_g``
+12 to 15  1,388 each                     ``core_clk``  ``u_plane_b``
 16        993                            ``core_clk``  top level
 17        994                            ``core_clk``  top level
 18        629                            ``map_clk``   top level
@@ -463,7 +445,7 @@ chains    flip-flops                     clock         held in
 ========  =============================  ============  =============
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The longest chain has
-1,381 flip-flops, which sets the shift length of a pattern. The test pins
+1,388 flip-flops, which sets the shift length of a pattern. The test pins
 are all on the south edge.
 
 Fill and density
@@ -471,20 +453,20 @@ Fill and density
 
 The block arrives filled on every layer that the kit's density rules count,
 and each level passes those rules on its own (``make density`` on the layouts
-of commit ``c0a05d6``, ``runs/2026-12-23-hold-repair.rst``):
+of commit ``3916687``):
 
 =========  ======  ============  ============  ==========================
 layer      limits  partition %   top level %   top level's 800 um windows
 =========  ======  ============  ============  ==========================
-Activ      35-55   36.32         36.05         all within 25 to 65%
-GatPoly    15-     20.39         19.24         no window rule
-Metal1     35-60   42.32         40.16         all within 25 to 75%
-Metal2     35-60   37.35         35.89         all within 25 to 75%
-Metal3     35-60   38.11         36.56         all within 25 to 75%
-Metal4     35-60   43.65         41.79         all within 25 to 75%
-Metal5     35-60   49.97         47.73         all within 25 to 75%
-TopMetal1  25-70   37.79         37.23         no window rule
-TopMetal2  25-70   28.97         45.48         no window rule
+Activ      35-55   36.34         36.07         all within 25 to 65%
+GatPoly    15-     20.33         19.19         no window rule
+Metal1     35-60   42.33         40.20         all within 25 to 75%
+Metal2     35-60   37.65         36.10         all within 25 to 75%
+Metal3     35-60   38.69         37.15         all within 25 to 75%
+Metal4     35-60   43.70         41.86         all within 25 to 75%
+Metal5     35-60   49.97         47.85         all within 25 to 75%
+TopMetal1  25-70   37.79         37.21         no window rule
+TopMetal2  25-70   28.97         45.45         no window rule
 =========  ======  ============  ============  ==========================
 
 Each level's fill keeps clear of its own clock tree (2 um on Metal1, Metal4
@@ -492,7 +474,7 @@ and Metal5, 0.5 um on Metal3, the kit's spacing on Metal2) and of the long
 nets of its least-slack paths, so the block's clock latency and the slack
 of those paths are close to what they were before the fill
 (``doc/plan.rst``, "Metal fill"). Metal2 is the layer nearest its limit at
-the top level, 0.89 points above it.
+the top level, 1.10 points above it.
 
 Metal1 to Metal5 carry fill tied to ``VDD`` and ``VSS`` by vias, which the
 extraction counts, and the top level's TopMetal2 outside the partitions does
@@ -513,7 +495,7 @@ antenna deck on the top level's GDS merged with the partitions, in which a
 layer's area counts only while no diode is joined up to that layer, and
 fails on any ratio above 220. It finds what neither level's router sees on
 the nets that cross a partition's edge. On the final GDS of the layouts of
-commit ``c0a05d6``, with the fill, it finds 0 violations and no rule over its
+commit ``3916687``, with the fill, it finds 0 violations and no rule over its
 bar. The kit's own antenna deck, run unchanged with the same bars (``make
 antenna-kit``), finds 0 violations on the same GDS. The router's antenna
 reports of both levels after the ECO stage are

@@ -743,22 +743,29 @@ run             what it does
                 longer than their header, wrong line indices and a missing
                 record with full buffers
 ``ring``        reads and writes of all registers, a ring reset in mid-frame
-                with an access in its first cycle after, and table writes in
-                vertical blanking and in active video
+                with an access in its first cycle after, table writes in
+                vertical blanking and in active video, and ring resets swept
+                over the core cycles after a write's byte 5, each write read
+                back
 ``underflow``   a starved map, an underflow in mid-line, a line of more than
                 640 beats, and the clearing of the sticky flag
 ``codes``       1-bit codes with 20-word segments that fill every segment list
                 (its assertion live), then 12-bit codes
-``credits``     a frame start with no line 0 segment, after which each lane
-                must return every credit of the records it drops
+``credits``     a frame whose lines 0 and 1 have no record while every lane
+                waits, after which each lane must return every credit of the
+                records it drops
 ``late``        records that reach the buffers as the line before them ends,
                 and frame starts swept across a segment's first word
 ``wide``        ``LINE_WIDTH`` written to 3,840 with records of 2,560 in the
                 buffers, then 3,840-pixel lines at a beat every second cycle
                 with one plane at 360-word segments
 ``overrun``     beats that come too soon in mid-line, at a line start and at
-                a frame start
-``four``        the four-lane build, 3,840-pixel lines at a beat every cycle
+                a frame start, then frames with lost, damaged, late and stray
+                records and lines that underflow a few cycles before the next
+                line starts, in each of which only the faulty record's own
+                line may be lost
+``four``        the four-lane build, 3,840-pixel lines at a beat every cycle,
+                then the recovery frames and the ring reset sweep
                 (``make bench-four``)
 ==============  =================================================================
 

@@ -81,4 +81,16 @@ sign-off, release        dd102bd   dmr_plane    sign-off   +0.429  0       +0.11
 sign-off, whole          dd102bd   dmr_top      sign-off   +0.069  0       +0.024    -      0      0.266
 sign-off, release        dd102bd   dmr_top      sign-off   +0.069  0       +0.024    -      0      0.266
 flat timing              043984e   both         filled     +0.066  -       +0.003    -      -      -
+2.0 RTL, whole flow      4b3a761   dmr_plane    filled     +0.431  0       +0.140    -      0      -
+2.0 RTL, whole flow      4b3a761   dmr_top      filled     +0.387  0       +0.026    -      0      -
+ring mend                5a0e02a   dmr_top      filled     +0.121  0       +0.014    -      0      -
+line rules, first        802205a+  dmr_plane    filled     +0.183  0       +0.122    -      0      0.636
+line rules, second       802205a   dmr_plane    filled     +0.312  0       +0.125    -      0      -
+line rules, final        37ceccd   dmr_plane    filled     +0.093  0       +0.130    -      0      0.620
+tree leaves outputs      0918f14+  dmr_top      filled     +0.076  0       +0.013    -      0      -
+pixel inputs +0.03 ns    0918f14   dmr_top      filled     +0.076  0       +0.035    -      0      -
+trunk spacing rule       d45c6ca   dmr_top      filled     +0.038  0       +0.020    -      0      0.265
+flat timing              d45c6ca   both         filled     +0.038  -       +0.006    -      -      -
+sign-off, whole          3916687   dmr_plane    sign-off   +0.094  0       +0.131    -      0      0.620
+sign-off, whole          3916687   dmr_top      sign-off   +0.039  0       +0.023    -      0      0.265
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========

@@ -10,6 +10,11 @@ integration.
 =======  ===========  =====================================================
 release  commit       what changed
 =======  ===========  =====================================================
+2.1      see below    ring reset during an access, line recovery after a
+                      lost, damaged or late record, CI's routed slack
+                      gate; both levels laid out again from the patched
+                      RTL; not signed off (power, clock fill delay and top
+                      hold-cell goals missed)
 2.0      ``dd102bd``  correction enable (``CONTROL``) in each plane, as a
                       functional ECO on release 1.4's routed partition;
                       top level's layout as in 1.4
@@ -28,6 +33,79 @@ release  commit       what changed
                       density rules passed, timing closed with the fill
 1.0      ``d9e0697``  first release, no fill
 =======  ===========  =====================================================
+
+Release 2.1
+-----------
+
+Release 2.1 mends three faults of release 2.0. Its RTL, testbench, model
+and cases are the frozen ones with the patches of ``eco/series`` applied
+(``make sources``), and ``make`` lays out both levels from them with the
+release's flow. The runs that decided it are in
+``runs/2026-12-24-release-2.1.rst``; the figures come from the layouts of
+commit ``3916687``, which every later commit keeps.
+
+What changed
+~~~~~~~~~~~~
+
+* Ring node and handshake (``eco/ring_reset_rtl.patch``): the held access
+  and the request toggle are cleared only while both the core and the ring
+  are in reset, the node's frame tracking and first delay stages clear at a
+  ring clock edge, and the answer register has no reset. A ring reset no
+  longer drops, splits or locks an access that has been issued. The
+  crossing waiver of the held access in ``signoff/dmr_top.toml`` says why it
+  holds, with an entry for the core reset into it.
+* Lanes (``eco/line_recovery_rtl.patch``): a lane that is not corrected
+  picks its restart segment by the rules of Line start in
+  :doc:`interface` (restart point, a window that ends at the next line 0,
+  a look behind a line 0 for a damaged index), drops late segments on
+  arrival while it waits, and stays frame-aligned once aligned. A miss
+  drops only the line's own codes and keeps the next segment's. The
+  partition's synthesis has 29,557 cells against release 2.0's 29,506.
+* Model, cases and testbench (``eco/line_recovery_model.patch``,
+  ``eco/recovery_tb.patch``, ``eco/cases_readme.patch``): a ring reset sweep
+  in ``ring`` and ``four``, recovery frames in ``overrun`` and ``four``, and
+  the cases of ``credits``, ``late``, ``abort``, ``faults`` and
+  ``underflow`` made again by the generator.
+* Flow: the top level's tree step leaves the partitions' outputs to the
+  ECO, the ECO holds the pixel inputs 0.005 ns past its margin, and the
+  H-tree's trunk and band branch keep signals at twice TopMetal1's spacing.
+* CI: ``scripts/check_slack.py`` also reads each level's last routed
+  database at the slow corner for setup and the fast corner for hold, and
+  ``make slack-test`` sees it fail on its cases. The pending list is
+  ``signoff/pending``.
+* The planted lane fault (``tests/faults/half_rate_lane.patch``) now slows
+  the decoder's bits-ready flag, since its old lines are changed by the
+  line-recovery patch.
+* Release 2.0's ECO scripts, its configurations and release 1.4's checksum
+  check leave the build and CI; they run at commit ``67a9d22``.
+
+Sign-off
+~~~~~~~~
+
+The partition's configuration ``dmr_plane`` ends its whole run
+(``--record``) in SIGNOFF FAIL with 29 passed and its release run with 30
+passed, each failing the goals alone: power 38.345 mW against release 1.1's
+38.07 mW, and a clock fill delay of 32 ps against 30 ps. The top level's
+``dmr_top`` ends its whole run in SIGNOFF FAIL with 29 passed (goals, the
+partition's report, and two planted faults that could not run) and its
+release run with 31 passed (goals and the partition's report): power 181.72
+mW against 181.13 mW and hold cells 1.03% against 1.0%. After the testbench
+gained two recovery frames, ``--only bench,coverage,mutants,gatesim`` passes
+at both levels. The project's own checks pass: scan shift (chains of
+1,388 in the partitions), four-state, flat timing (+0.038 / +0.006 ns),
+hold share, memory paths, taps (6 / 7 / 5 ps), density, both antenna decks
+(0 violations), equivalence of both levels with the patched RTL, the slack
+gate and the hand-off check (24 of 24).
+
+Known limits
+~~~~~~~~~~~~
+
+* Matching records by line index cannot tell some damage apart: a record
+  damaged to the next line's index, a damaged index 0 with the map behind or
+  on a frame's last line, a damaged index above the last line on a frame's
+  last record, and a segment of the previous frame arriving after a frame
+  start. :doc:`interface` gives what each costs.
+* The goals missed are listed in ``signoff/pending`` with their causes.
 
 Release 2.0
 -----------

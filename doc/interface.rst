@@ -682,10 +682,12 @@ byte  in            out
 ====  ============  =========================================================
 
 Bytes after the seventh are forwarded unchanged, and so are frames to other
-nodes. A read is issued when byte 3 has arrived and a write when byte 5 has.
+nodes. A read is issued at the edge that samples byte 3 and a write at the
+edge that samples byte 5.
 The access crosses into ``core_clk`` by a request and acknowledge handshake and
 is done well before the bytes that carry its answer leave. A frame shorter than
-7 bytes is forwarded unchanged, and a write is issued only if byte 5 arrives.
+7 bytes is forwarded unchanged, and a write is issued only if byte 5 is
+sampled.
 
 While the core domain is in reset, as seen through a synchronizer in the ring
 domain, the node issues no access and answers not done with read data 0. An

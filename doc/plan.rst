@@ -96,8 +96,9 @@ each line start and frame start. The writer records each segment in its lane's
 segment list with the line index that its header gave. At a line start each
 lane checks that the first symbol in its FIFO belongs to a segment of that
 line, and older segments are retired and their bank words returned as credits.
-Matching lines this way, rather than by counting codes, means that a lost or
-damaged record costs only its own line.
+Matching lines this way, rather than by counting codes, means that a lost
+record costs only its own line; Line start in :doc:`interface` gives what a
+damaged line index costs.
 
 Partition
 ~~~~~~~~~
@@ -800,13 +801,16 @@ Correction-enable ECO
 ---------------------
 
 Release 2.0 adds ``CONTROL`` (see :doc:`interface`) to each partition as a
-functional ECO on release 1.4's filled, routed partition. The RTL, testbench
-and scripts of release 1.4 stay as they are, so ``make`` still rebuilds it.
-The change is a set of patches in ``eco/``, which ``make eco`` applies to a
-copy of the sources in ``build/eco/src``: ``control_rtl.patch`` for the RTL,
-``control_model.patch`` for the reference model and the generated cases,
-and ``control_tb.patch`` for the testbench. The top level's RTL and layout
-do not change, and neither do the partition's pins.
+functional ECO on release 1.4's filled, routed partition. The frozen RTL
+and testbench stay as they are, and the change is a set of patches in
+``eco/``. ``make sources`` applies them, with the later patches that
+``eco/series`` lists, to a copy of the sources in ``build/src``, and
+``make`` lays out both levels from that copy. The ECO flow below is kept
+but is no longer part of the build; it runs at the commit that the README
+names (``make``, then ``make eco``). Its patches are ``control_rtl.patch``
+for the RTL, ``control_model.patch`` for the reference model and the
+generated cases, and ``control_tb.patch`` for the testbench. The ECO
+changes neither the top level's RTL and layout nor the partition's pins.
 
 The RTL change is written for the ECO. It adds five flip-flops and leaves
 the tables' read mux as it is:
@@ -838,12 +842,17 @@ changed registers. A first patch that decoded ``CONTROL`` in the tables'
 read mux gave read-back cones of 531 cells, which lost 0.27 ns of setup to
 the fill.
 
-The ECO runs these steps, each in a stage of its own:
+At the README's commit the ECO runs these steps, each in a stage of its
+own. In the build of this tree only the first step remains, as ``make
+sources`` (``flow/sources.mk``, into ``build/src``), and ``make`` lays out
+both levels in place of the rest:
 
 =========================  ===============================  ==================================================
 step                       script                           result for the next step
 =========================  ===============================  ==================================================
-copy and patch             ``eco/eco.mk``                   patched sources in ``build/eco/src``
+copy and patch             ``eco/eco.mk``                   patched sources in ``build/eco/src``; in this
+                                                            tree's build ``flow/sources.mk``, into
+                                                            ``build/src``
 synthesis                  ``tools/synth.tcl``              ``1_synth.v``, with the release's settings
 cones                      ``eco/plane_cones.tcl``          each changed or new register's fan-in cone, back
                                                             to registers, memories and ports

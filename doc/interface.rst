@@ -420,31 +420,60 @@ spent: it is retired as soon as it is complete or cut, and it is never decoded
 again. A corrected line moves the restart point behind its own segment, and a
 restart moves it to the segment restarted at.
 
+Records carry no frame number, so each lane tells the frames of the map
+stream apart by the order of line indices. A segment begins a frame if its
+index is not above that of the segment that arrived in the lane before it,
+listed or dropped (a line 0 segment always does), or if its index is above
+that of the last line start before the latest frame start. The first test
+is made as the segment arrives, the second whenever the lane judges the
+segment. A frame start that is not corrected leaves the lane owing one
+frame: the segments up to the first one that begins a frame are the previous
+frame's. If such a frame start finds the lane still owing a frame and no
+segment has arrived in the lane since the frame start before, the map stream
+is a whole frame behind, and the lane owes one frame more, up to three. A
+corrected line clears what the lane owes.
+
 For a line L that is not corrected the lane picks the segment R that it
-restarts at from a window of the list. For L other than 0 the window holds
-the segments from the restart point up to the first one with index 0, which
-it leaves out. For L = 0 the segments up to and including the first listed
-line 0 segment are spent, and the window holds those after it up to the next
-one with index 0. With no line 0 segment listed it holds every segment from
-the restart point. R is
+restarts at from a window of the list:
+
+* While the lane owes a frame, the segments from the restart point up to the
+  first one that begins a frame are spent. If a line 0 segment is listed,
+  the segments up to and including the first one are spent too, and the
+  window holds those behind it up to the next one with index 0. Otherwise the
+  window holds every segment from the first one that begins a frame on. With
+  no segment that begins a frame listed, every listed segment is spent and
+  the window is empty. A pick that finds a listed segment that begins a
+  frame, a line 0 segment included, leaves the lane owing nothing, whatever
+  the window then holds.
+* Otherwise the window holds the segments from the restart point up to the
+  first one with index 0, which it leaves out.
+
+R is
 
 1. the first segment in the window with index L + 1;
 2. otherwise the first segment in the window with an index above L;
-3. otherwise, for L other than 0, the segment listed right behind the first
-   line 0 segment from the restart point on, if its index is L + 1 (the line
-   0 segment is then a damaged index), or else that line 0 segment;
-4. otherwise the next segment to arrive whose index is above L, or is 0 while
-   L is not.
+3. otherwise the line 0 segment listed right behind the window, if there is
+   one: for L other than 0 the segment listed right behind that one, if its
+   index is L + 1 (the line 0 segment is then a damaged index), or else the
+   line 0 segment; for L = 0 the line 0 segment, which begins the next frame;
+4. otherwise the next segment to arrive whose index is above L or is 0. While
+   the lane owes frames it drops every arriving segment up to and including
+   the one that begins the frame that it waits for, and owes one frame less
+   at each segment that begins a frame. It takes that last one as R if its
+   index is above L, and otherwise waits on as this rule says.
 
 Every segment from the restart point up to R is spent. While the lane waits
 for R it drops each arriving segment that it would refuse, as in Frame
 alignment, and a line start that comes meanwhile picks again with its own L
 and the same restart point. A lost record therefore costs only its own line,
 a damaged index is passed over once the next line's segment is listed behind
-it, and a late segment of a line that has passed is never decoded.
+it, and a late segment of a line that has passed is never decoded. After a
+map stream that stops and starts again, a frame is corrected from its own
+records from the first line whose record arrives in time, and the records of
+earlier frames that arrive after its frame start are dropped.
 
-The lane tells records apart by their line index alone, so some damaged or
-stray records cost more:
+The lane tells records apart by their line index alone, so some damaged,
+stray or lost records cost more:
 
 * a record whose index is damaged to the next line's is taken for that line,
   which is then corrected from it, and the line after it is lost;
@@ -454,12 +483,23 @@ stray records cost more:
   that frame's line 0 is corrected from the damaged record;
 * a damaged index above the frame's last line, on the frame's last record,
   costs the next frame's line 0 too;
-* a segment of the previous frame that arrives after a frame start, or that is
-  listed there with no line 0 segment behind it, is taken for a later line of
-  the new frame.
+* while the lane owes a frame with no line 0 segment listed, a stray or
+  damaged segment of the previous frame that begins a frame by its index is
+  taken for the new frame's first, and a line of the new frame may be
+  corrected from it;
+* where records are lost across a frame start, so that the new frame's first
+  segment to arrive has an index above the one before it and not above the
+  previous frame's last line, the lane drops the new frame's segments as the
+  previous frame's up to the next segment that begins a frame, and may take
+  the next frame's segments for the new frame's later lines;
+* a map stream that falls a whole frame behind while segments of the frame
+  before go on arriving throughout a frame leaves every later frame corrected
+  from the records of the frame before it, with nothing flagged. A frame in
+  which no segment arrives is counted, up to three.
 
 A segment whose first word is taken in the cycle of a line start counts as
-listed at that line start. The lane restarts within 11 cycles of a line start
+listed at that line start, and as arrived before it. While the lane waits
+for R, it takes no first word in the cycle of a line start. The lane restarts within 11 cycles of a line start
 that is not corrected, and its restart segment's first code reaches the head
 of the symbol FIFO about 9 cycles later. While the lane picks R, and while it
 judges an arriving segment as it waits, the segment's first word waits at the
@@ -511,7 +551,7 @@ once.
 
 Once a frame has started with a line 0 segment in the list, the lane stays
 aligned until the next core reset. A later frame start whose line 0 is not
-corrected is treated as any other line start (see Line start).
+corrected is treated as Line start gives.
 
 Pixel correction
 ----------------

@@ -5,4 +5,8 @@ line_recovery_model.patch
 line_recovery_rtl.patch
 recovery_tb.patch
 ring_reset_rtl.patch
+frame_late_rtl.patch
 cases_readme.patch
+frame_late_model.patch
+frame_late_tb.patch
+frame_late_readme.patch

@@ -94,7 +94,21 @@ fi
 rm -f "$work/in/case.v"
 
 # Copy the synthesis stages as hints
-cp -r "$stages" "$work/in/stages"
+# A level synthesized with clock gating has hints of its own, which hold the
+# stages too and name the keys that the job needs.
+hints=$stages
+extra_keys=""
+if [ -d "$(dirname "$stages")/synth_hints" ]; then
+  hints=$(dirname "$stages")/synth_hints
+  extra_keys=$(sed -n 's/^# the job needs //p' "$hints/hints.lec")
+  if [ -z "$extra_keys" ]; then
+    echo "$top: no keys in $hints/hints.lec"
+    verdict "FAILED (unreadable hints)"
+    exit 1
+  fi
+  echo "$top: hints of the clock gating, with $extra_keys"
+fi
+cp -r "$hints" "$work/in/stages"
 
 # Write the job
 # Registers are free and the control rule is off: the top has three clocks,
@@ -121,6 +135,7 @@ clock: $(quoted $EQUIV_CLOCKS)
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
+${extra_keys}
 threads: $EQUIV_THREADS
 budget_wall_s: $EQUIV_WALL_S
 report_json: 'report.json'

@@ -22,6 +22,20 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Clock gating
+# Registers that share an enable of SYNTH_GATE_BITS bits or more get a
+# clock gate in place of their multiplexers. Gating needs the reset ports
+# named and the functional constraints: the flow's test-input exceptions
+# reach every reset pin, and an enable behind an untimed clear keeps its
+# multiplexer. The gates come with their test enable tied low, and the scan
+# insertion wires it to the scan enable.
+set gating [expr {$::env(SYNTH_GATE_BITS) ne ""}]
+if {$gating} {
+    unset_dont_use sg13g2_slgcp_1
+    set_reset_inputs {*}$::env(SYNTH_RESETS)
+    set sdc_mode func
+}
+
 # Sources
 # A hardened block is a cell of the libraries above, so its RTL is not read.
 read_rtl -top $top {*}$::env(SYNTH_RTL)
@@ -29,10 +43,16 @@ link_design $top
 
 # Constraints
 read_sdc -read_dir [file dirname $::env(SYNTH_SDC)] -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+if {$gating} {
+    set_clock_gating -min_bits $::env(SYNTH_GATE_BITS) -cells sg13g2_slgcp_1
+}
 
 # Build
 synthesize -stages [file join $report_folder synth_stages]
 write_netlist $netlist
+if {$gating} {
+    write_hints [file join $report_folder synth_hints]
+}
 
 # Reports
 report_cell_usage > [file join $report_folder synth_cells.rpt]

@@ -4,10 +4,10 @@ SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 
 # Synthesis with gatesyn
-# $(call synthesize,top,netlist,sdc,rtl files,macro and block libraries)
+# $(call synthesize,top,netlist,sdc,rtl files,macro and block libraries,least bits behind an inferred clock gate,reset ports)
 synthesize = \
 	SYNTH_TOP='$(1)' SYNTH_NETLIST='$(2)' SYNTH_SDC='$(3)' SYNTH_RTL='$(4)' \
-	SYNTH_MACRO_LIBS='$(5)' \
+	SYNTH_MACRO_LIBS='$(5)' SYNTH_GATE_BITS='$(6)' SYNTH_RESETS='$(7)' \
 	SYNTH_CELL_LIB='$(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib' \
 	SYNTH_TECH_LEF='$(KIT_DIR)/lef/sg13g2_tech.lef' \
 	SYNTH_DONT_USE='sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp' \

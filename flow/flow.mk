@@ -64,13 +64,15 @@ FORCE:
 .PHONY: layout-images floorplan-check flow-plane flow-top
 
 # Plane partition
+# Registers that share an enable of this many bits or more get a clock gate
+PLANE_GATE_BITS = 16
 PLANE_MEMORY_LIB = $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 PLANE_LEFS = $(CELL_LEFS) $(KIT_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 PLANE_LAYOUTS = $(KIT_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
-$(PLANE)/1_synth.v: $(call stamp,$(RTL_COMMON) $(RTL_PLANE) constraints/dmr_plane.sdc tools/synth.tcl)
+$(PLANE)/1_synth.v: $(call stamp,$(RTL_COMMON) $(RTL_PLANE) constraints/dmr_plane.sdc tools/synth.tcl tools/tools.mk flow/flow.mk)
 	@mkdir -p $(PLANE)
-	$(call synthesize,dmr_plane,$@,constraints/dmr_plane.sdc,$(RTL_COMMON) $(RTL_PLANE),$(PLANE_MEMORY_LIB))
+	$(call synthesize,dmr_plane,$@,constraints/dmr_plane.sdc,$(RTL_COMMON) $(RTL_PLANE),$(PLANE_MEMORY_LIB),$(PLANE_GATE_BITS),rst_n)
 	@grep -m1 'FLOW-040' $(PLANE)/synth.log
 
 $(PLANE)/2_floorplan.odb: $(call stamp,$(PLANE)/1_synth.v constraints/dmr_plane.sdc $(FLOW_FLOORPLAN) flow/dmr_plane/setup.tcl flow/dmr_plane/floorplan.tcl)

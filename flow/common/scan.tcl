@@ -38,6 +38,31 @@ proc swap_scan_flops {enable_port} {
         incr count
     }
     puts "scan: $count flops replaced by their scan twins"
+
+    # Wire the test enable of each clock gate that synthesis tied low
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            continue
+        }
+        set test_enable [$inst findITerm SCE]
+        set net [$test_enable getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set tied 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+                set tied 1
+            }
+        }
+        if {$tied} {
+            $test_enable disconnect
+            $test_enable connect $enable
+            incr gates
+        }
+    }
+    puts "scan: $gates clock gates enabled by $enable_port"
     return $count
 }
 

@@ -187,7 +187,15 @@ $(TOP)/5_route.odb: $(call stamp,$(TOP)/4_cts.odb constraints/dmr_top.sdc $(FLOW
 $(TOP)/5_route_slow.spef $(TOP)/5_route_typ.spef $(TOP)/5_route_fast.spef &: $(call stamp,$(TOP)/5_route.odb $(PLANE_VIEW_DIR)/dmr_plane.lef $(FLOW_EXTRACT))
 	$(call extract,dmr_top,5_route)
 
-$(TOP)/6_eco.odb $(TOP)/6_eco.def $(TOP)/6_eco.v $(TOP)/6_eco_guard.txt &: $(call stamp,$(TOP)/5_route.odb $(TOP)/5_route_slow.spef $(TOP)/5_route_fast.spef constraints/dmr_top.sdc $(FLOW_ECO) flow/dmr_top/setup.tcl flow/dmr_top/trunk_layers.tcl tools/hooks.tcl flow/dmr_top/eco.tcl flow/dmr_top/band_match.tcl flow/dmr_top/tap_arrivals.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
+# The band branch sized again on the extracted routed wires
+$(TOP)/5_band.odb: $(call stamp,$(TOP)/5_route.odb $(TOP)/5_route_slow.spef $(TOP)/5_route_fast.spef constraints/dmr_top.sdc $(FLOW_ECO) flow/dmr_top/setup.tcl flow/dmr_top/trunk_layers.tcl tools/hooks.tcl flow/dmr_top/band_route.tcl flow/dmr_top/band_match.tcl flow/dmr_top/tap_arrivals.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
+	$(call layout,flow/dmr_top/band_route.tcl,$(TOP)/5_band.log)
+	@grep '^eco:' $(TOP)/5_band.log
+
+$(TOP)/5_band_slow.spef $(TOP)/5_band_typ.spef $(TOP)/5_band_fast.spef &: $(call stamp,$(TOP)/5_band.odb $(PLANE_VIEW_DIR)/dmr_plane.lef $(FLOW_EXTRACT))
+	$(call extract,dmr_top,5_band)
+
+$(TOP)/6_eco.odb $(TOP)/6_eco.def $(TOP)/6_eco.v $(TOP)/6_eco_guard.txt &: $(call stamp,$(TOP)/5_band.odb $(TOP)/5_band_slow.spef $(TOP)/5_band_fast.spef constraints/dmr_top.sdc $(FLOW_ECO) flow/dmr_top/setup.tcl flow/dmr_top/trunk_layers.tcl tools/hooks.tcl flow/dmr_top/eco.tcl flow/dmr_top/band_match.tcl flow/dmr_top/tap_arrivals.tcl $(PLANE_VIEW_DIR)/dmr_plane_slow.lib $(PLANE_VIEW_DIR)/dmr_plane_fast.lib)
 	$(call layout,flow/dmr_top/eco.tcl,$(TOP)/6_eco.log)
 	@grep '^eco:' $(TOP)/6_eco.log
 

@@ -36,7 +36,8 @@ def main():
     parser.add_argument("nets", help="file with one net name a line")
     parser.add_argument("--label", default="")
     args = parser.parse_args()
-    wanted = [line.strip() for line in open(args.nets) if line.strip()]
+    # Names of the list and of the SPEF are compared without their escapes
+    wanted = [re.sub(r"\\(.)", r"\1", line.strip()) for line in open(args.nets) if line.strip()]
     if not wanted:
         print(f"clock load: FAIL {args.nets} lists no net")
         return 1

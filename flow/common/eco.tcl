@@ -89,6 +89,10 @@ foreach {kind command} [list \
     "slew and capacitance" [list repair_design {*}$eco_design_margins] \
     setup [list repair_timing -setup -setup_margin $eco_setup_margin] \
     hold $eco_hold_command] {
+    # A level may leave the repairs to a later stage
+    if {[info exists eco_repairs] && $kind ni $eco_repairs} {
+        continue
+    }
     # Leave timing that meets its margin as it is, since the repairs would
     # otherwise pad ends that already meet it.
     if {($kind eq "setup" && [worst_slack -max] >= $eco_setup_margin)

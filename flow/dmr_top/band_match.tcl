@@ -1,14 +1,16 @@
 # Band branch matched on the routed wires
 # The clock tree step sizes the band branch from a global route, whose wire
-# estimate puts the band's tap up to 25 ps off the partitions' taps once the
-# wires are routed and extracted as sign-off extracts them. The ECO sizes
-# the branch's second and tap buffers again on the routed parasitics and the
-# partitions' final views: each combination of their sizes is timed at both
-# corners on the wires as routed (read again after each swap), and the one
-# whose tap lies nearest the partitions' mean at the worse corner is kept.
-# The ECO routes the band's two nets again; the first buffer keeps its size,
-# since a new one moved the trunk's root net and the partitions' taps by
-# 14 ps.
+# estimate puts the band's tap tens of picoseconds off the partitions' taps
+# once the wires are routed and extracted as sign-off extracts them. Two
+# routed stages size it again on the extracted wires and the partitions'
+# final views: each combination of sizes is timed at both corners on the
+# wires as routed (read again after each swap), and the one whose tap lies
+# nearest the partitions' mean at the worse corner is kept. The band stage
+# frees all three buffers. A new first buffer routes the trunk's root net
+# again, up to its input 1,300 um away, which moved the band's tap by up to
+# 20 ps against the estimate, so the ECO sizes the second and tap buffers
+# alone once more on the wires that the band stage routed, and those land
+# within a few picoseconds of it.
 
 source flow/dmr_top/tap_arrivals.tcl
 
@@ -21,6 +23,7 @@ proc read_routed_wires {} {
     }
 }
 
+set band_first_free 0
 proc eco_level_changes {} {
     global band_first_cells band_second_cells band_tap_cells
     set block [ord::get_db_block]
@@ -31,10 +34,13 @@ proc eco_level_changes {} {
         unset_dont_touch [get_cells [$buffer getName]]
     }
     set best {}
-    # The first buffer keeps the size that the clock tree step gave it,
-    # since its input is on the trunk's root net, which a new size would
-    # have routed again under the partitions' leaves.
-    foreach first_cell [list [lindex $start_cells 0]] {
+    # The first buffer keeps its size unless the stage frees it, since its
+    # input is on the trunk's root net, which a new size routes again.
+    set first_cells [list [lindex $start_cells 0]]
+    if {$::band_first_free} {
+        set first_cells $band_first_cells
+    }
+    foreach first_cell $first_cells {
         foreach second_cell $band_second_cells {
             foreach tap_cell $band_tap_cells {
                 set cells [list $first_cell $second_cell $tap_cell]

@@ -24,5 +24,8 @@ set_false_path -hold -to [all_outputs]
 # route, and on release 2.1's layout 270 hold cells went on those paths,
 # which met hold by 0.35 ns without them once routed.
 set_false_path -hold -through [get_pins -of_objects [get_cells u_plane_*] -filter "direction == output"]
+# The memories' inputs are padded to 0.025 ns here, past the ECO's margin,
+# since the ECO's routed repair of them costs more cells
+set hold_margin $tree_hold_margin
 source flow/common/clock_repair.tcl
 save_stage 4_cts

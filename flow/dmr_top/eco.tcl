@@ -3,7 +3,7 @@
 set timing_corners {slow fast}
 set ::clock_tree_built 1
 source flow/dmr_top/setup.tcl
-set routed_stage 5_route
+set routed_stage 5_band
 load_stage $routed_stage
 
 # Keep the clock trunk and leaves on their layers, should a repair touch them

@@ -119,16 +119,18 @@ if {[info exists ::env(FLOW_BAND_DELAY_CELLS)]} {
 # The clock tree step still pads the memories' data inputs, which need 0.2
 # to 0.5 ns each, while the placement has room for them.
 set hold_in_eco 1
-# The margin is 0.025 ns. The ECO's repair lands within about 5 ps under it
+# The margin is 0.015 ns. The ECO's repair lands within about 10 ps under it
 # once its cells are routed and the fill is in, and flat timing across both
 # levels reads the pixel inputs' hold from the mean arrival of all core
-# registers, the partitions' included, up to 0.02 ns worse than the top
-# level alone: at 0.025 ns it kept 0.003 ns there, and at 0.02 ns the ECO
-# left the top level's worst hold at 0.013 ns. The 0.1 ns of the partition
+# registers, the partitions' included. With the clock-gated partitions'
+# views, 0.015 ns left the top level's worst hold at 0.007 ns and flat
+# timing's at 0.014 ns, with hold cells at 0.89% of the cell area; 0.025 ns
+# took 1.11% and 0.02 ns 1.00%. The 0.1 ns of the partition
 # (flow/common/settings.tcl) padded every port and every partition input
 # that met hold by less on routed wires: with it, release 1.2's hold cells
 # took 3.51% of the top level's cell area (runs/2026-12-22-release-1.3.rst).
-set hold_margin 0.025
+set hold_margin 0.015
+set tree_hold_margin 0.025
 if {[info exists ::env(FLOW_HOLD_MARGIN)]} {
     set hold_margin $::env(FLOW_HOLD_MARGIN)
 }

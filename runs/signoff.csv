@@ -2,23 +2,23 @@ name,figure,value
 dmr_plane,bench_latency_cycles,14
 dmr_plane,bench_line_cycles,1280
 dmr_plane,bench_off_latency_cycles,14
-dmr_plane,cell_area_um2,619500
-dmr_plane,clock_fill_delay_ps,32
-dmr_plane,clock_power_share_pct,22.9205
+dmr_plane,cell_area_um2,620430
+dmr_plane,clock_fill_delay_ps,37
+dmr_plane,clock_power_share_pct,27.1524
 dmr_plane,core_area_um2,1.38102e+06
 dmr_plane,die_area_um2,1.40509e+06
-dmr_plane,excepted_endpoints,8
+dmr_plane,excepted_endpoints,12
 dmr_plane,exceptions,6
-dmr_plane,fill_grounded_hold_ns,0.129
-dmr_plane,fill_grounded_setup_ns,0.041
-dmr_plane,hold_slack_ns,0.130534
+dmr_plane,fill_grounded_hold_ns,0.139
+dmr_plane,fill_grounded_setup_ns,0.315
+dmr_plane,hold_slack_ns,0.138805
 dmr_plane,max_delays_ns,6
 dmr_plane,period_ns,6.45
-dmr_plane,power_mw,38.345
-dmr_plane,setup_slack_ns,0.093964
-dmr_plane,synth_cells,29557
-dmr_plane,timed_endpoints,28536
-dmr_plane,wire_length_um,2.05843e+06
+dmr_plane,power_mw,31.8687
+dmr_plane,setup_slack_ns,0.367497
+dmr_plane,synth_cells,27611
+dmr_plane,timed_endpoints,29370
+dmr_plane,wire_length_um,1.99213e+06
 dmr_plane-eco,bench_latency_cycles,14
 dmr_plane-eco,bench_line_cycles,1280
 dmr_plane-eco,bench_off_latency_cycles,14

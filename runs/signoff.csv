@@ -42,26 +42,26 @@ dmr_plane-eco,wire_length_um,2.06399e+06
 dmr_top,bench_latency_cycles,14
 dmr_top,bench_line_cycles,1280
 dmr_top,bench_off_latency_cycles,14
-dmr_top,cell_area_um2,265136
-dmr_top,clock_power_share_pct,3.57446
+dmr_top,cell_area_um2,265165
+dmr_top,clock_power_share_pct,4.19994
 dmr_top,core_area_um2,6.53289e+06
 dmr_top,die_area_um2,6.62227e+06
 dmr_top,excepted_endpoints,886
 dmr_top,exceptions,14
-dmr_top,fill_grounded_hold_ns,0.023
-dmr_top,fill_grounded_setup_ns,0.022
-dmr_top,hold_buffer_share_pct,1.03
-dmr_top,hold_slack_ns,0.022938
+dmr_top,fill_grounded_hold_ns,0.003
+dmr_top,fill_grounded_setup_ns,0.069
+dmr_top,hold_buffer_share_pct,0.9
+dmr_top,hold_slack_ns,0.007319
 dmr_top,max_delays_ns,6
 dmr_top,period_ns,6.45
-dmr_top,power_mw,181.725
-dmr_top,setup_slack_ns,0.038966
-dmr_top,synth_cells,8984
-dmr_top,tap_spread_fast_ps,5
-dmr_top,tap_spread_slow_ps,6
+dmr_top,power_mw,155.74
+dmr_top,setup_slack_ns,0.092485
+dmr_top,synth_cells,8972
+dmr_top,tap_spread_fast_ps,3
+dmr_top,tap_spread_slow_ps,11
 dmr_top,tap_spread_typ_ps,7
 dmr_top,timed_endpoints,15692
-dmr_top,wire_length_um,1.14466e+06
+dmr_top,wire_length_um,1.20923e+06
 dmr_top-eco,bench_latency_cycles,14
 dmr_top-eco,bench_line_cycles,1280
 dmr_top-eco,bench_off_latency_cycles,14

@@ -498,3 +498,25 @@ retiring and restarting, the register access's crossing and CI (rows 33 to
        cannot tell apart is listed in :doc:`interface` (Line start).
      - ``overrun`` and ``four``, a frame with index 0 on line 2. Result:
        failed on the second version; pass.
+   * - 41
+     - A lane that waited for a restart segment across a frame start took
+       the previous frame's late segment (index above 0) for the new frame,
+       and every later frame was corrected from the frame before's records,
+       with nothing flagged.
+     - serious
+     - Each lane marks the segments that begin a frame of the map stream by
+       the order of indices, owes a frame after a frame start that is not
+       corrected, and spends or drops the segments ahead of the one that
+       begins it (:doc:`interface`, Line start).
+     - ``overrun`` and ``four``: a map stop after a 10-line frame's
+       next-to-last record with a full-rate restart in the next frame, the
+       same with a frame of no records between, and frames of one line with
+       a late record; ``faults`` frame 2. Result: failed on release 2.1;
+       pass.
+   * - 42
+     - Gating every enable of the partition took its placed utilization
+       under the floorplan's 61%, since the multiplexers that the gates
+       replace were 4% of its cell area.
+     - minor
+     - Only enables of 16 bits or more get a clock gate.
+     - Floorplan check, 61.7%.

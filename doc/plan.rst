@@ -674,6 +674,20 @@ tree. The taps stay matched, and of the partitions' inputs only 18 of the B
 partition's pixel pins still need hold buffers at the top level. ``map_clk`` and ``ring_clk`` have ordinary
 trees in the top level.
 
+The band branch's three buffers are sized to bring its tap to the
+partitions' mean: on a global route at the tree and route steps, then on
+the extracted routed wires in a stage of its own (``5_band``), where the
+first buffer's new size routes the trunk's root net again, and once more in
+the ECO for the second and tap buffers alone, on the wires that stage left.
+
+Inside a partition, synthesis puts a clock gate (``sg13g2_slgcp_1``) in
+place of the multiplexers of every group of 16 or more registers that share
+an enable: 166 gates over 1,300 bits, besides the register tables' gates of
+the RTL. The tree builder builds a tree below each gate. The gates hold the
+partition's power at 31.9 mW in the sustained workload, against 38.35 mW
+without them, and smaller groups are left ungated, because gating every
+enable took the placed utilization under 61%.
+
 The path from the pin to a partition tap is about 1,510 um to the root,
 750 um to a pair, 380 um to a row and 1,290 um east, 3,930 um in all. With a
 buffer every 400 um or so, that is about 1.6 to 2.0 ns at the slow corner,
@@ -714,7 +728,9 @@ chains     flip-flops                         clock
 In ``shift`` mode ``test_mode`` holds the reset synchronizers released and
 the clock gates open, and no chain ends on the first stage of a synchronizer.
 The clocks of the plane registers are gated by their write enable through the
-clock gate wrapper, whose test enable is ``test_mode``. Port budgets in shift
+clock gate wrapper, whose test enable is ``test_mode``. The gates that
+synthesis infers in a partition have ``scan_en`` as their test enable, which
+the scan swap wires, so that shift clocks every flop behind them. Port budgets in shift
 count from the mean clock arrival in both levels, so that hold on the pixel
 inputs costs no more in shift than in the functional mode.
 

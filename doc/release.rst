@@ -10,7 +10,12 @@ integration.
 =======  ===========  =====================================================
 release  commit       what changed
 =======  ===========  =====================================================
-2.1      see below    ring reset during an access, line recovery after a
+2.2      see below    lanes tell the frames of the map stream apart after
+                      a frame start; partition synthesized with clock
+                      gates; band branch sized on routed wires in a stage
+                      of its own; top ECO's hold margin 0.015 ns; layouts
+                      new; partition clock fill delay goal open
+2.1      ``3916687``  ring reset during an access, line recovery after a
                       lost, damaged or late record, CI's routed slack
                       gate; both levels laid out again from the patched
                       RTL; not signed off (power, clock fill delay and top
@@ -34,6 +39,66 @@ release  commit       what changed
 1.0      ``d9e0697``  first release, no fill
 =======  ===========  =====================================================
 
+Release 2.2
+-----------
+
+Release 2.2 mends a fault of release 2.1's line recovery and meets again
+the power and hold-cell goals that release 2.1 missed. The runs that
+decided it are in ``runs/2026-12-24-release-2.2.rst``; the figures come
+from the layouts of commit ``f6a8144``, which every later commit keeps.
+
+What changed
+~~~~~~~~~~~~
+
+* Lanes (``eco/frame_late_rtl.patch``): each arriving segment is marked as
+  beginning a frame of the map stream when its index is not above the
+  previous arrival's, or is above the last line before the latest frame
+  start. A frame start that is not corrected leaves the lane owing a
+  frame, and the segments ahead of the one that begins it are spent or
+  dropped; a frame with no arrival while the lane owes counts one more, up
+  to three. For line 0 the lane takes the next frame's line 0 segment that
+  ends its window, so frames of one line recover too. Line start in
+  :doc:`interface` gives the rules and the damage that they cannot tell
+  apart.
+* Model, cases and testbench (``eco/frame_late_model.patch``,
+  ``eco/frame_late_tb.patch``, ``eco/frame_late_readme.patch``): the model
+  follows the new rules; ``overrun`` and ``four`` gain a map stop and
+  full-rate restart across a frame start after a 10-line frame, the same
+  with a frame of no records between, and frames of one line with a late
+  record. The bench can hold a record a number of cycles after a line's
+  first beat. ``faults`` frame 2 now corrects line 2 from its own late
+  record.
+* Synthesis (``tools/``): the partition gets a clock gate for every group of
+  16 or more registers that share an enable (166 gates), named reset and
+  functional constraints for that run, and hints for the equivalence check.
+  The scan swap wires the gates' test enable to ``scan_en``.
+* Flow: a top-level stage ``5_band`` sizes the band branch's three buffers
+  on the extracted routed wires before the ECO, which sizes the second and
+  tap buffers again; the ECO repairs hold to 0.015 ns and the tree step pads
+  the memories' inputs to 0.025 ns. ``scripts/clock_load.py`` compares net
+  names without their escapes.
+* ``signoff/pending`` uses the sign-off command's keys.
+
+Sign-off
+~~~~~~~~
+
+Whole runs (``--record``): ``dmr_plane`` SIGNOFF OPEN, 29 passed, goals open
+on the listed clock fill delay (37 ps against 30), power 31.87 mW, setup
++0.368 / hold +0.139 ns; ``dmr_top`` SIGNOFF OPEN, 31 passed, open: levels
+(the partition's open goal), power 155.74 mW, setup +0.092 / hold +0.007 ns,
+tap spread 11 / 7 / 3 ps, hold cells 0.90%. Release runs: ``dmr_plane``
+SIGNOFF FAIL, 30 passed, goals (the open item fails a release run); the top
+level's release run was started and its result is not recorded here.
+
+Known limits
+~~~~~~~~~~~~
+
+* Matching records by line index cannot tell some damage apart, and a map
+  stream that falls a whole frame behind while segments still arrive leaves
+  the lanes a frame behind. :doc:`interface` (Line start) lists each case.
+* The partition's clock fill delay goal is open at 37 ps
+  (``signoff/pending``).
+
 Release 2.1
 -----------
 
@@ -42,7 +107,7 @@ and cases are the frozen ones with the patches of ``eco/series`` applied
 (``make sources``), and ``make`` lays out both levels from them with the
 release's flow. The runs that decided it are in
 ``runs/2026-12-24-release-2.1.rst``; the figures come from the layouts of
-commit ``3916687``, which every later commit keeps.
+commit ``3916687``.
 
 What changed
 ~~~~~~~~~~~~

@@ -119,9 +119,24 @@ of them took 1.09% of the cell area, against 0.90%.
 Sign-off
 --------
 
-SIGNOFF_TABLE
+Whole runs on the layouts of ``f6a8144``: ``dmr_plane`` SIGNOFF OPEN, 29
+passed, goals open on the clock fill delay alone (power 31.869 mW, setup
++0.368, hold +0.139 ns, mutants 30/30 and 17/20); ``dmr_top`` SIGNOFF OPEN,
+31 passed, open: levels (power 155.74 mW, setup +0.092, hold +0.007 ns,
+mutants 30/30 and 18/20). ``dmr_plane --release``: SIGNOFF FAIL, 30 passed,
+goals. Own checks passed: scan shift (chains of 1,413 in the partitions),
+four-state, flat timing (+0.132 / +0.011 ns; skew 0.409 ns, insertion
+1.883 to 2.293 ns), memory paths (+0.643 ns worst), density (lowest Metal2
+38.50% / 36.76%), equivalence of both levels, hand-off check 24 of 24, slack
+gate and its cases.
 
 What was not run or stays open
 ------------------------------
 
-OPEN_LIST
+* The partition's clock fill delay goal (37 ps against 30).
+* Surviving mutants: 97 and 103 in the partition (since release 1.0), 100
+  (the update of the last line index, which appears equivalent since the
+  line index holds from one line start to the next; not proved), and 92 and
+  96 in the top level's draw.
+* Not run: the top level's release run to its end, the antenna decks on the
+  new top GDS, CI's script on a clean clone of the final commit.

@@ -150,6 +150,32 @@ fill-clock-space: $(PLANE)/6_eco.odb $(FLOW_FILL) flow/dmr_plane/fill.tcl flow/c
 		$(call fill_space_report,$$case,7_fill)
 	python3 scripts/fill_clock_space.py $(FILL_SPACE_DIR) | tee $(FILL_SPACE_DIR)/table.txt
 
+# The same for the tree's long nets: the fill stage with the release's
+# spacings and, in each case LENGTH:SPACE:REACH, the tree's nets of LENGTH
+# um of wire or more kept SPACE um from the fill on their level and REACH
+# levels either side; with the global density of each case's GDS
+FILL_TRUNK_CASES ?= 100:2:1 200:2:1 200:4:1 200:2:0 200:1:1 300:1:1 300:2:1 500:2:1
+FILL_TRUNK_DIR = $(BUILD)/fill_trunk_space
+.PHONY: fill-trunk-space
+fill-trunk-space: $(PLANE)/6_eco.odb $(FLOW_FILL) flow/dmr_plane/fill.tcl flow/common/clock_report.tcl scripts/clock_load.py scripts/fill_clock_space.py scripts/layer_density.py
+	rm -rf $(FILL_TRUNK_DIR)
+	mkdir -p $(FILL_TRUNK_DIR)/unfilled/dmr_plane
+	cp $(PLANE)/6_eco.odb $(PLANE)/6_eco.def $(PLANE)/6_eco_guard.txt $(FILL_TRUNK_DIR)/unfilled/dmr_plane/
+	$(MAKE) --no-print-directory BUILD=$(FILL_TRUNK_DIR)/unfilled fill-space-extract STAGE=6_eco
+	$(call fill_space_report,$(FILL_TRUNK_DIR)/unfilled,6_eco)
+	for spec in $(FILL_TRUNK_CASES) release; do \
+		if [ "$$spec" = release ]; then case=$(FILL_TRUNK_DIR)/release; set -- "" "" ""; \
+		else set -- $$(echo $$spec | tr : ' '); case=$(FILL_TRUNK_DIR)/t$$1_s$$2_r$$3; fi; \
+		mkdir -p $$case/dmr_plane; \
+		cp $(PLANE)/6_eco.odb $(PLANE)/6_eco_guard.txt $$case/dmr_plane/; \
+		$(call layout,flow/dmr_plane/fill.tcl,$$case/fill.log,FLOW_BUILD=$$case FLOW_FILL_TRUNK_LENGTH=$$1 FLOW_FILL_TRUNK_SPACE=$$2 FLOW_FILL_TRUNK_REACH=$$3); \
+		$(MAKE) --no-print-directory BUILD=$$case fill-space-extract STAGE=7_fill || exit 1; \
+		$(call fill_space_report,$$case,7_fill); \
+		$(call stream,$$case/dmr_plane/7_fill.def,$$case/dmr_plane.gds,$(PLANE_LEFS),$(PLANE_LAYOUTS)); \
+		python3 scripts/layer_density.py $$case/dmr_plane.gds > $$case/density.txt || { cat $$case/density.txt; exit 1; }; \
+	done
+	python3 scripts/fill_clock_space.py $(FILL_TRUNK_DIR) | tee $(FILL_TRUNK_DIR)/table.txt
+
 # Global density of Metal1 to Metal5 in each case of fill-clock-space, from
 # its GDS, and the table again with the density
 .PHONY: fill-clock-density
@@ -178,9 +204,10 @@ fill-rules-test: $(PLANE)/6_eco.odb
 	grep -q 'router markers on the filled level' $(BUILD)/fill_case/fill.log
 
 # The partition's fill stage without its keep-outs round the clock tree,
-# and the top level's without any keep-out round a net, which must stop
-# on fill closer than the stated spacing to the clock tree and to the
-# guarded nets
+# and again with every keep-out on the wire's own level only, and the top
+# level's without any keep-out round a net, which must stop on fill closer
+# than the stated spacing to the clock tree, to the tree's long nets and to
+# the guarded nets
 .PHONY: fill-clock-test
 fill-clock-test: $(PLANE)/6_eco.odb $(TOP)/6_eco.odb $(PLANE_VIEWS)
 	rm -rf $(BUILD)/fill_case_clock
@@ -190,6 +217,11 @@ fill-clock-test: $(PLANE)/6_eco.odb $(TOP)/6_eco.odb $(PLANE_VIEWS)
 	then echo "fill-clock-test: FAIL the partition's fill stage passed with fill beside its clock tree"; exit 1; fi
 	grep '^fill: case\|closer than' $(BUILD)/fill_case_clock/plane.log
 	grep -q 'closer than .* um to the clock tree' $(BUILD)/fill_case_clock/plane.log
+	cp $(PLANE)/6_eco.odb $(PLANE)/6_eco_guard.txt $(BUILD)/fill_case_clock/dmr_plane/
+	if ( $(call layout,flow/dmr_plane/fill.tcl,$(BUILD)/fill_case_clock/trunk.log,FLOW_BUILD=$(BUILD)/fill_case_clock FLOW_CASE=tests/cases/fill_trunk_close.tcl) ) > /dev/null; \
+	then echo "fill-clock-test: FAIL the partition's fill stage passed with fill over and under its long clock nets"; exit 1; fi
+	grep '^fill: case\|closer than' $(BUILD)/fill_case_clock/trunk.log
+	grep -q "closer than .* um to the clock tree's long nets" $(BUILD)/fill_case_clock/trunk.log
 	rm -rf $(BUILD)/fill_case_clock/dmr_plane
 	ln -s $(abspath $(PLANE)) $(BUILD)/fill_case_clock/dmr_plane
 	cp $(TOP)/6_eco.odb $(TOP)/6_eco_guard.txt $(BUILD)/fill_case_clock/dmr_top/

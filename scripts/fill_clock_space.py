@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Table of the partition's clock tree against the fill's spacing from it.
 
-Reads the folders that `make fill-clock-space` writes: 'unfilled' (the
-ECO's layout) and one 's<space>_r<reach>' a case, each with clock_slow.log,
+Reads the folders that `make fill-clock-space` or `make fill-trunk-space`
+writes: 'unfilled' (the ECO's layout) and one 's<space>_r<reach>' or
+'t<length>_s<space>_r<reach>' (the tree's nets of <length> um or more kept
+<space> um from the fill, <reach> levels either side) a case, 'release'
+if there, each with clock_slow.log,
 clock_fast.log and clock_load.log, and the fill log of each case. Prints,
 for each case, the tree's capacitance at the slow corner and what the fill
 adds to it, and the earliest and latest register clock arrivals at both
@@ -17,7 +20,7 @@ ARRIVAL = re.compile(r"^clock: \S+ \S+ (slow|fast) registers, (\d+) clock pins, 
 LOAD = re.compile(r"^clock load: slow (\d+) nets, ([0-9.]+) fF", re.M)
 TIED = re.compile(r"^fill: (\S+) tied fill, ([0-9.]+)% of the free area", re.M)
 DENSITY = re.compile(r"^layer density: (\S+) ([0-9.]+)%", re.M)
-CASE = re.compile(r"^s([0-9.]+)_r(\d+|all)$")
+CASE = re.compile(r"^(?:t([0-9.]+)_)?s([0-9.]+)_r(\d+|all)$")
 
 
 def read_case(folder):
@@ -53,7 +56,7 @@ def main(root):
         for folder in sorted(root.iterdir()):
             match = CASE.match(folder.name)
             if folder.is_dir() and match:
-                cases.append((float(match.group(1)), match.group(2), read_case(folder)))
+                cases.append((float(match.group(2)), match.group(3), read_case(folder), match.group(1)))
         release = read_case(root / "release") if (root / "release").is_dir() else None
     except (OSError, ValueError) as error:
         print(f"fill clock space: FAIL {error}")
@@ -61,9 +64,10 @@ def main(root):
     if not cases:
         print(f"fill clock space: FAIL no case folder in {root}")
         return 1
-    cases.sort(key=lambda case: (case[1], case[0]))
+    cases.sort(key=lambda case: (case[3] or "", case[1], case[0]))
     print("space um  reach  tree load fF  added fF  added %  slow earliest  slow latest  latest +ps  fast earliest  fast latest  latest +ps")
-    rows = [("unfilled", "-", base)] + [(f"{space:g}", reach, figures) for space, reach, figures in cases]
+    rows = [("unfilled", "-", base)] + [(f"{space:g}" if length is None else f"{space:g} long {length}", reach, figures)
+                                        for space, reach, figures, length in cases]
     if release:
         rows.append(("release", "0", release))
     for space, reach, figures in rows:

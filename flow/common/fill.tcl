@@ -149,6 +149,35 @@ proc keep_fill_from_net {net space {reach all} {vias 1}} {
     return $count
 }
 
+# Nets of a list whose routed wires, vias left out, are length um long or
+# longer
+proc long_wire_nets {nets length} {
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set long {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set total 0
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $shape]} {
+                set box [$shape cget -shape]
+                if {![$box isVia]} {
+                    incr total [expr {max([$box getDX], [$box getDY])}]
+                }
+            }
+        }
+        if {[ord::dbu_to_microns $total] >= $length} {
+            lappend long $net
+        }
+    }
+    return $long
+}
+
 # Keep fill from a clock tree's wires, vias and cells
 # The cells' own metal is on Metal1, so their keep-outs reach from Metal1
 # up by the same number of levels as the wires'.

@@ -562,6 +562,9 @@ wire's own layer                     on
                                      Metal3,
                                      none on
                                      Metal2
+the partition's clock nets of 300    2 um      the fill below and above these Metal4
+um or more of wire, on their own               and Metal5 nets loads them more than
+layer and the layers next to it                the fill beside them
 the long nets of the paths with      as the    the fill took up to 0.43 ns from such
 least setup slack after the ECO      clock     paths in release 1.1
 (the guard list)                     tree
@@ -591,6 +594,18 @@ kit's 35%. Each layer therefore gets the largest measured distance, up to
 13.2% to the tree's capacitance and 26 ps to the latest register clock
 arrival, within the 30 ps that release 1.2 allows, and leaves the partition
 at 37.35% Metal2 and 38.11% Metal3.
+
+Since release 2.2 the partition's tree runs its long nets on Metal4 and
+Metal5, and there the tied fill on the layers below and above a wire loads
+it more than the fill beside it. With the distances above the fill added
+12.8% to the tree's capacitance and 37 ps to the latest register clock
+arrival at the slow corner, 17 ps of it by the first three levels' taps,
+whose nets run over 1,000 um each on Metal5. Keeping 2 um also on the layers
+next to the tree's nets of 300 um or more, 60 nets, took that to 10.5% and
+9 ps, for 0.33 points of the partition's Metal2 density and 0.94 of its
+Metal3 (``make fill-trunk-space``, run record
+``runs/2026-12-24-release-2.3.rst``); 2 um on their own layer alone gave
+36 ps, and nets of 100 um or more took Metal2 to 34.89%.
 
 The tied fill on Metal5 lays narrow pieces, 0.62 um wide, along some wires
 without keeping to the keep-outs. The fill stage takes out every tied piece

@@ -10,7 +10,10 @@ integration.
 =======  ===========  =====================================================
 release  commit       what changed
 =======  ===========  =====================================================
-2.2      see below    lanes tell the frames of the map stream apart after
+2.3      see below    partition's fill kept 2 um off the layers next to
+                      its long clock nets; both levels laid out again;
+                      every release goal met
+2.2      ``f6a8144``  lanes tell the frames of the map stream apart after
                       a frame start; partition synthesized with clock
                       gates; band branch sized on routed wires in a stage
                       of its own; top ECO's hold margin 0.015 ns; layouts
@@ -39,13 +42,56 @@ release  commit       what changed
 1.0      ``d9e0697``  first release, no fill
 =======  ===========  =====================================================
 
+Release 2.3
+-----------
+
+Release 2.3 meets the partition's clock fill delay goal, the one release
+goal that release 2.2 left open. Its RTL, constraints and flow are release
+2.2's but for the partition's fill. The runs that decided it are in
+``runs/2026-12-24-release-2.3.rst``; the figures come from the layouts of
+commit ``2453c4d``, which every later commit keeps.
+
+What changed
+~~~~~~~~~~~~
+
+* Partition fill (``flow/dmr_plane/fill.tcl``): the clock tree's nets of
+  300 um of wire or more, 60 nets on Metal4 and Metal5, keep 2 um from the
+  fill on their own layer and on the layers next to it. The fill delays the
+  latest register clock arrival by 9 ps at the slow corner, against 37 ps,
+  and the partition's Metal2 and Metal3 densities fall to 38.17% and 38.35%.
+  The fill stage checks the new distance, and ``make fill-clock-test`` sees
+  that check stop a fill drawn with every keep-out on the wire's own layer.
+* ``make fill-trunk-space`` measures the delay and the density against the
+  nets' length, the distance and the layers kept.
+* Both levels are laid out again by ``make``; the top level with release
+  2.2's flow on the partition's new views.
+
+Sign-off
+~~~~~~~~
+
+Whole runs (``--record``): ``dmr_plane`` SIGNOFF PASS, 30 passed, power
+31.81 mW, setup +0.383 / hold +0.139 ns, clock fill delay 9 ps; ``dmr_top``
+SIGNOFF PASS, 32 passed, power 155.37 mW, setup +0.064 / hold +0.015 ns, tap
+spread 10 / 6 / 7 ps, hold cells 1.00%. Release runs (``--release``):
+``dmr_plane`` SIGNOFF PASS, 31 passed; ``dmr_top`` SIGNOFF PASS, 33 passed.
+
+Known limits
+~~~~~~~~~~~~
+
+* Matching records by line index cannot tell some damage apart, and a map
+  stream that falls a whole frame behind while segments still arrive leaves
+  the lanes a frame behind. :doc:`interface` (Line start) lists each case.
+* The top level's hold cells take 1.002% of its cell area, at the goal of
+  1.0% as stated to one decimal; the figure counts delay cells that took a
+  port buffer's place in full.
+
 Release 2.2
 -----------
 
 Release 2.2 mends a fault of release 2.1's line recovery and meets again
 the power and hold-cell goals that release 2.1 missed. The runs that
 decided it are in ``runs/2026-12-24-release-2.2.rst``; the figures come
-from the layouts of commit ``f6a8144``, which every later commit keeps.
+from the layouts of commit ``f6a8144``.
 
 What changed
 ~~~~~~~~~~~~
@@ -88,7 +134,9 @@ on the listed clock fill delay (37 ps against 30), power 31.87 mW, setup
 (the partition's open goal), power 155.74 mW, setup +0.092 / hold +0.007 ns,
 tap spread 11 / 7 / 3 ps, hold cells 0.90%. Release runs: ``dmr_plane``
 SIGNOFF FAIL, 30 passed, goals (the open item fails a release run); the top
-level's release run was started and its result is not recorded here.
+level's, SIGNOFF FAIL, 32 passed, levels (the partition's open item). The
+strict and the kit's antenna decks found 0 violations on the top level's
+GDS.
 
 Known limits
 ~~~~~~~~~~~~
@@ -97,7 +145,7 @@ Known limits
   stream that falls a whole frame behind while segments still arrive leaves
   the lanes a frame behind. :doc:`interface` (Line start) lists each case.
 * The partition's clock fill delay goal is open at 37 ps
-  (``signoff/pending``).
+  (``signoff/pending``); release 2.3 meets it.
 
 Release 2.1
 -----------

@@ -93,4 +93,10 @@ trunk spacing rule       d45c6ca   dmr_top      filled     +0.038  0       +0.02
 flat timing              d45c6ca   both         filled     +0.038  -       +0.006    -      -      -
 sign-off, whole          3916687   dmr_plane    sign-off   +0.094  0       +0.131    -      0      0.620
 sign-off, whole          3916687   dmr_top      sign-off   +0.039  0       +0.023    -      0      0.265
+2.2 sign-off, whole      f6a8144   dmr_plane    sign-off   +0.368  0       +0.139    -      0      0.620
+2.2 sign-off, whole      f6a8144   dmr_top      sign-off   +0.092  0       +0.007    -      0      0.265
+2.3 flat timing          2453c4d   both         filled     +0.062  -       +0.008    -      -      -
+2.3 sign-off, whole      2453c4d   dmr_plane    sign-off   +0.383  0       +0.139    -      0      0.620
+2.3 sign-off, release    2453c4d   dmr_plane    sign-off   +0.383  0       +0.139    -      0      0.620
+2.3 sign-off, whole      2453c4d   dmr_top      sign-off   +0.064  0       +0.015    -      0      0.265
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========

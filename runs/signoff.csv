@@ -3,19 +3,19 @@ dmr_plane,bench_latency_cycles,14
 dmr_plane,bench_line_cycles,1280
 dmr_plane,bench_off_latency_cycles,14
 dmr_plane,cell_area_um2,620430
-dmr_plane,clock_fill_delay_ps,37
-dmr_plane,clock_power_share_pct,27.1524
+dmr_plane,clock_fill_delay_ps,9
+dmr_plane,clock_power_share_pct,27.0453
 dmr_plane,core_area_um2,1.38102e+06
 dmr_plane,die_area_um2,1.40509e+06
 dmr_plane,excepted_endpoints,12
 dmr_plane,exceptions,6
 dmr_plane,fill_grounded_hold_ns,0.139
-dmr_plane,fill_grounded_setup_ns,0.315
-dmr_plane,hold_slack_ns,0.138805
+dmr_plane,fill_grounded_setup_ns,0.342
+dmr_plane,hold_slack_ns,0.139157
 dmr_plane,max_delays_ns,6
 dmr_plane,period_ns,6.45
-dmr_plane,power_mw,31.8687
-dmr_plane,setup_slack_ns,0.367497
+dmr_plane,power_mw,31.8099
+dmr_plane,setup_slack_ns,0.383413
 dmr_plane,synth_cells,27611
 dmr_plane,timed_endpoints,29370
 dmr_plane,wire_length_um,1.99213e+06
@@ -42,26 +42,26 @@ dmr_plane-eco,wire_length_um,2.06399e+06
 dmr_top,bench_latency_cycles,14
 dmr_top,bench_line_cycles,1280
 dmr_top,bench_off_latency_cycles,14
-dmr_top,cell_area_um2,265165
-dmr_top,clock_power_share_pct,4.19994
+dmr_top,cell_area_um2,265062
+dmr_top,clock_power_share_pct,4.1242
 dmr_top,core_area_um2,6.53289e+06
 dmr_top,die_area_um2,6.62227e+06
 dmr_top,excepted_endpoints,886
 dmr_top,exceptions,14
-dmr_top,fill_grounded_hold_ns,0.003
-dmr_top,fill_grounded_setup_ns,0.069
-dmr_top,hold_buffer_share_pct,0.9
-dmr_top,hold_slack_ns,0.007319
+dmr_top,fill_grounded_hold_ns,0.008
+dmr_top,fill_grounded_setup_ns,0.032
+dmr_top,hold_buffer_share_pct,1
+dmr_top,hold_slack_ns,0.014634
 dmr_top,max_delays_ns,6
 dmr_top,period_ns,6.45
-dmr_top,power_mw,155.74
-dmr_top,setup_slack_ns,0.092485
+dmr_top,power_mw,155.371
+dmr_top,setup_slack_ns,0.064326
 dmr_top,synth_cells,8972
-dmr_top,tap_spread_fast_ps,3
-dmr_top,tap_spread_slow_ps,11
-dmr_top,tap_spread_typ_ps,7
+dmr_top,tap_spread_fast_ps,7
+dmr_top,tap_spread_slow_ps,10
+dmr_top,tap_spread_typ_ps,6
 dmr_top,timed_endpoints,15692
-dmr_top,wire_length_um,1.20923e+06
+dmr_top,wire_length_um,1.20436e+06
 dmr_top-eco,bench_latency_cycles,14
 dmr_top-eco,bench_line_cycles,1280
 dmr_top-eco,bench_off_latency_cycles,14

@@ -114,7 +114,10 @@ ns worst; the strict and the kit's antenna decks, 0 violations on the top
 level's GDS in 1,680 s and 1,623 s), ``make density`` (lowest metal Metal2,
 38.17% and 36.59%), ``make equivalence`` (both levels proved),
 ``make handoff-check`` (24 of 24), ``make floorplan-check``,
-``make fill-clock-test`` and ``scripts/check_slack.py``.
+``make fill-clock-test`` and ``scripts/check_slack.py``. CI's script on a
+clean clone of ``f806be0`` passed its 20 steps in 21 minutes, and the filled
+DEFs that it built for both levels equal the signed-off ones byte for byte.
+``signoff/pending`` is empty.
 
 Release 2.2's open runs
 -----------------------

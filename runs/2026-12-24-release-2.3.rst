@@ -119,6 +119,22 @@ clean clone of ``f806be0`` passed its 20 steps in 21 minutes, and the filled
 DEFs that it built for both levels equal the signed-off ones byte for byte.
 ``signoff/pending`` is empty.
 
+The late record across a frame start
+------------------------------------
+
+Release 2.2's lane list mends it, unchanged here, and the phases that
+``eco/frame_late_tb.patch`` adds to ``overrun`` and ``four`` test it: the
+map stops after a 10-line frame's line 4 record and restarts at full rate
+120 cycles after the next frame's first beat. With every patch of
+``eco/series`` but ``eco/frame_late_rtl.patch`` applied, both runs fail on
+lines corrected from the previous frame's records, and then on the
+watchdog::
+
+    overrun  BENCH ERROR ... pix_out_data frame 13 line 1 beat 0 pixel 0 plane 0 (lane 0) is 1668, expected corrected 1577
+    four     BENCH ERROR ... pix_out_data frame 9 line 4 beat 0 pixel 0 plane 0 (lane 0) is 1112, expected corrected 1152
+
+With the whole series both pass (``make bench``, ``make bench-four``).
+
 Release 2.2's open runs
 -----------------------
 

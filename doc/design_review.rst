@@ -520,3 +520,20 @@ retiring and restarting, the register access's crossing and CI (rows 33 to
      - minor
      - Only enables of 16 bits or more get a clock gate.
      - Floorplan check, 61.7%.
+   * - 43
+     - A lane added a frame to what it owed at a frame start only when no
+       segment had arrived since the frame start before, and stopped at
+       three. After a map stream that stopped for about a frame or more and
+       started again, held records of earlier frames that arrived during a
+       frame set the count back to one, and every later frame was corrected
+       from the records of the frame before, with nothing flagged.
+     - serious
+     - Each frame start that is not corrected adds a frame to what an
+       aligned lane still owes, whatever has arrived, up to 255
+       (:doc:`interface`, Line start).
+     - ``overrun``: map stops through two frames (restart in line 3) and
+       three frames (line 0); ``four_stall``: through one (line 4), two
+       (line 3), three (line 0) and five frames (line 2). The generator
+       fails unless every corrected line comes from its own frame's record.
+       Result: failed on release 2.3 (lines corrected from the previous
+       frame's records, then the watchdog); pass.

@@ -428,10 +428,14 @@ that of the last line start before the latest frame start. The first test
 is made as the segment arrives, the second whenever the lane judges the
 segment. A frame start that is not corrected leaves the lane owing one
 frame: the segments up to the first one that begins a frame are the previous
-frame's. If such a frame start finds the lane still owing a frame and no
-segment has arrived in the lane since the frame start before, the map stream
-is a whole frame behind, and the lane owes one frame more, up to three. A
-corrected line clears what the lane owes.
+frame's. Each later frame start that is not corrected and finds the lane
+still owing adds one frame, up to 255, whatever segments have arrived
+meanwhile, and each segment that begins a frame and arrives while the lane
+waits takes one off (rule 4 below). A corrected line clears what the lane
+owes. In a map stream whose records come in order, every frame begins with
+a segment that begins a frame, so the count follows a stream that stops and
+starts again where it stopped, however long the stop, as long as the lane
+never owes more than 255 frames.
 
 For a line L that is not corrected the lane picks the segment R that it
 restarts at from a window of the list:
@@ -492,10 +496,15 @@ stray or lost records cost more:
   previous frame's last line, the lane drops the new frame's segments as the
   previous frame's up to the next segment that begins a frame, and may take
   the next frame's segments for the new frame's later lines;
-* a map stream that falls a whole frame behind while segments of the frame
-  before go on arriving throughout a frame leaves every later frame corrected
-  from the records of the frame before it, with nothing flagged. A frame in
-  which no segment arrives is counted, up to three.
+* a map stream that falls more than 255 frames behind, and then sends every
+  record since it stopped, leaves every later frame corrected from the
+  records of an earlier frame (the count stops at 255), with nothing flagged;
+* a map stream that leaves out every record of a frame, or starts again at
+  another frame than the one it stopped in (after a map reset, say), puts
+  the count off by the frames left out or repeated, and nothing in the
+  records sets it right: later frames are corrected from the records of
+  other frames, or their lines are lost, with nothing flagged. A core reset
+  starts the count again.
 
 A segment whose first word is taken in the cycle of a line start counts as
 listed at that line start, and as arrived before it. While the lane waits

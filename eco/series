@@ -10,3 +10,7 @@ cases_readme.patch
 frame_late_model.patch
 frame_late_tb.patch
 frame_late_readme.patch
+frame_owed_rtl.patch
+frame_owed_model.patch
+frame_owed_tb.patch
+frame_owed_readme.patch

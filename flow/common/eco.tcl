@@ -59,8 +59,11 @@ proc cell_changes {before after} {
 }
 
 # Repair in an incremental session of the global router
-# A level may ask the slew and capacitance repair for margins under the limits.
-set eco_setup_margin $setup_margin
+# A level may ask the slew and capacitance repair for margins under the
+# limits, and the setup repair for a margin of its own.
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin $setup_margin
+}
 if {![info exists eco_design_margins]} {
     set eco_design_margins {}
 }

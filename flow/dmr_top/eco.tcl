@@ -15,6 +15,13 @@ source flow/dmr_top/trunk_layers.tcl
 # with the fill.
 set eco_design_margins {-slew_margin 10 -cap_margin 10}
 
+# Repair setup to 0.45 ns, for the fill that follows
+# The fill guard keeps the fill from long nets on paths with little slack,
+# but the fill also slows paths of many short nets: on the layout of the
+# release after 2.3 it took 0.38 ns from the map FIFO's flag path (20 nets,
+# none of 300 um), which left the ECO at +0.225 ns and the fill at -0.124 ns.
+set eco_setup_margin 0.45
+
 # Size the band branch again on the routed wires, ahead of the repairs
 source flow/dmr_top/band_match.tcl
 

@@ -25,17 +25,18 @@ set eco_setup_margin 0.45
 # Size the band branch again on the routed wires, ahead of the repairs
 source flow/dmr_top/band_match.tcl
 
-# Hold the pixel inputs 0.005 ns past the margin
+# Hold the pixel inputs 0.01 ns past the margin
 # Flat timing across both levels reads these inputs from the mean arrival of
 # every core register, the partitions' included, which lies later than the
 # top level's own: on release 2.1's layout flat timing read -0.001 ns there
-# with the plain margin, and +0.006 ns with this one. The ECO reads the
+# with the plain margin, and +0.006 ns with 0.005 ns past it; on the layout
+# after release 2.3, 0.000 ns with 0.005 ns past it. The ECO reads the
 # constraints again with the parasitics, so the tighter input delay is set
 # after the band branch's own change, and it lives in this step alone.
 rename eco_level_changes eco_band_changes
 proc eco_level_changes {} {
     eco_band_changes
-    set_input_delay {*}[at_mean_arrival core_clk] -min -0.005 [get_ports {pix_in_*}]
+    set_input_delay {*}[at_mean_arrival core_clk] -min -0.010 [get_ports {pix_in_*}]
 }
 
 set dont_use_cells [concat $dont_use_cells $routed_dont_use_cells]

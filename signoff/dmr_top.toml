@@ -138,10 +138,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # The top level's TopMetal2 straps are the block's supply pins, and the chip's
 # grid feeds them at both ends on the die's east and west edges
 [power]
-# Each partition counts with the power of its own whole run, 31.81 mW
+# Each partition counts with the power of its own whole run, 32.24 mW
 # (runs/signoff.csv), stated here so that a top-level run counts the same
 # whether or not it finds that run
-macro_mw.dmr_plane = 31.81
+macro_mw.dmr_plane = 32.24
 # Feed points at both ends of each TopMetal2 strap, 2.0 um inside the die,
 # written by scripts/power_sources.py from build/dmr_top/7_fill.def
 sources.VDD = [["TopMetal2", 2.00, 73.435], ["TopMetal2", 2343.28, 73.435], ["TopMetal2", 2.00, 182.425], ["TopMetal2", 2343.28, 182.425], ["TopMetal2", 2.00, 291.415], ["TopMetal2", 2343.28, 291.415], ["TopMetal2", 2.00, 400.405], ["TopMetal2", 2343.28, 400.405], ["TopMetal2", 2.00, 509.395], ["TopMetal2", 2343.28, 509.395], ["TopMetal2", 2.00, 618.385], ["TopMetal2", 2343.28, 618.385], ["TopMetal2", 2.00, 727.375], ["TopMetal2", 2343.28, 727.375], ["TopMetal2", 2.00, 836.365], ["TopMetal2", 2343.28, 836.365], ["TopMetal2", 2.00, 945.355], ["TopMetal2", 2343.28, 945.355], ["TopMetal2", 2.00, 1054.345], ["TopMetal2", 2343.28, 1054.345], ["TopMetal2", 2.00, 1163.335], ["TopMetal2", 2343.28, 1163.335], ["TopMetal2", 2.00, 1272.325], ["TopMetal2", 2343.28, 1272.325], ["TopMetal2", 2.00, 1381.315], ["TopMetal2", 2343.28, 1381.315], ["TopMetal2", 2.00, 1490.305], ["TopMetal2", 2343.28, 1490.305], ["TopMetal2", 2.00, 1599.295], ["TopMetal2", 2343.28, 1599.295], ["TopMetal2", 2.00, 1708.285], ["TopMetal2", 2343.28, 1708.285], ["TopMetal2", 2.00, 1817.275], ["TopMetal2", 2343.28, 1817.275], ["TopMetal2", 2.00, 1926.265], ["TopMetal2", 2343.28, 1926.265], ["TopMetal2", 2.00, 2035.255], ["TopMetal2", 2343.28, 2035.255], ["TopMetal2", 2.00, 2144.245], ["TopMetal2", 2343.28, 2144.245], ["TopMetal2", 2.00, 2253.235], ["TopMetal2", 2343.28, 2253.235], ["TopMetal2", 2.00, 2362.225], ["TopMetal2", 2343.28, 2362.225], ["TopMetal2", 2.00, 2471.215], ["TopMetal2", 2343.28, 2471.215], ["TopMetal2", 2.00, 2580.205], ["TopMetal2", 2343.28, 2580.205], ["TopMetal2", 2.00, 2689.195], ["TopMetal2", 2343.28, 2689.195], ["TopMetal2", 2.00, 2798.185], ["TopMetal2", 2343.28, 2798.185]]

@@ -37,7 +37,7 @@ bench: sources
 bench-ports: sources
 	cd $(SRC) && PORTS_BUILD=../bench/ports bash tb/ports/run_ports.sh
 
-# The four-lane derivative's run, and the planted parser fault that must fail it
+# The four-lane derivative's runs, and the planted parser fault that must fail them
 .PHONY: bench-four fault-four
 bench-four: sources
 	cd $(SRC) && LANES=4 BENCH_BUILD=../bench/obj_lanes4 bash tb/run_bench.sh

@@ -190,9 +190,9 @@ each strap at both ends. The drop in the chip's own grid up to the block's
 edges is not part of the 2.5%.
 
 The whole sign-off runs of the final layouts (``runs/signoff.csv``) read a
-static drop of 0.196% (2.35 mV) in the top level, fed at the strap ends, and
-0.051% (0.61 mV) in each partition, at the workload's power of 155.37 mW for
-the block and 31.81 mW for each partition.
+static drop of 0.173% (2.08 mV) in the top level, fed at the strap ends, and
+0.047% (0.57 mV) in each partition, at the workload's power of 157.11 mW for
+the block and 32.24 mW for each partition.
 
 Clocks and resets
 -----------------
@@ -218,13 +218,13 @@ the slow corner (``make flat-timing`` and ``make tap-report``,
 ``runs/clock-arrivals.rst``):
 
 ====================================================================  ======  =======================
-figure                                                                limit   layouts of ``2453c4d``
+figure                                                                limit   layouts of ``3aaa1d4``
 ====================================================================  ======  =======================
-insertion delay of ``core_clk``, pin to the registers of both levels  5.1 ns  1.924 to 2.152 ns
-skew across the core domain, both levels                              0.6 ns  0.228 ns
-tap arrival, five taps                                                        0.760 to 0.770 ns
-tap spread                                                            100 ps  10 ps (6 typ, 7 fast)
-hold cells, share of the top level's cell area                        2%      1.00% (228 cells)
+insertion delay of ``core_clk``, pin to the registers of both levels  5.1 ns  1.982 to 2.142 ns
+skew across the core domain, both levels                              0.6 ns  0.160 ns
+tap arrival, five taps                                                        0.743 to 0.748 ns
+tap spread                                                            100 ps  5 ps (3 typ, 2 fast)
+hold cells, share of the top level's cell area                        2%      0.90% (237 cells)
 ====================================================================  ======  =======================
 
 The hold share counts the buffers that hold repair added and the delay
@@ -434,18 +434,19 @@ them on the placed layouts (``build/dmr_plane/floorplan_check.log`` and
 ========  =============================  ============  =============
 chains    flip-flops                     clock         held in
 ========  =============================  ============  =============
-0 to 3    1,413 each                     ``core_clk``  ``u_plane_w``
-4 to 7    1,413 each                     ``core_clk``  ``u_plane_r``
-8 to 11   1,413 each                     ``core_clk``  ``u_plane_g``
-12 to 15  1,413 each                     ``core_clk``  ``u_plane_b``
+0 to 3    1,415 or 1,416                 ``core_clk``  ``u_plane_w``
+4 to 7    1,415 or 1,416                 ``core_clk``  ``u_plane_r``
+8 to 11   1,415 or 1,416                 ``core_clk``  ``u_plane_g``
+12 to 15  1,415 or 1,416                 ``core_clk``  ``u_plane_b``
 16        993                            ``core_clk``  top level
 17        994                            ``core_clk``  top level
 18        629                            ``map_clk``   top level
 19        149                            ``ring_clk``  top level
 ========  =============================  ============  =============
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The longest chain has
-1,413 flip-flops, which sets the shift length of a pattern. The test pins
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In each partition chains
+0 and 2 hold 1,415 flip-flops and chains 1 and 3 hold 1,416. The longest
+chain has 1,416 flip-flops, which sets the shift length of a pattern. The test pins
 are all on the south edge.
 
 Fill and density
@@ -453,20 +454,20 @@ Fill and density
 
 The block arrives filled on every layer that the kit's density rules count,
 and each level passes those rules on its own (``make density`` on the layouts
-of commit ``2453c4d``):
+of commit ``3aaa1d4``):
 
 =========  ======  ============  ============  ==========================
 layer      limits  partition %   top level %   top level's 800 um windows
 =========  ======  ============  ============  ==========================
-Activ      35-55   36.37         36.09         all within 25 to 65%
-GatPoly    15-     20.38         19.23         no window rule
-Metal1     35-60   42.46         40.31         all within 25 to 75%
-Metal2     35-60   38.17         36.59         all within 25 to 75%
-Metal3     35-60   38.35         36.80         all within 25 to 75%
-Metal4     35-60   42.04         40.34         all within 25 to 75%
-Metal5     35-60   49.96         47.62         all within 25 to 75%
-TopMetal1  25-70   36.35         35.92         no window rule
-TopMetal2  25-70   28.97         45.46         no window rule
+Activ      35-55   36.43         36.15         all within 25 to 65%
+GatPoly    15-     20.34         19.19         no window rule
+Metal1     35-60   42.39         40.19         all within 25 to 75%
+Metal2     35-60   38.03         36.38         all within 25 to 75%
+Metal3     35-60   38.03         36.41         all within 25 to 75%
+Metal4     35-60   42.17         40.44         all within 25 to 75%
+Metal5     35-60   49.96         47.48         all within 25 to 75%
+TopMetal1  25-70   36.36         35.96         no window rule
+TopMetal2  25-70   28.97         45.44         no window rule
 =========  ======  ============  ============  ==========================
 
 Each level's fill keeps clear of its own clock tree (2 um on Metal1, Metal4
@@ -475,7 +476,7 @@ also 2 um on the layers next to the tree's nets of 300 um or more) and of
 the long nets of its least-slack paths, so the block's clock latency and the
 slack of those paths are close to what they were before the fill
 (``doc/plan.rst``, "Metal fill"). Activ and Metal2 are the layers nearest
-their limits at the top level, 1.09 and 1.59 points above them.
+their limits at the top level, 1.15 and 1.38 points above them.
 
 Metal1 to Metal5 carry fill tied to ``VDD`` and ``VSS`` by vias, which the
 extraction counts, and the top level's TopMetal2 outside the partitions does
@@ -496,7 +497,7 @@ antenna deck on the top level's GDS merged with the partitions, in which a
 layer's area counts only while no diode is joined up to that layer, and
 fails on any ratio above 220. It finds what neither level's router sees on
 the nets that cross a partition's edge. On the final GDS of the layouts of
-commit ``2453c4d``, with the fill, it finds 0 violations and no rule over its
+commit ``3aaa1d4``, with the fill, it finds 0 violations and no rule over its
 bar. The kit's own antenna deck, run unchanged with the same bars (``make
 antenna-kit``), finds 0 violations on the same GDS. The router's antenna
 reports of both levels after the ECO stage are

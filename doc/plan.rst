@@ -616,10 +616,13 @@ fail on a fill drawn without the keep-outs.
 
 The guard list replaces a blanket margin. Release 1.1 repaired setup in the
 ECO with 0.15 ns more in hand at every endpoint, since the fill took up to
-0.43 ns from a few paths through long nets. The ECO now repairs with the
-common 0.1 ns, and lists every signal net of 300 um or more on the worst path
-to each endpoint with less than 0.6 ns of setup slack; the fill keeps the
-clock tree's distances from those nets.
+0.43 ns from a few paths through long nets. The partition's ECO now repairs
+with the common 0.1 ns, and each ECO lists every signal net of 300 um or more
+on the worst path to each endpoint with less than 0.6 ns of setup slack; the
+fill keeps the clock tree's distances from those nets. The fill also slows
+paths of many short nets, which the guard leaves: it took 0.38 ns from the
+top level's map FIFO flag path of 20 nets (``runs/2026-12-24-release-2.4.rst``),
+so the top level's ECO repairs setup to 0.45 ns.
 
 The partition's view leaves TopMetal2 open, since the power grid refuses a
 block over the supply pins, and the top level's fill stage checks instead

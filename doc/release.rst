@@ -10,7 +10,11 @@ integration.
 =======  ===========  =====================================================
 release  commit       what changed
 =======  ===========  =====================================================
-2.3      see below    partition's fill kept 2 um off the layers next to
+2.4      see below    lanes count every frame start that they owe, up to
+                      255, after a map stream that stops across whole
+                      frames; top ECO repairs setup to 0.45 ns ahead of
+                      the fill; both levels laid out again
+2.3      ``2453c4d``  partition's fill kept 2 um off the layers next to
                       its long clock nets; both levels laid out again;
                       every release goal met
 2.2      ``f6a8144``  lanes tell the frames of the map stream apart after
@@ -41,6 +45,62 @@ release  commit       what changed
                       density rules passed, timing closed with the fill
 1.0      ``d9e0697``  first release, no fill
 =======  ===========  =====================================================
+
+Release 2.4
+-----------
+
+Release 2.4 mends the lanes' count of the frames of the map stream that
+they owe. In release 2.3 a frame start that was not corrected added a frame
+only if no segment had arrived since the frame start before, and the count
+stopped at three; after a map stream that stopped for about a frame or more
+and started again, held records of earlier frames that arrived during a
+frame set the count back to one, and every later frame was corrected from
+the records of the frame before, with nothing flagged. The runs that decided
+the release are in ``runs/2026-12-24-release-2.4.rst``; the figures come
+from the layouts of commit ``3aaa1d4``, which every later commit keeps.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL (``eco/frame_owed_rtl.patch``, ``plane_lane_list.sv``): each frame
+  start that is not corrected adds a frame to what an aligned lane still
+  owes, whatever has arrived meanwhile, up to 255 (an 8-bit count). Line
+  start in :doc:`interface` gives the rule and the limits that remain.
+* Model and cases (``eco/frame_owed_model.patch``): the model follows the
+  rule, with tests of it and of the bound. ``overrun`` gains map stops
+  through two and three whole frames of six lines with a full-rate restart
+  in mid-frame, and the new four-lane run ``four_stall`` stops through one,
+  two, three and five frames. The generator fails unless every corrected
+  line is corrected from its own frame's record. On release 2.3's RTL both
+  runs fail (lines corrected from the previous frame's records, then the
+  watchdog).
+* Bench (``eco/frame_owed_tb.patch``): frames that start unheld are checked
+  together with the held frame before them; ``LANES=4`` runs ``four`` and
+  ``four_stall``.
+* Top level's ECO (``flow/dmr_top/eco.tcl``): setup is repaired to 0.45 ns,
+  since the fill took 0.38 ns from the map FIFO's flag path of 20 short
+  nets, which the fill guard does not cover; the pixel inputs are held
+  0.01 ns past the hold margin (was 0.005 ns), for flat hold timing.
+* Both levels are laid out again by ``make`` from the patched RTL. No ECO
+  script on a routed database is part of the release.
+
+Sign-off
+~~~~~~~~
+
+Whole runs (``--record``): ``dmr_plane`` SIGNOFF PASS, 30 passed, power
+32.24 mW, setup +0.462 / hold +0.124 ns, clock fill delay 5 ps; ``dmr_top``
+SIGNOFF PASS, 32 passed, power 157.11 mW, setup +0.199 / hold +0.019 ns, tap
+spread 5 / 3 / 2 ps, hold cells 0.90%. Release runs (``--release``):
+``dmr_plane`` SIGNOFF PASS, 31 passed; ``dmr_top`` SIGNOFF PASS, 33 passed.
+
+Known limits
+~~~~~~~~~~~~
+
+* Matching records by line index cannot tell some damage apart; a map
+  stream that falls more than 255 frames behind, or that leaves out whole
+  frames or starts again at another frame than the one it stopped in, puts
+  the lanes' count of owed frames off. :doc:`interface` (Line start) lists
+  each case.
 
 Release 2.3
 -----------

@@ -99,4 +99,12 @@ sign-off, whole          3916687   dmr_top      sign-off   +0.039  0       +0.02
 2.3 sign-off, whole      2453c4d   dmr_plane    sign-off   +0.383  0       +0.139    -      0      0.620
 2.3 sign-off, release    2453c4d   dmr_plane    sign-off   +0.383  0       +0.139    -      0      0.620
 2.3 sign-off, whole      2453c4d   dmr_top      sign-off   +0.064  0       +0.015    -      0      0.265
+2.4 first layout         117630b   dmr_top      filled     -0.124  -0.190  +0.017    -      -      -
+2.4 ECO setup 0.45 ns    f3ebdb1   dmr_top      filled     +0.162  0       +0.017    -      -      -
+2.4 final layout         3aaa1d4   dmr_top      filled     +0.198  0       +0.020    -      -      -
+2.4 flat timing          3aaa1d4   both         filled     +0.198  -       +0.007    -      -      -
+2.4 sign-off, whole      3aaa1d4   dmr_plane    sign-off   +0.462  0       +0.124    -      0      0.624
+2.4 sign-off, release    3aaa1d4   dmr_plane    sign-off   +0.462  0       +0.124    -      0      0.624
+2.4 sign-off, whole      3aaa1d4   dmr_top      sign-off   +0.199  0       +0.019    -      0      0.267
+2.4 sign-off, release    3aaa1d4   dmr_top      sign-off   +0.199  0       +0.019    -      0      0.267
 =======================  ========  ===========  =========  ======  ======  ========  =====  ===========

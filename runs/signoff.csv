@@ -2,23 +2,23 @@ name,figure,value
 dmr_plane,bench_latency_cycles,14
 dmr_plane,bench_line_cycles,1280
 dmr_plane,bench_off_latency_cycles,14
-dmr_plane,cell_area_um2,620430
-dmr_plane,clock_fill_delay_ps,9
-dmr_plane,clock_power_share_pct,27.0453
+dmr_plane,cell_area_um2,624371
+dmr_plane,clock_fill_delay_ps,5
+dmr_plane,clock_power_share_pct,27.7032
 dmr_plane,core_area_um2,1.38102e+06
 dmr_plane,die_area_um2,1.40509e+06
-dmr_plane,excepted_endpoints,12
+dmr_plane,excepted_endpoints,8
 dmr_plane,exceptions,6
-dmr_plane,fill_grounded_hold_ns,0.139
-dmr_plane,fill_grounded_setup_ns,0.342
-dmr_plane,hold_slack_ns,0.139157
+dmr_plane,fill_grounded_hold_ns,0.124
+dmr_plane,fill_grounded_setup_ns,0.435
+dmr_plane,hold_slack_ns,0.123742
 dmr_plane,max_delays_ns,6
 dmr_plane,period_ns,6.45
-dmr_plane,power_mw,31.8099
-dmr_plane,setup_slack_ns,0.383413
-dmr_plane,synth_cells,27611
-dmr_plane,timed_endpoints,29370
-dmr_plane,wire_length_um,1.99213e+06
+dmr_plane,power_mw,32.2367
+dmr_plane,setup_slack_ns,0.462176
+dmr_plane,synth_cells,27687
+dmr_plane,timed_endpoints,29418
+dmr_plane,wire_length_um,1.99568e+06
 dmr_plane-eco,bench_latency_cycles,14
 dmr_plane-eco,bench_line_cycles,1280
 dmr_plane-eco,bench_off_latency_cycles,14
@@ -42,26 +42,26 @@ dmr_plane-eco,wire_length_um,2.06399e+06
 dmr_top,bench_latency_cycles,14
 dmr_top,bench_line_cycles,1280
 dmr_top,bench_off_latency_cycles,14
-dmr_top,cell_area_um2,265062
-dmr_top,clock_power_share_pct,4.1242
+dmr_top,cell_area_um2,266544
+dmr_top,clock_power_share_pct,4.09624
 dmr_top,core_area_um2,6.53289e+06
 dmr_top,die_area_um2,6.62227e+06
 dmr_top,excepted_endpoints,886
 dmr_top,exceptions,14
-dmr_top,fill_grounded_hold_ns,0.008
-dmr_top,fill_grounded_setup_ns,0.032
-dmr_top,hold_buffer_share_pct,1
-dmr_top,hold_slack_ns,0.014634
+dmr_top,fill_grounded_hold_ns,0.018
+dmr_top,fill_grounded_setup_ns,0.186
+dmr_top,hold_buffer_share_pct,0.9
+dmr_top,hold_slack_ns,0.019324
 dmr_top,max_delays_ns,6
 dmr_top,period_ns,6.45
-dmr_top,power_mw,155.371
-dmr_top,setup_slack_ns,0.064326
-dmr_top,synth_cells,8972
-dmr_top,tap_spread_fast_ps,7
-dmr_top,tap_spread_slow_ps,10
-dmr_top,tap_spread_typ_ps,6
+dmr_top,power_mw,157.111
+dmr_top,setup_slack_ns,0.19863
+dmr_top,synth_cells,8991
+dmr_top,tap_spread_fast_ps,2
+dmr_top,tap_spread_slow_ps,5
+dmr_top,tap_spread_typ_ps,3
 dmr_top,timed_endpoints,15692
-dmr_top,wire_length_um,1.20436e+06
+dmr_top,wire_length_um,1.1978e+06
 dmr_top-eco,bench_latency_cycles,14
 dmr_top-eco,bench_line_cycles,1280
 dmr_top-eco,bench_off_latency_cycles,14
